@@ -195,8 +195,8 @@ MEM_CTRL sampled at the port three cycles or more after the MEM_CTRL write sees 
 - The access goes to the memory and entry that MEM_ADDR holds when MEM_CTRL is written. A write
   stores MEM_DATA as it stands in the cycle of its grant.
 
-Shared resources
-~~~~~~~~~~~~~~~~
+Resources used by two requesters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each SRAM has one port for function and one for BIST. Where requests meet on a functional port,
 the outcome is fixed as follows.

@@ -470,7 +470,7 @@ The buffers swap when all three hold:
 * no record is being received.
 
 After the swap the full buffer drains from address 0 and the empty one fills from address 0. No
-grant is issued in the cycle of a swap.
+grant is given in the cycle of a swap.
 
 .. list-table:: Ping-pong outcome where requests meet
    :header-rows: 1
@@ -484,7 +484,7 @@ grant is issued in the cycle of a swap.
    * - Draining buffer empty while a record is being received
      - The swap waits until the record's last word has been written.
    * - Fill buffer without room for a 29-word record
-     - No grant is issued. The channels keep their records waiting and drop them by their own
+     - No grant is given. The channels keep their records waiting and drop them by their own
        rule until the buffers swap.
    * - Swap and grant possible in the same cycle
      - The swap happens first, and the grant goes to the new fill buffer in a later cycle.
@@ -504,7 +504,7 @@ While the core is in reset ``m_axis_tvalid`` is low. The core reset discards eve
 so a record that was partly sent is cut off without its ``m_axis_tlast``. The receiver of the stream
 must be reset together with the core.
 
-During the MBIST group of the top buffers (see below) the packer issues no grant and reads no
+During the MBIST group of the top buffers (see below) the packer gives no grant and reads no
 buffer. The test overwrites both buffers, so start MBIST only while ``CTRL.packer_enable`` is 0 and
 ``STATUS.packer_busy`` is 0.
 
@@ -564,7 +564,7 @@ March C-
      - r0
      - 256
 
-Up is address 0 to 255 and down is 255 to 0. One operation is issued per cycle, and both
+Up is address 0 to 255 and down is 255 to 0. One operation is started per cycle, and both
 operations of an address follow each other, so an element takes two cycles per address and the
 six elements take 2,560 cycles. The background bit (0 or 1) is replicated over the word. Every
 read is compared with the expected background.
@@ -646,7 +646,7 @@ starts when the core sees the run bit rise, that is, go from 0 to 1 after the co
 reset starts nothing: write 0 and then 1 to start again.
 
 The run is aborted when the core sees the run bit fall during the run. The TAP clears the run bit
-on ``trst_n`` and in Test-Logic-Reset, so both abort a run too. An abort issues no further command,
+on ``trst_n`` and in Test-Logic-Reset, so both abort a run too. An abort starts no further command,
 waits 8 cycles, lowers the enable of the group, waits 8 more cycles and, in the top group, 4 more
 before functional access returns. Both enables are low in the cycle before, of and after every
 change of ``A_BIST_EN``. An aborted run ends with ``running`` and ``done`` both 0.
