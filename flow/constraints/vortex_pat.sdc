@@ -1,0 +1,193 @@
+# Top-level constraints
+
+# Select the timing mode
+set timing_mode flow
+if {[info exists ::TIMING_MODE]} {
+  set timing_mode $::TIMING_MODE
+} elseif {[info exists ::env(TIMING_MODE)]} {
+  set timing_mode $::env(TIMING_MODE)
+}
+if {$timing_mode ni {flow func scan_shift scan_capture mbist}} {
+  error "vortex_pat.sdc: unknown timing mode '$timing_mode'"
+}
+
+# Clocks
+# In shift the tester drives all three clocks from one 25 MHz source, so they share a waveform and are timed together.
+if {$timing_mode eq "scan_shift"} {
+  set core_period 40.0
+  set apb_period 40.0
+  set tap_period 40.0
+} else {
+  set core_period 7.1428
+  set apb_period 20.0
+  set tap_period 50.0
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+create_clock -name tck -period $tap_period [get_ports tck]
+# Round 3% of each period up to 0.1 ps, as the specification states it (0.2143 ns for 7.1428 ns)
+foreach {clock period} [list core_clk $core_period pclk $apb_period tck $tap_period] {
+  set_clock_uncertainty -setup [expr {ceil(0.03 * $period * 1e4 - 1e-6) / 1e4}] [get_clocks $clock]
+  set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Hold the test controls of the mode
+# MBIST state is held on the controller's running register, since the TAP's run bit reaches it through a
+# synchronizer. Every path from that register is still timed in scan_capture.
+if {$timing_mode eq "func"} {
+  # Functional mode: test logic off
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: no shift
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: the MBIST controller is idle
+  set_case_analysis 0 [get_pins u_mbist/running*/Q]
+}
+if {$timing_mode eq "scan_shift"} {
+  # Shift mode: test logic on, scan_en left free so that both of its values are timed
+  set_case_analysis 1 [get_ports test_mode]
+}
+if {$timing_mode eq "scan_capture"} {
+  # Capture mode: test logic on
+  set_case_analysis 1 [get_ports test_mode]
+  # Capture mode: no shift
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$timing_mode eq "mbist"} {
+  # MBIST mode: test logic off
+  set_case_analysis 0 [get_ports test_mode]
+  # MBIST mode: no shift
+  set_case_analysis 0 [get_ports scan_en]
+  # MBIST mode: the controller runs March C- over its groups
+  set_case_analysis 1 [get_pins u_mbist/running*/Q]
+}
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drive and load the ports
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Count port delays from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival pclk]
+set tap_outside [at_mean_arrival tck]
+
+# Sample stream
+set sample_inputs [get_ports {smp_data[*] smp_valid smp_epoch}]
+set_input_delay {*}$core_outside -max 2.9 $sample_inputs
+set_input_delay {*}$core_outside -min 0.0 $sample_inputs
+set_output_delay {*}$core_outside -max 2.9 [get_ports smp_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports smp_ready]
+
+# AXI4-Stream master
+set_input_delay {*}$core_outside -max 3.2 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports m_axis_tready]
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$core_outside -max 3.2 $stream_outputs
+set_output_delay {*}$core_outside -min 0.0 $stream_outputs
+
+# APB3 slave
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay {*}$apb_outside -max 9.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$apb_outside -max 9.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# Test access port
+set_input_delay {*}$tap_outside -max [expr {0.4 * $tap_period}] [get_ports {tms tdi}]
+set_input_delay {*}$tap_outside -min 0.0 [get_ports {tms tdi}]
+set_output_delay {*}$tap_outside -max [expr {0.4 * $tap_period}] [get_ports tdo]
+set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
+
+# Scan chains
+# Each chain starts on the TAP's falling-edge flops and ends on a core flop beside the scan pins.
+set_input_delay {*}$tap_outside -max [expr {0.4 * $tap_period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$tap_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Test controls
+# scan_en and test_mode drive the channels' pins directly. Outside shift they get a tenth of the period, so that
+# they reach every channel within its 30% input budget.
+if {$timing_mode eq "scan_shift"} {
+  set test_control_outside [expr {0.4 * $core_period}]
+} else {
+  set test_control_outside [expr {0.1 * $core_period}]
+}
+set_input_delay {*}$core_outside -max $test_control_outside [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# Resets
+set reset_ports [list core_rst_n $core_period core_outside presetn $apb_period apb_outside trst_n $tap_period tap_outside]
+if {$timing_mode in {func mbist}} {
+  # The reset pins are asynchronous here. With test_mode at 0 each reaches only the synchronizer of its
+  # domain, and core_rst_n also each channel's own, so bound the spread within a period of the domain's
+  # clock and drop the removal check, which the synchronizers make unnecessary.
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/stage*/RESET_B]
+  # Asynchronous reset assertion, see above
+  set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/stage*/RESET_B]
+  # Asynchronous reset assertion into the channels, within their 30% input budget
+  set_max_delay -ignore_clock_latency [expr {0.3 * $core_period}] -to [get_pins {u_ch0/core_rst_n u_ch1/core_rst_n u_ch2/core_rst_n u_ch3/core_rst_n}]
+  # Asynchronous reset assertion into the channels, see above
+  set_false_path -hold -to [get_pins {u_ch0/core_rst_n u_ch1/core_rst_n u_ch2/core_rst_n u_ch3/core_rst_n}]
+  # Asynchronous reset assertion into the APB side
+  set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_pins u_apb_reset_sync/stage*/RESET_B]
+  # Asynchronous reset assertion into the APB side, see above
+  set_false_path -hold -from [get_ports presetn] -to [get_pins u_apb_reset_sync/stage*/RESET_B]
+  # Asynchronous reset assertion into the TAP
+  set_max_delay -ignore_clock_latency $tap_period -from [get_ports trst_n] -to [get_pins u_tap_reset_sync/stage*/RESET_B]
+  # Asynchronous reset assertion into the TAP, see above
+  set_false_path -hold -from [get_ports trst_n] -to [get_pins u_tap_reset_sync/stage*/RESET_B]
+} else {
+  # The test modes bypass the synchronizers, so the tester drives each reset pin in step with its clock. A
+  # tenth of the period outside lets core_rst_n reach every channel within its 30% input budget.
+  foreach {port period outside} $reset_ports {
+    set_input_delay {*}[set $outside] -max [expr {0.1 * $period}] [get_ports $port]
+    set_input_delay {*}[set $outside] -min 0.0 [get_ports $port]
+  }
+}
+
+# Clock domain crossings
+# Outside shift the three clocks are asynchronous. Each crossing is bounded by the shorter period of its two
+# clocks, which is the core clock's in every pair, so that a synchronizer sees every change within one cycle of
+# either clock and held data settles before the synchronized request or acknowledge that qualifies it. In shift
+# the clocks are timed together.
+if {$timing_mode ne "scan_shift"} {
+  set crossing $core_period
+
+  # APB request into the core's synchronizer
+  set_max_delay -ignore_clock_latency $crossing -from [get_clocks pclk] -to [get_pins u_apb_slave/u_core_sync/stage1_q*/D]
+  # APB request into the core's synchronizer, no hold check across the clocks
+  set_false_path -hold -from [get_clocks pclk] -to [get_pins u_apb_slave/u_core_sync/stage1_q*/D]
+  # Held APB request, loaded by the core two edges after its synchronizer first samples the request
+  set_max_delay -ignore_clock_latency $crossing -from [get_cells {u_apb_slave/hold_write_q* u_apb_slave/hold_addr_q* u_apb_slave/hold_wdata_q*}] -to [get_clocks core_clk]
+  # Held APB request, no hold check across the clocks
+  set_false_path -hold -from [get_cells {u_apb_slave/hold_write_q* u_apb_slave/hold_addr_q* u_apb_slave/hold_wdata_q*}] -to [get_clocks core_clk]
+
+  # Acknowledge and core reset state into the APB side's synchronizer
+  set_max_delay -ignore_clock_latency $crossing -from [get_clocks core_clk] -to [get_pins u_apb_slave/u_apb_sync/stage1_q*/D]
+  # Acknowledge and core reset state, no hold check across the clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_apb_slave/u_apb_sync/stage1_q*/D]
+  # Held read data, loaded into prdata two pclk edges after its synchronizer first samples the acknowledge
+  set_max_delay -ignore_clock_latency $crossing -from [get_cells u_apb_slave/hold_rdata_q*] -to [get_clocks pclk]
+  # Held read data, no hold check across the clocks
+  set_false_path -hold -from [get_cells u_apb_slave/hold_rdata_q*] -to [get_clocks pclk]
+
+  # TAP run bit into the MBIST controller's synchronizer
+  set_max_delay -ignore_clock_latency $crossing -from [get_clocks tck] -to [get_pins u_mbist/u_run_sync/stage1_q*/D]
+  # TAP run bit, no hold check across the clocks
+  set_false_path -hold -from [get_clocks tck] -to [get_pins u_mbist/u_run_sync/stage1_q*/D]
+  # MBIST status and core reset state into the TAP's synchronizer
+  set_max_delay -ignore_clock_latency $crossing -from [get_clocks core_clk] -to [get_pins u_tap/u_status_sync/stage1_q*/D]
+  # MBIST status and core reset state, no hold check across the clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tap/u_status_sync/stage1_q*/D]
+}

@@ -1,0 +1,80 @@
+# pat_channel flow settings
+
+export MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export BLOCK_LEFS :=
+export BLOCK_SLOW_LIBS :=
+export BLOCK_FAST_LIBS :=
+
+# synth
+export SYNTH_TOP := pat_channel
+export SYNTH_BLACKBOXES :=
+export SYNTH_BLACKBOX_PARAMETERS :=
+export SYNTH_ABC_SCRIPT := flow/scripts/abc.script
+export SYNTH_ABC_PERIOD_PS := 7142
+export SYNTH_ABC_DRIVER := sg13g2_buf_4
+export SYNTH_ABC_LOAD_FF := 6.0
+
+# floorplan
+# The core is sized from the scan netlist's cell area. Placement repair, the clock
+# tree and hold buffers add 15 to 20% on this kit, so 18% is allowed for them, and
+# 300 um2 for the eight lockup latches and their ties. An empty FLOORPLAN_CORE_SIZE
+# derives the core; at RTL freeze it holds the width and height.
+export FLOORPLAN_UTILIZATION := 0.56
+export FLOORPLAN_ASPECT := 1.5
+export FLOORPLAN_GROWTH := 0.18
+export FLOORPLAN_EXTRA_UM2 := 300
+export FLOORPLAN_CORE_SIZE :=
+export FLOORPLAN_MARGIN := 3.84 3.78
+
+# macros
+# The outer column's pins face the gap, where its read registers sit, and its
+# signals cross the phase model on Metal5.
+export MACROS_COLUMN_GAP := 60.0
+export MACROS_HALO := 6.0
+export MACROS_POCKET_DENSITY := 0.30
+
+# pins, groups listed from the south end
+export PINS_LAYER := Metal3
+export PINS_SIZE := 0.6 0.3
+export PINS_PITCH := 1.68
+export PINS_GROUP_GAP := 10.08
+export PINS_SOUTH_OFFSET := 20.16
+export PINS_GROUPS := smp_*,code_* core_clk,core_rst_n obs_* reg_* mbist_* scan_*,test_mode
+
+# pdn
+# Metal5 covers every fourth pair of the SRAMs' 2.81 um supply bars (11.24 um
+# apart), to leave most of Metal5 over the phase model to signals.
+export PDN_TM1_WIDTH := 2.2
+export PDN_TM1_PITCH := 75.6
+export PDN_TM1_OFFSET := 13.6
+export PDN_M5_WIDTH := 2.81
+export PDN_M5_PITCH := 44.96
+
+# global placement
+export GPL_DENSITY := 0.60
+export GPL_PORT_BUFFER := sg13g2_buf_4
+export GPL_ARGS := -routability_driven
+export GPL_WRAPPER_STRIP := 40.0
+
+# scan stitching after global placement
+export SCAN_STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS := 8
+export SCAN_PASS_HEIGHT := 30.0
+export SCAN_LOCKUP_CELL := sg13g2_dllrq_1
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_IN_PORT := scan_in[%d]
+export SCAN_OUT_PORT := scan_out[%d]
+
+# place
+export PLACE_MAX_UTILIZATION := 70
+export PLACE_REPAIR_TNS := 100
+export PLACE_SETUP_MARGIN := 0.0
+export PLACE_MAX_WIRE_LENGTH := 400
+export PLACE_BUDGET_UNITS := u_unwrap 5.7
+export PLACE_ROUTE_SKIP_FANOUT := 1000
+export PLACE_ROUTE_ITERATIONS := 50
+
+# routing layers, also read by the placement reports
+export ROUTE_SIGNAL_LAYERS := Metal2-Metal5
+export ROUTE_CLOCK_LAYERS := Metal2-Metal5
+export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05

@@ -1,0 +1,60 @@
+# Clock tree
+source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
+load_stage $build/6_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm $::env(CTS_CLOCK_PORT)]
+set clock_net [$clock_port getNet]
+
+# Find the early sinks: the macro clock pins and the read data registers behind A_DOUT
+set early_sinks {}
+foreach macro [macro_insts] {
+  set read_registers [get_cells -of_objects \
+    [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -flat]]
+  set insts [concat [list $macro] [lmap cell $read_registers {sta::sta_to_db_inst $cell}]]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $clock_net} {
+        lappend early_sinks $iterm
+      }
+    }
+  }
+}
+set early_sinks [lsort -unique $early_sinks]
+puts "cts: [llength $early_sinks] early sinks at [llength [macro_insts]] macros"
+if {[llength $early_sinks] == 0} {
+  error "cts: no macro clock pin on $::env(CTS_CLOCK_PORT)"
+}
+
+# Take them off the clock, so that the register tree is built without them
+foreach iterm $early_sinks {
+  $iterm disconnect
+}
+
+# Build the register tree
+set tree_args [list -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -repair_clock_nets]
+clock_tree_synthesis {*}$tree_args
+
+# Hang the early sinks on a branch of their own beside the clock port, which the next
+# session builds, because a second tree build in one session fails (CTS-0065)
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + round($::env(CTS_SRAM_ROOT_OFFSET) * $dbu)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set root_master [[ord::get_db] findMaster $::env(CTS_SRAM_ROOT_BUFFER)]
+set branch_root [odb::dbInst_create $block $root_master sram_clock_root]
+$branch_root setLocation $port_x $port_y
+$branch_root setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block sram_clock]
+$branch_net setSigType CLOCK
+[$branch_root findITerm A] connect $clock_net
+[$branch_root findITerm X] connect $branch_net
+foreach iterm $early_sinks {
+  $iterm connect $branch_net
+}
+write_db $build/7_cts_tree.odb

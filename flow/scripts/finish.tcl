@@ -1,0 +1,49 @@
+# Fill and final checks
+source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
+set ::clock_tree_built 1
+load_stage $build/9_route.odb
+set start [clock seconds]
+
+# Fill the empty sites with plain fill cells, since decap cells break M1.b here
+filler_placement $::env(FINISH_FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Check supplies, placement and antennas
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+set antenna_nets [check_antennas -report_file $build/10_final_antennas.rpt]
+if {![grt::have_detailed_route]} {
+  error "finish: the database has no detailed route"
+}
+
+# Extract at nominal RC and time both corners with it
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(FINISH_RCX_RULES)
+write_spef $build/10_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_final.spef
+}
+set_propagated_clock [all_clocks]
+set extracted [corner_figures]
+
+# Report the stage
+set markers [drt::detailed_route_num_drvs]
+set lines [concat [stage_figures] [list "extracted, nominal RC at both corners:"] $extracted [clock_figures] \
+  [list [format "%-22s %d" antenna_nets $antenna_nets] \
+    [format "%-22s %.0f" wire_length_um [signal_wire_length]] \
+    [format "%-22s %.0f" scan_in_nets_um [signal_wire_length SCD]] \
+    [format "%-22s %.0f" scan_enable_nets_um [signal_wire_length SCE]] \
+    [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]]] \
+  [list "macro clock advance over the driving registers (ns):"] [advance_lines [macro_advances]]]
+write_report $build/10_final.rpt $lines
+write_sram_report $build/10_final_sram.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $build/10_final_paths.rpt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $build/10_final_paths.rpt
+
+# Write the database, its DEF for streaming and the netlist
+write_db $build/10_final.odb
+write_def $build/10_final.def
+write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/10_final.v

@@ -1,0 +1,162 @@
+# Top scan segments by placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+set pass_height [expr {$::env(SCAN_PASS_HEIGHT) * $dbu}]
+
+source flow/scripts/scan_common.tcl
+
+# Trace a clock pin back to its port, counting inversions
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inverted 0
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $inverted]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    switch -glob $master {
+      sg13g2_inv_* { set inverted [expr {!$inverted}]; set input A }
+      sg13g2_buf_* { set input A }
+      sg13g2_*lgcp* { set input CLK }
+      default { break }
+    }
+    set net [[$driver findITerm $input] getNet]
+  }
+  error "cannot trace the clock of [$inst getName]"
+}
+
+# Collect the top's scan flops by clock tree and edge
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend domains [clock_domain $inst] [list $inst $x $y]
+  }
+}
+
+# Keep one core flop beside each scan output to end its chain, never one of a
+# synchronizer
+set final_flops {}
+set core_flops [dict get $domains [list $::env(SCAN_FINAL_CLOCK) 0]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set pin [[$block findBTerm [format $::env(SCAN_OUT_PORT) $chain]] getBBox]
+  set best -1
+  set best_distance {}
+  set index 0
+  foreach item $core_flops {
+    lassign $item inst x y
+    set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+    if {![string match *sync* [$inst getName]] && ![string match *stage1_q* [$inst getName]] \
+        && ($best_distance eq {} || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  lappend final_flops [lindex $core_flops $best 0]
+  set core_flops [lreplace $core_flops $best $best]
+}
+dict set domains [list $::env(SCAN_FINAL_CLOCK) 0] $core_flops
+
+# Share each clock tree's flops out over the segments in placement order, the
+# negative-edge TAP flops first, keeping the segments equal within one flop
+set segments [lrepeat $chain_count {}]
+set turn 0
+set flop_count 0
+foreach domain $::env(SCAN_DOMAIN_ORDER) {
+  lassign [split $domain :] clock edge
+  set key [list $clock [expr {$edge eq "fall"}]]
+  if {![dict exists $domains $key]} {
+    continue
+  }
+  set order [serpentine [dict get $domains $key] $pass_height]
+  dict unset domains $key
+  set count [llength $order]
+  incr flop_count $count
+  set start 0
+  for {set step 0} {$step < $chain_count} {incr step} {
+    set chain [expr {($turn + $step) % $chain_count}]
+    set length [expr {$count / $chain_count + ($step < $count % $chain_count ? 1 : 0)}]
+    lset segments $chain [concat [lindex $segments $chain] [lrange $order $start [expr {$start + $length - 1}]]]
+    incr start $length
+  }
+  set turn [expr {($turn + $count) % $chain_count}]
+}
+if {[dict size $domains] > 0} {
+  error "scan flops on clocks outside the domain order: [dict keys $domains]"
+}
+
+# Connect the segments
+set enable_net [port_load_net $::env(SCAN_ENABLE_PORT)]
+set map [open $build/scan_chains.txt w]
+set scan_lines {}
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $segments $chain]
+
+  # Walk the segment, with a lockup latch wherever the clock tree changes
+  set previous [port_load_net [format $::env(SCAN_IN_PORT) $chain]]
+  set previous_flop {}
+  foreach inst $order {
+    [$inst findITerm SCE] connect $enable_net
+    if {$previous_flop ne {} && [lindex [clock_domain $previous_flop] 0] ne [lindex [clock_domain $inst] 0]} {
+      set latch [add_lockup scan_lockup_top_${chain}_[incr lockups] $previous $previous_flop]
+      set previous [odb::dbNet_create $block [$latch getName]_q]
+      [$latch findITerm Q] connect $previous
+      puts $map "$chain [$latch getName]"
+    }
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    set previous_flop $inst
+    puts $map "$chain [$inst getName]"
+  }
+
+  # Leave through a lockup latch into the first channel
+  set entry [[$block findInst $::env(SCAN_FIRST_BLOCK)] findITerm [format $::env(SCAN_IN_PORT) $chain]]
+  $entry disconnect
+  set latch [add_lockup scan_lockup_exit_$chain $previous $previous_flop]
+  set exit_net [odb::dbNet_create $block [$latch getName]_q]
+  [$latch findITerm Q] connect $exit_net
+  $entry connect $exit_net
+  puts $map "$chain [$latch getName]"
+  foreach block_name $::env(SCAN_BLOCKS) {
+    puts $map "$chain $block_name"
+  }
+
+  # End on the core flop beside the scan output, fed by the last channel's lockup latch
+  set final [lindex $final_flops $chain]
+  set last_out [[$block findInst $::env(SCAN_LAST_BLOCK)] findITerm [format $::env(SCAN_OUT_PORT) $chain]]
+  set last_net [$last_out getNet]
+  if {$last_net eq "NULL"} {
+    set last_net [odb::dbNet_create $block scan_tail_$chain]
+    $last_out connect $last_net
+  }
+  [$final findITerm SCE] connect $enable_net
+  [$final findITerm SCD] connect $last_net
+  set output_net [port_drive_net [format $::env(SCAN_OUT_PORT) $chain]]
+  set final_q [[$final findITerm Q] getNet]
+  foreach iterm [$output_net getITerms] {
+    $iterm disconnect
+    $iterm connect $final_q
+  }
+  foreach bterm [$output_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $final_q
+  }
+  puts $map "$chain [$final getName]"
+  lappend scan_lines [format "%-22s %d top flops, then %s, ending on %s" chain_$chain [expr {[llength $order] + 1}] \
+    $::env(SCAN_BLOCKS) [$final getName]]
+}
+close $map
+lappend scan_lines [format "%-22s %d" scan_flops [expr {$flop_count + $chain_count}]]
+lappend scan_lines [format "%-22s %d" lockup_latches [expr {$lockups + $chain_count}]]

@@ -1,0 +1,88 @@
+# vortex_pat flow settings
+
+export MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+CHANNEL := build/pat_channel
+export BLOCK_LEFS := $(CHANNEL)/pat_channel.lef
+export BLOCK_SLOW_LIBS := $(CHANNEL)/pat_channel_slow.lib
+export BLOCK_FAST_LIBS := $(CHANNEL)/pat_channel_fast.lib
+BLOCK_VIEWS := block_views
+
+# synth
+export SYNTH_TOP := vortex_pat
+export SYNTH_BLACKBOXES := pat_channel
+export SYNTH_BLACKBOX_PARAMETERS := LAGS
+export SYNTH_ABC_SCRIPT := flow/scripts/abc.script
+export SYNTH_ABC_PERIOD_PS := 7142
+export SYNTH_ABC_DRIVER := sg13g2_buf_4
+export SYNTH_ABC_LOAD_FF := 6.0
+
+# floorplan
+export FLOORPLAN_BLOCK := pat_channel
+export FLOORPLAN_GROWTH := 0.18
+export FLOORPLAN_SPINE_DENSITY := 0.50
+export FLOORPLAN_SPINE_WIDTH :=
+export FLOORPLAN_CHANNEL_GAP := 29.40
+export FLOORPLAN_MARGIN := 30.24 30.24
+
+# macros
+export MACROS_HALO := 4.0
+export MACROS_SRAM_GAP := 60.0
+
+# pins
+export PINS_LAYER := Metal3
+export PINS_SOUTH_LAYER := Metal2
+export PINS_SIZE := 0.3 0.6
+export PINS_PITCH := 1.92
+export PINS_AXIS_PITCH := 0.84
+export PINS_GROUP_GAP := 9.6
+export PINS_SOUTH_OFFSET := 20.16
+export PINS_SOUTH_GROUPS := psel,penable,pwrite,paddr*,pwdata*,prdata*,pready,pslverr pclk,presetn tck,trst_n,tms,tdi,tdo core_clk,core_rst_n scan_*,test_mode
+
+# pdn
+export PDN_RING_WIDTH := 10.0
+export PDN_RING_SPACING := 5.0
+export PDN_RING_OFFSET := 4.0
+export PDN_TM1_WIDTH := 10.0
+export PDN_TM1_SPACING := 10.0
+export PDN_TM1_PITCH := 40.0
+export PDN_TM1_OFFSET := 10.0
+export PDN_TM2_WIDTH := 4.8
+export PDN_TM2_PITCH := 40.0
+export PDN_TM2_OFFSET := 20.0
+export PDN_M5_WIDTH := 2.81
+export PDN_M5_PITCH := 22.48
+export PDN_TAP_LENGTH := 20.0
+
+# global placement
+export GPL_DENSITY := 0.55
+export GPL_PORT_BUFFER := sg13g2_buf_4
+export GPL_ARGS := -routability_driven
+export GPL_WRAPPER_STRIP := 40.0
+
+# scan stitching after global placement
+export SCAN_STITCH_SCRIPT := flow/scripts/vortex_pat/scan_stitch.tcl
+export SCAN_CHAINS := 8
+export SCAN_PASS_HEIGHT := 30.0
+export SCAN_LOCKUP_CELL := sg13g2_dllrq_1
+export SCAN_ENABLE_PORT := scan_en
+export SCAN_IN_PORT := scan_in[%d]
+export SCAN_OUT_PORT := scan_out[%d]
+export SCAN_DOMAIN_ORDER := tck:fall tck:rise pclk:rise core_clk:rise
+export SCAN_FINAL_CLOCK := core_clk
+export SCAN_FIRST_BLOCK := u_ch0
+export SCAN_LAST_BLOCK := u_ch3
+export SCAN_BLOCKS := u_ch0 u_ch1 u_ch2 u_ch3
+
+# place
+export PLACE_MAX_UTILIZATION := 99
+export PLACE_REPAIR_TNS := 100
+export PLACE_SETUP_MARGIN := 0.0
+export PLACE_MAX_WIRE_LENGTH := 1500
+export PLACE_BUDGET_UNITS :=
+export PLACE_ROUTE_SKIP_FANOUT := 1000
+export PLACE_ROUTE_ITERATIONS := 10
+
+# routing layers, also read by the placement reports
+export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1
+export ROUTE_CLOCK_LAYERS := Metal2-TopMetal1
+export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5
