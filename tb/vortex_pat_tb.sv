@@ -5,7 +5,7 @@ module vortex_pat_tb;
   import pat_top_model_pkg::*;
 
   // Lag count of the design's channels, checked against the first record
-  localparam int LAGS = 16;
+  localparam int LAGS = 12;
   localparam int RECORD_WORDS = RECORD_HEADER_WORDS + LAGS;
 
   // Minimum reset lengths of the interface specification

@@ -1,7 +1,7 @@
 // Tracking channel partition
 
 module pat_channel #(
-  parameter int LAGS = 16
+  parameter int LAGS = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
