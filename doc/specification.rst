@@ -499,23 +499,24 @@ core area is then (A + 213,519) / 0.56, its width is sqrt(core area / 1.5) round
      - Current synthesis
    * - Cell area A (µm²)
      - 400,000
-     - 484,820 x 1.18 + 300 = 572,388
+     - 440,520 x 1.18 + 300 = 520,114
    * - Core area at 56% (µm²)
      - 1,095,600
-     - 1,403,400
+     - 1,310,058
    * - Core (µm)
      - 854.88 x 1,285.20
-     - 967.68 x 1,451.52
+     - 934.56 x 1,402.38
    * - Sites by rows
      - 1,781 by 340
-     - 2,016 by 384
+     - 1,947 by 371
    * - Outline (µm)
      - 862.56 x 1,292.76
-     - 975.36 x 1,459.08
+     - 942.24 x 1,409.94
 
-The current channel holds 25,600 logic cells (4,618 of them flops), well above the plan's 17,000,
-so its outline is 13% wider and taller than planned. Reducing ``LAGS`` is the means to bring it
-nearer to the plan, since no other sizing is allowed.
+At ``LAGS`` = 12, the value within 12 to 24 nearest the estimate, the channel holds 23,399
+logic cells (4,200 of them flops), well above the plan's 17,000, so its outline is 9% wider and
+taller than planned. The cell counts at each value of ``LAGS`` are in the run record of the
+LAGS decision.
 
 SRAM strips
 -----------

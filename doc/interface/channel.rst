@@ -51,7 +51,7 @@ scan_in        in    8     Scan chain inputs
 scan_out       out   8     Scan chain outputs, low until the chains are stitched
 ============== ===== ===== ============================================================
 
-``LAGS`` (default 16, accepted 12 to 24) is the only parameter. It sets the number of
+``LAGS`` (default 12, accepted 12 to 24) is the only parameter. It sets the number of
 waveform words in a record.
 
 Reset
@@ -325,7 +325,7 @@ Waveform read timing
 The header words follow word 0 in consecutive cycles. Each waveform word is read from the SRAM
 while the record is sent, one read at a time, so ``obs_valid`` is low for two cycles before every
 waveform word. It stays low longer while a dump write (``LAGS`` cycles after every epoch) or an
-MBIST run holds the SRAM. A record of ``LAGS`` = 16 therefore takes 53 cycles from word 0 to its
+MBIST run holds the SRAM. A record of ``LAGS`` = 12 therefore takes 41 cycles from word 0 to its
 last word when nothing competes.
 
 MBIST collar

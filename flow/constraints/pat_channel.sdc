@@ -28,6 +28,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold the test controls of the mode
 # MBIST state is held on registers, not on mbist_en, because the collar registers its enable first. Every
 # path from these two registers is still timed in scan_capture.
+if {$timing_mode eq "flow"} {
+  # Flow mode: test_mode is static in every sign-off mode, so hold it here too and keep the resizer from
+  # repairing its 150-pin net as a 7 ns path. scan_en stays free so that shift paths get hold repair.
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {$timing_mode eq "func"} {
   # Functional mode: test logic off
   set_case_analysis 0 [get_ports test_mode]

@@ -37,6 +37,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold the test controls of the mode
 # MBIST state is held on the controller's running register, since the TAP's run bit reaches it through a
 # synchronizer. Every path from that register is still timed in scan_capture.
+if {$timing_mode eq "flow"} {
+  # Flow mode: test_mode is static in every sign-off mode, so hold it here too and keep the resizer from
+  # treating its wide net, and its reset bypasses, as clocked paths. scan_en stays free for shift hold repair.
+  set_case_analysis 0 [get_ports test_mode]
+}
 if {$timing_mode eq "func"} {
   # Functional mode: test logic off
   set_case_analysis 0 [get_ports test_mode]

@@ -3,7 +3,7 @@
 Vortex-PAT is a four-channel GNSS-R phase-altimetry tracker for the reflectometry receiver of a
 small-satellite payload, built in IHP SG13G2 for a 140 MHz core clock. It follows four specular
 reflection points at once. Each one has its own channel, the hardened partition `pat_channel`,
-which correlates the 4-bit I/Q samples against the direct-signal code replica in 16 complex lags,
+which correlates the 4-bit I/Q samples against the direct-signal code replica in 12 complex lags (the parameter LAGS),
 extracts the carrier phase of the peak lag, unwraps it and filters it with a three-state Kalman
 filter. The top level `vortex_pat` places the channel four times around a spine with the sample
 input, four Gold-code generators, an APB3 register slave, an observable packer with two ping-pong
