@@ -94,3 +94,7 @@ tcl:
 	$(OPENROAD) $(TCL)
 
 include flow/checks.mk
+
+include flow/backend.mk
+
+include flow/ci.mk

@@ -121,7 +121,7 @@ module pat_apb_slave (
             pslverr     <= 1'b1;
             prdata      <= '0;
             apb_state_q <= APB_DONE;
-          end else if (ack_sync) begin
+          end else if (ack_sync && !test_mode) begin
             req_q       <= 1'b0;
             pready      <= 1'b1;
             prdata      <= hold_write_q ? '0 : hold_rdata_q;
@@ -198,8 +198,9 @@ module pat_apb_slave (
     end else begin
       bus_req <= 1'b0;
       case (core_state_q)
+        // Take no held data in test mode, where the synchronizer holds a scanned value
         CORE_IDLE: begin
-          if (req_sync && req_seen_low_q) begin
+          if (req_sync && req_seen_low_q && !test_mode) begin
             bus_req      <= 1'b1;
             bus_write    <= hold_write_q;
             bus_addr     <= hold_addr_q;
