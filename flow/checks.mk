@@ -37,9 +37,10 @@ TOP_DATA_OUTPUTS := m_axis_tdata prdata
 .PHONY: checks check-cells check-netlist-channel check-netlist-top
 .PHONY: check-scan check-scan-channel check-scan-top check-xprop check-xprop-channel check-xprop-top
 .PHONY: check-layout check-layout-channel check-layout-top check-flat-timing check-mbist
+.PHONY: check-tm2 check-tm2-grid check-clock-slew
 .PHONY: check-selftest
 
-checks: check-scan check-xprop check-layout check-flat-timing check-mbist
+checks: check-scan check-xprop check-layout check-flat-timing check-mbist check-tm2 check-clock-slew
 
 check-cells:
 	@mkdir -p $(CHECKS)/cells
@@ -60,7 +61,7 @@ check-netlist-top:
 	ODB=$(TOP_ODB) NETLIST=$(TOP_WORK)/netlist.v $(CHECK_OPENROAD) scripts/check_write_netlist.tcl
 	ODB=$(TOP_ODB) TRACE=$(TOP_WORK)/trace.txt $(CHECK_OPENROAD) scripts/check_scan_trace.tcl
 
-# 1. Scan shift through every chain, the channel alone and the whole die
+# Scan shift through every chain, the channel alone and the whole die
 check-scan: check-scan-channel check-scan-top
 
 check-scan-channel: check-cells check-netlist-channel
@@ -76,7 +77,7 @@ check-scan-top: check-cells check-netlist-channel check-netlist-top
 	  --netlist $(TOP_WORK)/netlist.v $(CHANNEL_WORK)/netlist.v --models $(CHECK_MODELS) \
 	  --out $(TOP_WORK)/scan --threads $(CHECK_THREADS)
 
-# 2. Four-state reset, capture and unload
+# Four-state reset, capture and unload
 check-xprop: check-xprop-channel check-xprop-top
 
 check-xprop-channel: check-cells check-netlist-channel
@@ -91,7 +92,7 @@ check-xprop-top: check-cells check-netlist-channel check-netlist-top
 	  --netlist $(TOP_WORK)/netlist.v $(CHANNEL_WORK)/netlist.v --models $(CHECK_FOUR_STATE_MODELS) \
 	  --data-outputs $(TOP_DATA_OUTPUTS) --out $(TOP_WORK)/xprop
 
-# 5. Layout figures of each level's database
+# Layout figures of each level's database
 check-layout: check-layout-channel check-layout-top
 
 check-layout-channel:
@@ -102,7 +103,7 @@ check-layout-top:
 	@test -n "$(TOP_ODB)" || { echo "checks: FAIL: no database of vortex_pat under build/vortex_pat"; exit 1; }
 	openroad -python -no_init -no_splash -exit scripts/check_layout.py --odb $(TOP_ODB) --level top
 
-# 3. Flat timing of both levels in every mode at both corners
+# Flat timing of both levels in every mode at both corners
 # Parasitics are each level's SPEF beside its database, and the clocks are propagated
 # once both databases are past the clock tree.
 stage_number = $(firstword $(subst _, ,$(notdir $(1))))
@@ -121,8 +122,53 @@ check-flat-timing: check-netlist-channel check-netlist-top
 	  --block-spef-slow "$(CHANNEL_SPEF_SLOW)" --block-spef-fast "$(CHANNEL_SPEF_FAST)" \
 	  $(CHECK_TREE_BUILT) --out $(TOP_WORK)/flat_timing --threads $(CHECK_THREADS)
 
-# 4. March C- on all 14 macros: the bench's MBIST run on both netlists
+# Run the bench's March C- on all 14 macros with both netlists
 check-mbist: check-cells check-netlist-channel check-netlist-top
 	$(CHECK_PYTHON) scripts/check_mbist.py --design designs/vortex_pat.json \
 	  --netlist $(TOP_WORK)/netlist.v $(CHANNEL_WORK)/netlist.v --models $(CHECK_MODELS) \
-	  --guard scripts/check_macro_guard.sv --out $(TOP_WORK)/mbist --threads $(CHECK_THREADS)
+	  --guard scripts/check_macro_guard.sv --tie-low scan_out --out $(TOP_WORK)/mbist --threads $(CHECK_THREADS)
+
+# TopMetal2 spacing on each level's GDS, and clock-tree slew where the constraints limit it
+latest_file = $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)) | head -n 1))
+CHANNEL_GDS ?= $(call latest_file,build/pat_channel/*.gds)
+TOP_GDS ?= $(call latest_file,build/vortex_pat/*.gds)
+
+check-tm2:
+	@test -n "$(CHANNEL_GDS)" || { echo "checks: FAIL: no GDS of pat_channel under build/pat_channel"; exit 1; }
+	$(PYTHON_EXE) scripts/check_tm2.py --layout $(CHANNEL_GDS) --top pat_channel --report $(CHANNEL_WORK)/tm2.lyrdb
+	@test -n "$(TOP_GDS)" || { echo "checks: FAIL: no GDS of vortex_pat under build/vortex_pat"; exit 1; }
+	$(PYTHON_EXE) scripts/check_tm2.py --layout $(TOP_GDS) --top vortex_pat --report $(TOP_WORK)/tm2.lyrdb
+
+# Measure the top's grid on a DEF of its latest database, before any GDS exists
+check-tm2-grid:
+	@test -n "$(TOP_ODB)" || { echo "checks: FAIL: no database of vortex_pat under build/vortex_pat"; exit 1; }
+	ODB=$(TOP_ODB) DEF=$(TOP_WORK)/grid.def $(CHECK_OPENROAD) scripts/check_write_def.tcl
+	$(PYTHON_EXE) scripts/check_tm2.py --layout $(TOP_WORK)/grid.def --top vortex_pat --tech $(KIT_LYT) \
+	  --map $(KIT_PLATFORM)/sg13g2.map --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) --report $(TOP_WORK)/tm2_grid.lyrdb
+
+CHECK_TYP_LIBS := $(KIT_TYP_LIB) $(foreach m,$(KIT_MACROS),$(call macro_lib,$(m),_typ_1p20V_25C.lib))
+CHANNEL_VIEWS := build/pat_channel/pat_channel
+
+check-clock-slew:
+	@test -n "$(CHANNEL_ODB)" || { echo "checks: FAIL: no database of pat_channel under build/pat_channel"; exit 1; }
+	$(CHECK_PYTHON) scripts/check_clock_slew.py --odb $(CHANNEL_ODB) --sdc flow/constraints/pat_channel.sdc \
+	  --slow-libs $(CHECK_SLOW_LIBS) --fast-libs $(CHECK_FAST_LIBS) --typ-libs $(CHECK_TYP_LIBS) \
+	  --spef-slow "$(CHANNEL_SPEF_SLOW)" --spef-fast "$(CHANNEL_SPEF_FAST)" --rc-tcl $(KIT_RC_TCL) \
+	  --out $(CHANNEL_WORK)/clock_slew --threads $(CHECK_THREADS)
+	@test -n "$(TOP_ODB)" || { echo "checks: FAIL: no database of vortex_pat under build/vortex_pat"; exit 1; }
+	$(CHECK_PYTHON) scripts/check_clock_slew.py --odb $(TOP_ODB) --sdc flow/constraints/vortex_pat.sdc \
+	  --slow-libs $(CHECK_SLOW_LIBS) $(CHANNEL_VIEWS)_slow.lib --fast-libs $(CHECK_FAST_LIBS) $(CHANNEL_VIEWS)_fast.lib \
+	  --typ-libs $(CHECK_TYP_LIBS) $(CHANNEL_VIEWS)_typ.lib \
+	  --spef-slow "$(TOP_SPEF_SLOW)" --spef-fast "$(TOP_SPEF_FAST)" --rc-tcl $(KIT_RC_TCL) \
+	  --out $(TOP_WORK)/clock_slew --threads $(CHECK_THREADS)
+
+# Every check once on a bad input, which must fail it
+KIT_MACRO_GUARD_MODELS := $(KIT_SRAM)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+check-selftest: check-cells
+	@test -n "$(CHANNEL_ODB)" -a -n "$(TOP_ODB)" || { echo "checks: FAIL: the self-test needs a database of each level"; exit 1; }
+	CHANNEL_ODB=$(CHANNEL_ODB) TOP_ODB=$(TOP_ODB) CHECK_THREADS=$(CHECK_THREADS) \
+	  CHECK_SLOW_LIBS="$(CHECK_SLOW_LIBS)" CHECK_FAST_LIBS="$(CHECK_FAST_LIBS)" CHECK_TYP_LIBS="$(CHECK_TYP_LIBS)" \
+	  KIT_MACRO_GUARD_MODELS="$(KIT_MACRO_GUARD_MODELS)" KIT_RC_TCL=$(KIT_RC_TCL) PYTHON_EXE=$(PYTHON_EXE) \
+	  bash scripts/check_selftest.sh

@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--spef-typ", default="")
     parser.add_argument("--rc-tcl", required=True)
     parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -69,7 +70,7 @@ def main():
         sys.exit(1)
     say(f"{args.odb}, constraints {' '.join(args.sdc)}")
 
-    jobs = [(mode, corner) for mode in args.modes for corner in CORNERS]
+    jobs = [(mode, corner) for mode in args.modes for corner in args.corners]
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
         for mode, corner, figures, error in pool.map(lambda job: run_session(args, *job), jobs):

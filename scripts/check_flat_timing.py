@@ -47,11 +47,11 @@ def run_session(args, mode, corner):
     if not match or match.group(1) != mode or match.group(2) != corner:
         return mode, corner, None, f"unparsed report {report}"
     figures = [float(value) for value in match.groups()[2:]]
-    warnings = [line for line in open(log) if line.startswith("Warning")]
+    warnings = sorted({line.strip() for line in open(log) if line.startswith("Warning")})
     errors = [line.rstrip() for line in open(log) if line.startswith("Error")]
     if errors:
         return mode, corner, None, f"sta reported {len(errors)} errors, first: {errors[0]}"
-    return mode, corner, (figures, len(warnings)), None
+    return mode, corner, (figures, warnings), None
 
 
 def main():
@@ -99,13 +99,15 @@ def main():
     order = {job: index for index, job in enumerate(jobs)}
     print(f"{'mode':14s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>10s} {'hold TNS':>11s}")
     worst_setup = worst_hold = None
+    seen_warnings = set()
     for mode, corner, figures, error in sorted(results, key=lambda item: order[(item[0], item[1])]):
         if error is not None:
             misses.append(f"{mode} {corner}: {error}")
             continue
         (setup_wns, setup_tns, hold_wns, hold_tns), warnings = figures
         print(f"{mode:14s} {corner:6s} {setup_wns:10.3f} {setup_tns:11.3f} {hold_wns:10.3f} {hold_tns:11.3f}"
-              + (f"   ({warnings} sta warnings)" if warnings else ""))
+              + (f"   ({len(warnings)} sta warnings)" if warnings else ""))
+        seen_warnings.update(warnings)
         worst_setup = setup_wns if worst_setup is None else min(worst_setup, setup_wns)
         worst_hold = hold_wns if worst_hold is None else min(worst_hold, hold_wns)
         if setup_wns < 0:
@@ -115,6 +117,8 @@ def main():
     if worst_setup is not None:
         print(f"FIGURE flat_setup_slack_ns {worst_setup:.3f}")
         print(f"FIGURE flat_hold_slack_ns {worst_hold:.3f}")
+    for warning in sorted(seen_warnings):
+        say(f"note: {warning}")
     say(f"worst paths in {args.out}/MODE_CORNER.rpt.setup and .hold")
     for miss in misses:
         say(f"FAIL: {miss}")

@@ -75,8 +75,8 @@ foreach block $blocks {
 
 # Report the worst paths and every slack
 set report $::env(REPORT)
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report.setup
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $report.hold
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 > $report.setup
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 3 > $report.hold
 set setup_wns [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold_wns [expr {1e9 * [sta::worst_slack_cmd min]}]
 set setup_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]

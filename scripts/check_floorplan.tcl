@@ -325,16 +325,19 @@ set crashed [catch {
   }
 
   # Check the utilization
-  # A placed database lacks the clock tree and repair buffers, which add up to a fifth of the cell area.
+  # A placed database lacks the clock tree and repair buffers, which add up to a fifth of the cell area, so only
+  # a final one is held to 56% within half a point.
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
   if {$level eq "pat_channel"} {
     if {$stage eq "final"} {
-      set low 54.0
+      set low 55.5
+      set high 56.5
     } else {
       set low 44.0
+      set high 58.0
     }
-    verdict utilization [expr {$utilization >= $low && $utilization <= 58.0}] \
-      [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), %.0f to 58 allowed" $utilization $cell_area $macro_area $low]
+    verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
+      [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), %.1f to %.1f allowed" $utilization $cell_area $macro_area $low $high]
     verdict settings/utilization [expr {[setting FLOORPLAN_UTILIZATION] ne "" && abs([setting FLOORPLAN_UTILIZATION] - 0.56) < 1e-6}] \
       "FLOORPLAN_UTILIZATION = '[setting FLOORPLAN_UTILIZATION]' (0.56 required)"
   } else {

@@ -122,7 +122,7 @@ proc scan_sinks {net parity} {
   return $sinks
 }
 
-# Check the enable of every scan flop
+# Trace an enable pin back to its port through buffers
 proc enable_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -146,6 +146,7 @@ proc enable_port {iterm} {
   return {}
 }
 
+# Count the scan flops and check their enables
 set errors 0
 set flop_total 0
 set plain_flops 0

@@ -20,7 +20,10 @@ def say(message):
 
 def main():
     parser = argparse.ArgumentParser(description="TopMetal2 spacing where a line is wide and runs alongside")
-    parser.add_argument("--layout", required=True, help="GDS or OASIS file")
+    parser.add_argument("--layout", required=True, help="GDS or OASIS file, or a DEF with --tech")
+    parser.add_argument("--tech", help="KLayout technology file whose LEF and DEF settings read a DEF")
+    parser.add_argument("--map", help="layer map of the DEF's layer names")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files for a DEF")
     parser.add_argument("--top", help="top cell, else the layout's only top cell")
     parser.add_argument("--layer", default="134/0", help="TopMetal2 drawing layer")
     parser.add_argument("--exclude", default="27/0", help="inductor layer, where the rule does not apply")
@@ -31,8 +34,20 @@ def main():
         say(f"FAIL: no layout {args.layout}")
         sys.exit(1)
     layout = db.Layout()
+    options = db.LoadLayoutOptions()
+    if args.layout.endswith(".def"):
+        if not args.tech or not args.map:
+            say("FAIL: a DEF needs --tech and --map")
+            sys.exit(1)
+        technology = db.Technology()
+        technology.load(args.tech)
+        options = technology.load_layout_options
+        options.lefdef_config.map_file = args.map
+        options.lefdef_config.lef_files = args.lef
+        options.lefdef_config.read_lef_with_def = False
+        say("note: measured on a DEF of the database, not on a streamed GDS")
     try:
-        layout.read(args.layout)
+        layout.read(args.layout, options)
     except RuntimeError as error:
         say(f"FAIL: cannot read {args.layout}: {error}")
         sys.exit(1)

@@ -32,7 +32,6 @@ def write_bench(path, top, ports, clocks, periods, resets, load_cycles, unload_c
         lines.append(f"  logic {width} {name};")
     lines += ["  logic functional;", "  logic shift_clk;", f"  logic [{chain_count - 1}:0] load_bits;", f"  {top} dut (.*);", ""]
 
-    # Clocks: each at its own period in functional mode, all from one shift clock in test mode
     lines += ["  // Run each clock at its own period, or all from the shift clock"]
     for clock, period in zip(clocks, periods):
         lines += [f"  logic {clock}_free;",
@@ -56,7 +55,7 @@ def write_bench(path, top, ports, clocks, periods, resets, load_cycles, unload_c
     for width, name in inputs:
         lines.append(f"    {name} = '0;")
 
-    # Phase 1: functional reset
+    # Reset in functional mode
     lines += ["", "    // Hold every reset, release it and watch the outputs"]
     lines += [f"    {reset} = 1'b{active};" for reset, active in resets]
     lines += [f"    #{RESET_SLOW_CYCLES * slowest:.4f};"]
@@ -67,7 +66,7 @@ def write_bench(path, top, ports, clocks, periods, resets, load_cycles, unload_c
               '      check_outputs("after_reset");',
               "    end"]
 
-    # Phase 2: load a pattern in test mode
+    # Load a pattern in test mode
     lines += ["", "    // Switch to test mode and load a random pattern",
               "    @(negedge shift_clk);",
               "    functional = 1'b0;",
@@ -86,7 +85,7 @@ def write_bench(path, top, ports, clocks, periods, resets, load_cycles, unload_c
               "      @(posedge shift_clk);",
               "    end"]
 
-    # Phase 3: capture on one clock cycle with known inputs
+    # Capture on one clock cycle with known inputs
     lines += ["", "    // Capture once, with random known inputs",
               f"    #{0.4 * shift:.3f};",
               "    scan_en = 1'b0;"]
@@ -102,7 +101,7 @@ def write_bench(path, top, ports, clocks, periods, resets, load_cycles, unload_c
               "    scan_en = 1'b1;",
               '    check_outputs("capture");']
 
-    # Phase 4: unload
+    # Unload
     lines += ["", "    // Unload and print every bit",
               f"    #{0.55 * shift:.3f};",
               f"    for (int cycle = 0; cycle < {unload_cycles}; cycle++) begin",

@@ -3,6 +3,15 @@
 
 set -uo pipefail
 export TMPDIR=/tmp
+
+# Drop what an enclosing make exported, so that each level's make starts from its own settings
+if [ -n "${MAKELEVEL:-}" ]; then
+  for name in $(sed -n 's/^export \([A-Z_][A-Z0-9_]*\).*/\1/p' Makefile flow/*.mk | sort -u) \
+      LEVEL BUILD THREADS OMP_NUM_THREADS MAKEFLAGS MFLAGS MAKELEVEL; do
+    [ "$name" = TMPDIR ] || unset "$name"
+  done
+fi
+
 threads=${CI_THREADS:-12}
 root=${CI_BUILD:-build}
 logs=$root/ci
@@ -74,7 +83,7 @@ flow_start=$SECONDS
 (
   make LEVEL=pat_channel BUILD="$root/pat_channel" THREADS="$flow_threads" \
     FLOW_SDC=flow/constraints/pat_channel.sdc global_place > "$logs/flow_pat_channel.log" 2>&1
-  echo $? > "$logs/flow_pat_channel.status"
+  echo "$? $((SECONDS - flow_start))" > "$logs/flow_pat_channel.status"
 ) &
 flow_job=$!
 
@@ -94,10 +103,10 @@ done
 
 # Wait for the channel's flow
 wait "$flow_job"
-flow_status=$(cat "$logs/flow_pat_channel.status" 2>/dev/null || echo 1)
+read -r flow_status flow_seconds < "$logs/flow_pat_channel.status" || flow_status=1
 if [ "$flow_status" = 0 ]; then
   passed=$((passed + 1))
-  echo "ci: flow/pat_channel passed in $((SECONDS - flow_start)) s"
+  echo "ci: flow/pat_channel passed in ${flow_seconds} s"
 else
   failed=$((failed + 1))
   missed+=(flow/pat_channel)
