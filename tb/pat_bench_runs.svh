@@ -1,11 +1,23 @@
 // Bench runs, included in vortex_pat_tb
 
+  // Read back from the waveform ring the entry of one lag of the last closed epoch
+  task automatic check_waveform_entry(input int k);
+    logic [63:0] entry;
+    int slot;
+    int address;
+    slot = (int'(model.channels[k].closed_in_session) + model.channels[k].ring_depth - 1) % model.channels[k].ring_depth;
+    address = slot * LAGS + int'(random_range(0, LAGS - 1));
+    mem_read(k, 2, 8'(address), entry);
+    check_value($sformatf("channel %0d waveform entry %0d", k, address), entry, {16'h0, model.channels[k].waveform[address]});
+  endtask
+
   // Per-epoch register checks while the refill loop keeps the rings ahead
   task automatic observe_epochs(input int first, input int last, input bit observe);
     for (int e = first; e <= last; e++) begin
       wait_epoch(0, e, QUIET_START);
       if (observe && e >= 1) begin
         check_observation(e % 4);
+        check_waveform_entry((e + 1) % 4);
         feed_model();
         apb_expect(TOP_EPOCH_COUNT, {16'h0, model.epoch_count}, 32'h0000_ffff, "EPOCH_COUNT");
       end
@@ -29,10 +41,11 @@
 
     step("programming four channels");
     physics_on = 1'b1;
-    start_tracking(6, 1.2, 2500, 19);
+    // Run past one turn of the waveform ring, which holds floor(256 / LAGS) epochs
+    start_tracking(6, 1.2, 2500, 256 / LAGS + 2);
     $display("FIGURE workload_start_ns %0.0f", $realtime);
     start_refill(6);
-    observe_epochs(0, 18, 1'b1);
+    observe_epochs(0, 256 / LAGS + 1, 1'b1);
     stop_refill();
     $display("FIGURE workload_end_ns %0.0f", $realtime);
 
@@ -47,7 +60,7 @@
     drain_records(1500);
     for (int k = 0; k < 4; k++) begin
       check_value($sformatf("channel %0d records dropped", k), scoreboard.dropped[k], 0);
-      if (scoreboard.matched[k] < 18) begin
+      if (scoreboard.matched[k] < 256 / LAGS + 1) begin
         fail($sformatf("channel %0d sent only %0d records", k, scoreboard.matched[k]));
       end
       ch_expect(k, CH_LOSS_COUNT, 32'h0000_ffff, "LOSS_COUNT");
@@ -73,7 +86,7 @@
     end
   endtask
 
-  // An APB read in the first pclk cycle after a core reset: PSLVERR with zero data, or the right value
+  // Read in the first pclk cycles after a core reset, which answer PSLVERR with zero data or the right value
   task automatic read_after_core_reset(input logic [11:0] address, input logic [31:0] expected);
     logic [31:0] data;
     bit error;
@@ -403,6 +416,10 @@
   // Back-pressure that fills both ping-pong buffers
 
   task automatic run_backpressure();
+    int early;
+    int late;
+    int position;
+    int unsigned drops;
     logic [31:0] data;
     watchdog_ns = 1.5e6;
     reset_all();
@@ -412,7 +429,7 @@
     end
     step("tracking with the stream held");
     u_sink.policy = 2;
-    start_tracking(6, 1.2, 2000, 32);
+    start_tracking(6, 1.2, 2000, 38);
     start_refill(6);
     wait_epoch(0, 7, QUIET_START);
     apb_expect(TOP_STATUS, 32'h100, 32'h0000_0101, "packer busy while held");
@@ -438,16 +455,28 @@
     apb_write(TOP_CTRL, 32'h1);
     u_sink.policy = 0;
 
-    // Grant a waiting record at points around the next record's capture, so the capture meets
-    // every phase of the waiting record: not started, header words, waveform words
-    step("grants swept across the record capture");
-    for (int attempt = 0; attempt < 8; attempt++) begin
+    // Grant a waiting record ever closer before the next record's capture. A late grant drops
+    // the waiting record, an early one lets it finish; searching for the boundary makes the
+    // capture meet the waiting record's header words, where the capture has to wait.
+    step("grants searched against the record capture");
+    early = 460;
+    late = 640;
+    for (int attempt = 0; attempt < 11; attempt++) begin
+      position = (attempt < 6) ? (early + late) / 2 : early - 3 + int'(random_range(0, 4));
+      drops = scoreboard.dropped[0];
       wait_epoch(0, 14 + 2 * attempt, 1300);
       apb_write(TOP_CTRL, 32'h0);
-      wait_epoch(0, 16 + 2 * attempt, 530 + 6 * attempt);
+      wait_epoch(0, 16 + 2 * attempt, position);
       apb_write(TOP_CTRL, 32'h1);
+      wait_epoch(0, 16 + 2 * attempt, 1250);
+      if (attempt < 6 && scoreboard.dropped[0] > drops) begin
+        late = position;
+      end else if (attempt < 6) begin
+        early = position;
+      end
     end
-    wait_epoch(0, 31, QUIET_START);
+    $display("grant boundary of channel 0 between epoch positions %0d and %0d", early, late);
+    wait_epoch(0, 37, QUIET_START);
     stop_refill();
     drain_records(1800);
 
@@ -520,17 +549,19 @@
     step("March C- on all macros");
     tap_mbist_run(1'b1);
     start = core_cycles;
+    // The waiting write keeps the entry of its MEM_CTRL write but stores the data of its grant
     for (int k = 0; k < 4; k++) begin
       while (core_cycles < start + 64'd2584 * k + 300) begin
         @(posedge core_clk);
       end
       patterns[k] = {next_random(), next_random()};
       ch_write(k, CH_MEM_ADDR, 32'h107);
-      ch_write(k, CH_MEM_CTRL, 32'h2);
+      ch_write(k, CH_MEM_CTRL, 32'h1);
       repeat (60) begin
         @(posedge core_clk);
       end
       apb_expect(channel_address(k, CH_MEM_CTRL), 32'h8000_0000, 32'hffff_ffff, "MEM_CTRL busy while MBIST holds the SRAM");
+      ch_write(k, CH_MEM_ADDR, 32'h009);
       ch_write(k, CH_MEM_DATA_LO, patterns[k][31:0]);
       ch_write(k, CH_MEM_DATA_HI, patterns[k][63:32]);
       apb_write(channel_address(k, CH_MEM_CTRL), 32'h1);
@@ -540,7 +571,9 @@
     for (int k = 0; k < 4; k++) begin
       apb_expect(channel_address(k, CH_MEM_CTRL), 32'h0, 32'hffff_ffff, "MEM_CTRL after MBIST released the SRAM");
       mem_read(k, 1, 8'h07, entry);
-      if (entry === patterns[k]) begin
+      check_value($sformatf("channel %0d entry written after MBIST released the SRAM", k), entry, patterns[k]);
+      mem_read(k, 0, 8'h09, entry);
+      if (entry[31:0] === patterns[k][31:0]) begin
         fail($sformatf("channel %0d carried out a MEM_CTRL write given while busy", k));
       end
     end
@@ -611,6 +644,44 @@
 
   // Navigation data sign flips
 
+  // Right after each epoch closes, set one channel's slip threshold from the wrapped difference
+  // that its unwrap is about to take: equal to its magnitude, or 1023 above it. The write lands
+  // before the unwrap, and the old threshold of 1024 and the new one both give no slip, so the
+  // record does not depend on that timing. The threshold returns to 1024 later in the epoch.
+  bit threshold_probe_on;
+  int threshold_probes;
+
+  task automatic threshold_probe_loop();
+    int unsigned seen;
+    int target;
+    int difference;
+    int magnitude;
+    logic [11:0] threshold;
+    target = 0;
+    seen = model.channels[0].records_made;
+    while (threshold_probe_on) begin
+      @(negedge core_clk);
+      feed_model();
+      if (model.channels[0].records_made == seen) begin
+        continue;
+      end
+      seen = model.channels[0].records_made;
+      difference = model.channels[target].last_difference;
+      magnitude = (difference < 0) ? -difference : difference;
+      if (model.channels[target].last_difference_valid && magnitude != 0 && magnitude <= 1024 &&
+          model.channels[target].slip_threshold == 12'd1024) begin
+        threshold = 12'((threshold_probes % 2 == 0) ? magnitude : magnitude + 1023);
+        apb_write(channel_address(target, CH_SLIP_THRESHOLD), {20'h0, threshold});
+        feed_model();
+        model.channels[target].write_register(CH_SLIP_THRESHOLD, {20'h0, threshold});
+        threshold_probes++;
+        wait_epoch(target, int'(model.channels[target].epoch_count) - 1, QUIET_START);
+        ch_write(target, CH_SLIP_THRESHOLD, 32'd1024);
+      end
+      target = (target + 1) % 4;
+    end
+  endtask
+
   task automatic run_dataflip();
     watchdog_ns = 1.5e6;
     reset_all();
@@ -626,9 +697,16 @@
     end
     start_tracking(6, 1.0, 2500, 12, -1, 70);
     start_refill(6);
+    threshold_probe_on = 1'b1;
+    threshold_probes = 0;
+    fork
+      threshold_probe_loop();
+    join_none
     observe_epochs(0, 11, 1'b0);
+    threshold_probe_on = 1'b0;
     stop_refill();
     drain_records(1500);
+    $display("dataflip: %0d slip thresholds set from the coming difference", threshold_probes);
     for (int k = 0; k < 4; k++) begin
       ch_expect(k, CH_STATUS, 32'h0000_002f, "STATUS");
       check_value($sformatf("channel %0d slips with data flips", k), model.channels[k].slips, 0);
@@ -739,11 +817,13 @@
     plans[3].mag_threshold = 32'h00ff_ffff;
     start_tracking(6, 1.2, 2500, 14, -1, 75);
 
-    // Give channel 1 the largest process noise, so its covariance and gains saturate
+    // Give channels 1 and 3 the largest process noise, so that covariance, gains and products
+    // saturate in both directions
     wait_epoch(1, 0, QUIET_START);
-    ch_write(1, CH_KF_Q0, 32'hffff_ffff);
     ch_write(1, CH_KF_Q1, 32'h7fff_ffff);
-    ch_write(1, CH_KF_Q2, 32'h7fff_0000);
+    ch_write(1, CH_KF_Q2, 32'h7fff_ffff);
+    ch_write(3, CH_KF_Q0, 32'hffff_ffff);
+    ch_write(3, CH_KF_Q2, 32'h7fff_0000);
     start_refill(6);
     fork
       observe_epochs(0, 13, 1'b0);

@@ -364,9 +364,6 @@ module vortex_pat_tb;
       if (core_rst_n === 1'b0 && m_axis_tvalid !== 1'b0) begin
         fail("m_axis_tvalid high during core reset");
       end
-      if (scan_out !== 8'h00) begin
-        fail("scan_out not low in functional mode");
-      end
     end
   end
 

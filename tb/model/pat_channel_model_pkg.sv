@@ -150,7 +150,6 @@ package pat_channel_model_pkg;
     int          lags;
     int          ring_depth;
 
-
     // Registers
     bit          enable;
     logic [2:0]  lag_spacing_m1;
@@ -228,8 +227,9 @@ package pat_channel_model_pkg;
     int unsigned slips;
     int unsigned slips_backward;
     int unsigned slips_through_zero;
+    int          last_difference;
+    bit          last_difference_valid;
     int unsigned weak_epochs;
-
 
     function new(input int channel_id, input int lag_count);
       id = channel_id;
@@ -249,6 +249,8 @@ package pat_channel_model_pkg;
       slips = 0;
       slips_backward = 0;
       slips_through_zero = 0;
+      last_difference = 0;
+      last_difference_valid = 1'b0;
       weak_epochs = 0;
       reset();
     endfunction
@@ -503,6 +505,7 @@ package pat_channel_model_pkg;
       // Unwrap
       weak_epoch = cordic_magnitude < mag_threshold[24:0];
       slip = 1'b0;
+      last_difference_valid = 1'b0;
       if (!weak_epoch) begin
         if (!unwrap_previous_valid) begin
           unwrap_phase = {{12{phase[11]}}, phase};
@@ -513,6 +516,8 @@ package pat_channel_model_pkg;
           signed_difference = difference[11] ? int'(difference) - 4096 : int'(difference);
           absolute = signed_difference < 0 ? -signed_difference : signed_difference;
           slip = absolute > int'(slip_threshold);
+          last_difference = signed_difference;
+          last_difference_valid = 1'b1;
           if (slip && signed_difference < 0) begin
             slips_backward++;
             if (phase >= unwrap_previous) begin
