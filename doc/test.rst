@@ -117,24 +117,29 @@ and is not kept in the repository.
      - State
    * - Top segment
      - 361 or 362 (2,895 scan flops in 8 parts), plus its lockup latches
-     - stitched in the top's placement, RTL not yet final
+     - stitched in the top's placement
    * - One channel segment
-     - 577 or 578 (4,618 scan flops in 8 bands), plus its lockup latch
-     - stitched in the channel's placement, RTL not yet final
+     - 525 (4,200 scan flops in 8 bands at ``LAGS`` = 12), plus its lockup latch
+     - stitched in the channel's placement, shift simulated
    * - Tail flop
      - 1
      - stitched in the top's placement
    * - Whole chain
-     - at most 362 + 4 x 578 + 1 = 2,675
-     - not yet simulated
+     - 2,462 or 2,463
+     - shift simulated on the placed netlists
 
-Two chains differ by at most one flop in each of their five segments, 5 flops in all, well within
-the target of 2% of a chain. At 40 ns a load of 2,675 cycles takes about 107 µs. The top has ten
+Two chains differ by at most one flop in each of their five segments, well within the target of
+2% of a chain (0.04% as simulated). At 40 ns a load of 2,463 cycles takes about 99 µs. The top has ten
 lockup latches at present: one at each of the eight exits to ``u_ch0`` and two where a segment
 changes clock tree.
 
-A simulation shifts a known sequence through every chain of the final netlist and checks it at
-``scan_out`` (not built yet).
+``make check-scan`` shifts a known sequence through every chain of a netlist and checks it at
+``scan_out``. It has run on the placed netlists of both levels, not yet on routed ones.
+``make check-xprop`` runs a four-state capture and unload and fails on any unknown bit.
+
+Six of the eight top chains begin on a falling-edge TAP flop, which shifts half a cycle ahead of
+the rest. Keep ``scan_en`` low through the falling edge of ``tck`` in the capture cycle, or that
+flop's captured bit is lost.
 
 Lockup latches
 --------------
@@ -244,4 +249,5 @@ over APB in the top's MBIST_STATUS register. An aborted run ends with ``running`
 0, and its fail bits are not meaningful.
 
 A March C- simulation of all 14 macros on the final netlist checks the controller, the collars and
-the wrappers together (not built yet).
+the wrappers together: ``make check-mbist`` runs the bench's MBIST run with the netlists in place
+of the RTL. It has run on the placed netlists, not yet on routed ones.

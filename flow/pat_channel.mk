@@ -30,6 +30,15 @@ export FLOORPLAN_MARGIN := 3.84 3.78
 # The outer column's pins face the gap, where its read registers sit, and its
 # signals cross the phase model on Metal5.
 export MACROS_COLUMN_GAP := 60.0
+# The global router's tiles are 7.2 um (15 Metal2 tracks) from the origin. A pin
+# edge 6 um into a tile leaves that tile mostly outside the macro.
+export MACROS_ROUTE_TILE := 7.2
+export MACROS_PIN_TILE_OFFSET := 6.0
+# The phase model stands 25 rows above the south edge, so that 87% of the
+# waveform buffer's pin edge, with the most wrapper cells, faces open logic and
+# the delay model keeps 21% of its own. The gap takes only the wrapper cells of
+# the pin edges that face it.
+export MACROS_INNER_SOUTH_ROWS := 25
 export MACROS_HALO := 6.0
 export MACROS_POCKET_DENSITY := 0.30
 
@@ -55,6 +64,7 @@ export GPL_DENSITY := 0.60
 export GPL_PORT_BUFFER := sg13g2_buf_4
 export GPL_ARGS := -routability_driven
 export GPL_WRAPPER_STRIP := 40.0
+export GPL_WRAPPER_FANOUT := 8
 
 # scan stitching after global placement
 export SCAN_STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
@@ -68,7 +78,9 @@ export SCAN_OUT_PORT := scan_out[%d]
 # place
 export PLACE_MAX_UTILIZATION := 70
 export PLACE_REPAIR_TNS := 100
-export PLACE_SETUP_MARGIN := 0.0
+# Repair aims 0.4 ns above zero slack, about what the deepest logic paths (the
+# Kalman engine's carry chain) lose to routed wires
+export PLACE_SETUP_MARGIN := 0.4
 export PLACE_MAX_WIRE_LENGTH := 400
 export PLACE_BUDGET_UNITS := u_unwrap 5.7
 export PLACE_ROUTE_SKIP_FANOUT := 1000

@@ -16,11 +16,38 @@ global_placement -density $::env(GPL_DENSITY) -timing_driven {*}$::env(GPL_ARGS)
 
 # Pull each SRAM wrapper's cells into a strip along its macro's west pin edge, so
 # that the read registers sit beside the read data pins (detailed placement
-# legalises them)
+# legalises them). Global placement leaves them bunched at heights of its own,
+# and every bit then runs along the pin edge, so each cell is put at the mean
+# height of the macro pins that it reaches through the wrapper's small nets.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip [expr {round($::env(GPL_WRAPPER_STRIP) * $dbu)}]
 set halo [expr {round($::env(MACROS_HALO) * $dbu)}]
+set fanout_limit $::env(GPL_WRAPPER_FANOUT)
+
+# Average a list of numbers
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Collect the wrapper cells on the small nets of a cell
+proc wrapper_neighbours {cell wrapper limit} {
+  set found {}
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $cell && [string match $wrapper/* [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
 foreach macro [$block getInsts] {
   if {![string match RM_* [[$macro getMaster] getName]]} {
     continue
@@ -28,19 +55,71 @@ foreach macro [$block getInsts] {
   set wrapper [file dirname [$macro getName]]
   set box [$macro getBBox]
   set east [expr {[$box xMin] - $halo}]
+
+  # Find the heights of the macro pins on each wrapper cell's nets
+  set heights [dict create]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $macro && [string match $wrapper/* [$cell getName]]} {
+        dict lappend heights $cell $pin_y
+      }
+    }
+  }
+  set direct [dict size $heights]
+
+  # Give the other wrapper cells, level by level, the heights of their placed
+  # neighbours
+  set wrapper_cells {}
+  foreach cell [$block getInsts] {
+    if {$cell ne $macro && [string match $wrapper/* [$cell getName]]} {
+      lappend wrapper_cells $cell
+    }
+  }
+  set levels 0
+  set added 1
+  while {$added > 0} {
+    set next [dict create]
+    foreach cell $wrapper_cells {
+      if {[dict exists $heights $cell]} {
+        continue
+      }
+      foreach neighbour [wrapper_neighbours $cell $wrapper $fanout_limit] {
+        if {[dict exists $heights $neighbour]} {
+          dict lappend next $cell [mean [dict get $heights $neighbour]]
+        }
+      }
+    }
+    set added [dict size $next]
+    set heights [dict merge $heights $next]
+    incr levels
+  }
+
+  # Move the cells into the strip
   set moved 0
   foreach cell [$block getInsts] {
     if {$cell eq $macro || ![string match $wrapper/* [$cell getName]] || [$cell isFixed]} {
       continue
     }
     lassign [$cell getLocation] x y
-    set width [[$cell getMaster] getWidth]
+    set master [$cell getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    if {[dict exists $heights $cell]} {
+      set y [expr {round([mean [dict get $heights $cell]] - $height / 2.0)}]
+    }
     set x [expr {min(max($x, $east - $strip), $east - $width)}]
-    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [[$cell getMaster] getHeight])}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
     $cell setLocation $x $y
     incr moved
   }
-  puts "strip $wrapper: $moved cells beside [$macro getName]"
+  puts "strip $wrapper: $moved cells beside [$macro getName], $direct on its pins, [expr {[dict size $heights] - $direct}] more in $levels levels"
 }
 estimate_parasitics -placement
 

@@ -45,12 +45,22 @@ set waveform_length [expr {[[$waveform getMaster] getWidth] / double($dbu)}]
 put_macro $delay_model $orientation $outer_x $core_lly
 put_macro $waveform $orientation $outer_x [expr {$core_ury - $waveform_length}]
 
-# Put the phase model one column gap west of it, centred on the height so that
-# both outer pin edges partly face open logic
-set inner_x [expr {$outer_x - $::env(MACROS_COLUMN_GAP) - $strip_width}]
+# Put the phase model at least one column gap west of it, a set number of rows
+# above the south edge (centred when none is set). Its pin edge is moved west
+# to lie near the east end of a global-route tile, because a tile that holds the
+# pins and lies almost wholly over the macro has no Metal2 to Metal4 capacity,
+# and every pin then overflows at its first edge.
+set tile $::env(MACROS_ROUTE_TILE)
+set pin_offset $::env(MACROS_PIN_TILE_OFFSET)
+set nominal_x [expr {$outer_x - $::env(MACROS_COLUMN_GAP) - $strip_width}]
+set inner_x [expr {$tile * floor(($nominal_x - $pin_offset) / $tile) + $pin_offset}]
 set phase_length [expr {[[$phase_model getMaster] getWidth] / double($dbu)}]
 set row_height 3.78
-set inner_y [expr {$core_lly + $row_height * round(($core_ury - $core_lly - $phase_length) / 2.0 / $row_height)}]
+if {$::env(MACROS_INNER_SOUTH_ROWS) eq ""} {
+  set inner_y [expr {$core_lly + $row_height * round(($core_ury - $core_lly - $phase_length) / 2.0 / $row_height)}]
+} else {
+  set inner_y [expr {$core_lly + $row_height * $::env(MACROS_INNER_SOUTH_ROWS)}]
+}
 put_macro $phase_model $orientation $inner_x $inner_y
 
 # Keep rows clear of the strips and their pin edges
@@ -63,6 +73,10 @@ set pocket_south [expr {$core_lly + [[$delay_model getMaster] getWidth] / double
 set pocket_north [expr {$core_ury - $waveform_length - $halo}]
 create_blockage -region [list [expr {$outer_x - $halo}] $pocket_south $core_urx $pocket_north] \
   -max_density $::env(MACROS_POCKET_DENSITY) -soft
+
+# Keep other logic out of the gap between the columns, which holds the outer
+# wrappers' cells (moved there after global placement) and their pin wiring
+create_blockage -region [list [expr {$inner_x + $strip_width}] $inner_y $outer_x [expr {$inner_y + $phase_length}]] -soft
 
 # Place a group of ports upward from a height
 proc place_group {patterns y pitch} {
@@ -114,6 +128,17 @@ foreach inst [list $delay_model $waveform $phase_model] {
   lappend lines [format "%-28s %-32s %s %.2f %.2f %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
     [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+foreach {name inst} [list delay_model $delay_model waveform $waveform] {
+  set box [$inst getBBox]
+  set low [expr {max([$box yMin] / double($dbu), $inner_y + $phase_length + $halo)}]
+  set high [expr {min([$box yMax] / double($dbu), $inner_y - $halo)}]
+  set open [expr {max(0.0, [$box yMax] / double($dbu) - $low) + max(0.0, $high - [$box yMin] / double($dbu))}]
+  lappend lines [format "%-22s %.0f%% of %s's pin edge" open_pin_edge [expr {100.0 * $open / ([$box getDY] / double($dbu))}] $name]
+}
+lappend lines [format "%-22s %.2f" column_gap_um [expr {$outer_x - $inner_x - $strip_width}]]
+foreach {name x} [list inner_pin_edge $inner_x outer_pin_edge $outer_x] {
+  lappend lines [format "%-22s %.2f (%.2f into its tile)" $name $x [expr {fmod($x, $tile)}]]
 }
 lappend lines [format "%-22s %d" ports [llength [$block getBTerms]]]
 lappend lines [format "%-22s %.2f" pins_top_um [expr {$y - $gap - $pitch}]]

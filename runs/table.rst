@@ -1,0 +1,166 @@
+=========
+Run table
+=========
+
+Every run of the channel that decided something. Slack is setup at the slow corner with 5% OCV
+and ideal clocks. For runs that stop at placement (``make place``) it is read with the
+parasitics of the global route that estimates congestion, and the overflow is that route's.
+Hold is not judged before the clock tree is built, and DRC is counted only after detailed
+routing. Cell area leaves out the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow / edges
+     - DRC count
+     - cell area (um2)
+     - note
+   * - 1
+     - synthesis
+     - not timed
+     - not timed
+     - not judged
+     - not routed
+     - not run
+     - not recorded
+     - LAGS set to 12 (run 01)
+   * - 2
+     - place
+     - -0.85
+     - not recorded
+     - not judged
+     - 8234 / 3750
+     - not run
+     - not recorded
+     - LAGS = 16, first placement (run 02)
+   * - 3
+     - place
+     - -0.90
+     - not recorded
+     - not judged
+     - 5548 / 2632
+     - not run
+     - not recorded
+     - LAGS = 16, routability placement, pocket blockage, wire length 400 um
+   * - 5
+     - place
+     - -0.76
+     - not recorded
+     - not judged
+     - 5183 / 2476
+     - not run
+     - not recorded
+     - LAGS = 16, 60 um gap, sparser Metal5 straps
+   * - 9
+     - place
+     - -6.90
+     - not recorded
+     - not judged
+     - 4332 / 2634
+     - not run
+     - not recorded
+     - LAGS = 16, 80 um gap, rejected
+   * - 10
+     - place
+     - -2.76
+     - not recorded
+     - not judged
+     - 2338 / 1823
+     - not run
+     - not recorded
+     - LAGS = 16, wrapper cells pulled to the pin edges, kept
+   * - 11
+     - place
+     - -2.72
+     - not recorded
+     - not judged
+     - 1753 / 1388
+     - not run
+     - not recorded
+     - LAGS = 16, wire length 1500 um, rejected (placed -0.55)
+   * - LAGS = 12 base
+     - place
+     - -3.761
+     - -103.0
+     - not judged
+     - 2809 / 1825
+     - not run
+     - 478,455
+     - first placement at LAGS = 12 (run 12)
+   * - 12
+     - place
+     - -4.720
+     - -133.3
+     - not judged
+     - 2641 / 1846
+     - not run
+     - 479,972
+     - phase model pin edge 6 um into a router tile, wrapper cells at their pins' heights
+   * - 13
+     - place
+     - -3.559
+     - -105.7
+     - not judged
+     - 2926 / 1817
+     - not run
+     - 478,448
+     - tile-aligned pin edge alone
+   * - 14
+     - place
+     - -0.676
+     - -30.8
+     - not judged
+     - 118 / 105
+     - not run
+     - 481,172
+     - soft blockage over the column gap, phase model 25 rows up (run 14), kept
+   * - 15
+     - place
+     - -2.416
+     - -118.0
+     - not judged
+     - 147 / 124
+     - not run
+     - 484,980
+     - soft blockage, centred phase model, 83 um gap, rejected
+   * - 16
+     - place
+     - -0.542
+     - -32.0
+     - not judged
+     - 4 / 4
+     - not run
+     - 481,965
+     - every wrapper level set at its pins' heights (run 16), kept
+   * - 17
+     - place
+     - -0.696
+     - -16.8
+     - not judged
+     - 5 / 5
+     - not run
+     - 482,478
+     - setup margin 0.4 ns in placement repair (run 17), kept; core_clk worst -0.33
+   * - 18
+     - place
+     - -0.619
+     - -14.3
+     - not judged
+     - 12 / 12
+     - not run
+     - 483,875
+     - and slew and load margins in repair_design, not kept
+   * - 19
+     - place
+     - -0.542
+     - -30.6
+     - not judged
+     - 8 / 8
+     - not run
+     - 483,351
+     - slew and load margins alone, not kept

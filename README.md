@@ -3,36 +3,42 @@
 Vortex-PAT is a four-channel GNSS-R phase-altimetry tracker for the reflectometry receiver of a
 small-satellite payload, built in IHP SG13G2 for a 140 MHz core clock. It follows four specular
 reflection points at once. Each one has its own channel, the hardened partition `pat_channel`,
-which correlates the 4-bit I/Q samples against the direct-signal code replica in 12 complex lags (the parameter LAGS),
-extracts the carrier phase of the peak lag, unwraps it and filters it with a three-state Kalman
-filter. The top level `vortex_pat` places the channel four times around a spine with the sample
-input, four Gold-code generators, an APB3 register slave, an observable packer with two ping-pong
-buffers and a 64-bit AXI4-Stream output, the MBIST controller and an IEEE 1149.1 TAP. The design
-holds about 79,000 cells and 14 SRAM macros.
+which correlates the 4-bit I/Q samples against the direct-signal code replica in 12 complex lags
+(the sizing parameter `LAGS`), extracts the carrier phase of the peak lag, unwraps it and filters
+it with a three-state Kalman filter. The top level `vortex_pat` places the channel four times
+around a spine with the sample input, four Gold-code generators, an APB3 register slave, an
+observable packer with two ping-pong buffers and a 64-bit AXI4-Stream output, the MBIST
+controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
-Layout picture: none yet, because no level has been routed.
+![pat_channel after detailed placement](runs/pat_channel_place.png)
 
-The design is **not signed off**.
+The picture is the channel after detailed placement (ports on the west edge, the three SRAM
+strips on the east edge). `runs/vortex_pat_place.png` shows the top's first placement.
+
+The design is **not signed off**. Both levels are placed; neither is routed yet.
 
 ## Targets
 
-Timing targets hold at the slow corner (1.08 V, 125 °C) with on-chip variation, and hold also at
-the fast corner.
+Figures come from commit FIGURES_COMMIT and the runs named. Timing holds at the slow corner
+(1.08 V, 125 °C) with 5% OCV and the clock uncertainty; hold also at the fast corner.
 
-| Target | Goal | Measured |
-|---|---|---|
-| Throughput (`FIGURE samples_per_cycle` of the workload run) | at least 1.0 sample per cycle | not measured yet |
-| Core clock | 7.1428 ns (140 MHz) in `func`, `scan_capture` and `mbist` | not measured yet |
-| Setup and hold | closed in every mode at both corners | not measured yet |
-| Utilization of each channel partition | 56%, fixing the outline at RTL freeze | not measured yet (52.9% at placement, before the clock tree and repair) |
-| Routing channels between partitions | at most 30 µm wide | 29.4 µm in the floorplan |
-| Synthesized cells | at most 1.5 times the planned 34,000 (channel) and 22,000 (top) | 27,344 and 15,858 in the flow's synthesis, RTL not frozen |
-| Scan chain lengths | within 2% of one another | 2,670 to 2,675 flops as stitched in placement (0.2%), not yet simulated |
-| Scan nets | under 8% of each partition's routed wirelength | not measured yet |
-| Hold buffers | under 10% of cell area | not measured yet |
-| Static IR drop | 2% per rail at 1.25 times the workload's power (0.8% per level at the workload) | not measured yet |
-| March C- on all 14 macros | passes in simulation of the final netlist | not measured yet |
-| Four-state capture and unload | no unknown bit | not measured yet |
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 1.0 sample per cycle | 1.0 (`FIGURE samples_per_cycle`) | bench, workload run |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.7% / 99.0%; 27 of 30 and 18 of 20 (top), both bars (channel) | runs/03_bench.rst |
+| Channel placed setup slack | WNS no worse than -0.36 ns | CHANNEL_PLACE_WNS | CHANNEL_PLACE_RUN |
+| Unwrap logic | within 5.7 ns | UNWRAP_ARRIVAL | CHANNEL_PLACE_RUN |
+| Setup and hold after the clock tree | closed in every mode at both corners | CTS_FIGURES | CTS_RUN |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | SRAM_ADVANCE | CTS_RUN |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,002 at LAGS = 12 (nearest in 12 to 24); top 15,858 | runs/01_lags.rst |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | CHANNEL_UTIL | CHANNEL_PLACE_RUN |
+| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
+| Chain lengths | within 2% of one another | 2,462 to 2,463 flops (0.04%), shift simulated on placed netlists | `make check-scan` |
+| Scan nets | under 8% of each partition's routed wirelength | 10.4% estimated before routing (open) | `make check-layout` |
+| Hold buffers | under 10% of cell area | HOLD_FIGURE | CTS_RUN |
+| Static IR drop | 2% per rail at 1.25 times the workload's power | not measured yet | |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on the placed netlists; no final netlist yet | `make check-mbist` |
+| Four-state capture and unload | no unknown bit | none on the placed netlists; no final netlist yet | `make check-xprop` |
 
 ## Documents
 
@@ -49,50 +55,63 @@ The documents are reStructuredText in `doc/`:
 - *Vortex-PAT test description* (`doc/test.rst`): scan chains, TAP operations and the MBIST
   sequence.
 
-`python3 -m docutils doc/specification.rst spec.html` renders a document.
+`runs/` holds the run table (`runs/table.rst`), one record for each run that decided something
+and the layout pictures.
 
 ## Building and testing
 
-Run the continuous-integration test from the repository's root:
+The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
 It compares the locked limits, checks the design and the testbench of both levels with
-`signoff`, runs the mutants, takes the channel through global placement with its early sign-off
-and floorplan checks, and synthesizes the top. `make LEVEL=pat_channel place` runs the channel's
-flow stage by stage, and build output goes to `build/<level>/`.
+`signoff`, draws the mutants, takes the channel through global placement, runs `signoff --early`
+on both levels and holds the placed channel to its floorplan and scan targets
+(`scripts/check_floorplan.tcl`, with a bad case that must fail). It ends with a line
+`N passed, N failed`.
+
+`make LEVEL=pat_channel place` runs the channel's flow stage by stage (synthesis, floorplan,
+macros and pins, power grid, global placement with scan stitching, placement) into
+`build/pat_channel/`; each stage is redone only when the content of its inputs changes.
+`make LEVEL=vortex_pat place` builds the channel's abstract and places the top. The stages after
+placement (clock tree, routing, views) are in `flow/backend.mk`, and the project's own checks
+(`make checks`, `make check-selftest`) in `flow/checks.mk`. `build/` may be a link to a folder
+elsewhere; nothing in it is kept in the repository.
 
 ## Tools
 
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/pat_channel.toml` and
-  `signoff/vortex_pat.toml`
+  `signoff/vortex_pat.toml`; only its SIGNOFF PASS signs a level off
 - Yosys with its built-in `read_slang`, for synthesis
 - OpenROAD and OpenSTA, for the flow and timing
-- Verilator and Icarus Verilog, for the testbench and the four-state simulation
-- KLayout with its Python module (`$PYTHON_EXE`), for layout pictures and streaming
+- Verilator and Icarus Verilog, for the testbench, the netlist simulations and the four-state
+  check
+- KLayout with its Python module (`$PYTHON_EXE`), for streaming, pictures and the TopMetal2 check
 - Python 3 with docutils, for the scripts and the documents
 - the IHP SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros, and the flow platform
   files under `$FLOW_HOME/platforms/ihp-sg13g2`
 
 ## Status
 
-The open items of both levels, each with its figure or cause, stand in `signoff/pending`. In
-short:
+Every open item of both levels stands in `signoff/pending` with its figure or cause.
 
 Closed:
 
-- the specification with the floorplan, clocking and budget derivations, the interface, the
-  design review table, the integration notes and the test description, in their first version
+- the specification, interface, design review, integration notes and test description
+- the RTL of both levels at full size, with `LAGS` set to 12 from the cell count
+- the reference model and the bench: every run passes, with coverage and both mutant bars met
+- constraints of both levels in the four modes, with `signoff --early` passing
+- the channel placed on its designed floorplan within the timing target, with eight balanced
+  chains and lockup latches stitched by placement
+- the top placed on its floorplan from the channel's placed abstract
 
 Open:
 
-- the RTL of both levels, which most bench runs do not pass yet
-- the outline, which is fixed at RTL freeze from the measured cell area. The current channel is
-  larger than planned (25,600 logic cells against 17,000), and `LAGS` is the means to size it
-- the clock tree, routing and sign-off of both levels, and the hand-off views (GDS, routed LEF,
-  Liberty, netlist, SPEF)
-- the shift simulation through every chain and the four-state capture simulation
-- the power runs of the workload and of MBIST, which replace the power estimate of the
-  specification. By that estimate the grouped MBIST draws about as much as the workload
+- routing, GDS and the whole `signoff run` of both levels; the channel's global-route
+  congestion and slack are being closed (runs 12 to 16 in `runs/`)
+- the top's timing and congestion at placement
+- the power and IR runs, the scan wire share after routing, and the netlist simulations on final
+  netlists
+- RTL freeze and the frozen outline, which follow the first full pass
