@@ -526,9 +526,12 @@ from the spine. ``u_ch2`` (NE) is placed as built. ``u_ch3`` (SE) is mirrored ab
 ``u_ch1`` (NW) about the spine, and ``u_ch0`` (SW) about both.
 
 The three macros stand upright (R270) as two columns, with their pin edges facing west toward the
-logic. The 256x64 phase model forms the inner column, centred on the height. The 256x32 delay
-model and the 256x48 waveform buffer share the outer column, which is flush with the east edge,
-the delay model at the south end and the waveform buffer at the north end.
+logic. The 256x64 phase model forms the inner column, which starts 25 rows (94.5 µm) above the
+south edge of the core. The 256x32 delay model and the 256x48 waveform buffer share the outer
+column, which is flush with the east edge, the delay model at the south end and the waveform
+buffer at the north end. A soft placement blockage keeps other logic out of the gap between the
+columns, which holds only the outer macros' wrapper cells. Without it, global placement filled
+the gap and its wiring spilled onto the blocked layers over both columns.
 
 .. list-table:: Strip widths
    :header-rows: 1
@@ -538,18 +541,18 @@ the delay model at the south end and the waveform buffer at the north end.
    * - Outer column (256x32 and 256x48)
      - 118.78
    * - Gap for the outer column's pin access
-     - 40
+     - 61.24
    * - Inner column (256x64)
      - 118.78
    * - Halo toward the logic
      - 6
    * - Total
-     - 283.56
+     - 304.80
 
-The logic then has the rest of the width over the full height, 571 µm in the plan and 684 µm in
-the current synthesis. The outer column holds 416.64 + 596.48 = 1,013.1 µm of macros and the inner
-one 784.48 µm, so the outer pin edges face open logic beyond both ends of the inner column, over
-250 µm at each end in the plan and 334 µm in the current synthesis.
+The logic then has the rest of the width over the full height, 630 µm in the current synthesis.
+The outer column holds 416.64 + 596.48 = 1,013.1 µm of macros and the inner one 784.48 µm. The
+waveform buffer's pin edge faces open logic for 523 µm north of the inner column, and the delay
+model's for 94.5 µm south of it (21% of its edge).
 
 The macros obstruct Metal1 to Metal4, so signals to the outer column cross the inner one on Metal5.
 They are about 170 nets for the 256x48 and 120 for the 256x32. The Metal5 straps over the inner
