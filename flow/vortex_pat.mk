@@ -58,6 +58,7 @@ export GPL_DENSITY := 0.55
 export GPL_PORT_BUFFER := sg13g2_buf_4
 export GPL_ARGS := -routability_driven
 export GPL_WRAPPER_STRIP := 40.0
+export GPL_WRAPPER_FANOUT := 8
 
 # scan stitching after global placement
 export SCAN_STITCH_SCRIPT := flow/scripts/vortex_pat/scan_stitch.tcl

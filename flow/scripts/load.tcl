@@ -134,22 +134,31 @@ proc unit_slacks {} {
   return $lines
 }
 
-# Worst path through a unit's cells against its logic budget
+# Worst path into a unit's registers against its logic budget
 proc report_unit_path {unit budget file} {
-  set cells [get_cells -quiet $unit/*]
-  if {[llength $cells] == 0} {
-    error "no cells in unit $unit"
+  set ends [get_pins -quiet $unit/*/D]
+  if {[llength $ends] == 0} {
+    error "no register data pins in unit $unit"
   }
-  report_checks -path_delay max -through $cells -fields {slew cap fanout} -digits 3 > $file
+
+  # Time the worst data path into the unit's registers; the budget is for its logic, so the
+  # launching flop's clock-to-output is taken off the arrival
+  report_checks -path_delay max -to $ends -fields {slew cap fanout} -digits 3 > $file
   set text [exec cat $file]
   if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival]} {
-    error "no path through $unit"
+    error "no path into $unit"
   }
-  set margin [expr {$budget - $arrival}]
+  if {![regexp {\s(-?[0-9.]+) [v^] \S+/Q \(} $text -> launch]} {
+    error "no launching flop output in the path into $unit"
+  }
+  set logic [expr {$arrival - $launch}]
+  set margin [expr {$budget - $logic}]
+  set line [format "%s: logic %.3f ns (arrival %.3f ns less clock-to-output %.3f ns) against a budget of %.3f ns, margin %.3f ns" \
+    $unit $logic $arrival $launch $budget $margin]
   set handle [open $file a]
-  puts $handle [format "%s: data arrival %.3f ns against a budget of %.3f ns, margin %.3f ns" $unit $arrival $budget $margin]
+  puts $handle $line
   close $handle
-  puts [format "%s: data arrival %.3f ns against a budget of %.3f ns, margin %.3f ns" $unit $arrival $budget $margin]
+  puts $line
 }
 
 # Sum the overflow in a global-route congestion report
