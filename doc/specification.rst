@@ -499,22 +499,22 @@ core area is then (A + 213,519) / 0.56, its width is sqrt(core area / 1.5) round
      - Current synthesis
    * - Cell area A (µm²)
      - 400,000
-     - 440,520 x 1.18 + 300 = 520,114
+     - 441,614 x 1.18 + 300 = 521,405
    * - Core area at 56% (µm²)
      - 1,095,600
-     - 1,310,058
+     - 1,312,363
    * - Core (µm)
      - 854.88 x 1,285.20
-     - 934.56 x 1,402.38
+     - 935.52 x 1,406.16
    * - Sites by rows
      - 1,781 by 340
-     - 1,947 by 371
+     - 1,949 by 372
    * - Outline (µm)
      - 862.56 x 1,292.76
-     - 942.24 x 1,409.94
+     - 943.20 x 1,413.72
 
-At ``LAGS`` = 12, the value within 12 to 24 nearest the estimate, the channel holds 23,399
-logic cells (4,200 of them flops), well above the plan's 17,000, so its outline is 9% wider and
+At ``LAGS`` = 12, the value within 12 to 24 nearest the estimate, the channel holds 23,304
+logic cells (4,236 of them flops), well above the plan's 17,000, so its outline is 9% wider and
 taller than planned. The cell counts at each value of ``LAGS`` are in the run record of the
 LAGS decision.
 
@@ -541,13 +541,13 @@ the gap and its wiring spilled onto the blocked layers over both columns.
    * - Outer column (256x32 and 256x48)
      - 118.78
    * - Gap for the outer column's pin access
-     - 61.24
+     - 62.20
    * - Inner column (256x64)
      - 118.78
    * - Halo toward the logic
      - 6
    * - Total
-     - 304.80
+     - 305.76
 
 The logic then has the rest of the width over the full height, 630 µm in the current synthesis.
 The outer column holds 416.64 + 596.48 = 1,013.1 µm of macros and the inner one 784.48 µm. The

@@ -10,6 +10,7 @@ export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 100
+export CTS_NDR ?= none
 export CTS_SRAM_ROOT_BUFFER ?= sg13g2_buf_8
 export CTS_SRAM_ROOT_OFFSET ?= 20.0
 export CTS_SRAM_DELAY_CELL ?= sg13g2_buf_2
@@ -24,10 +25,12 @@ export CTS_MAX_UTILIZATION ?= 70
 
 .PHONY: cts
 
+# Build the SRAM branch in a second session, because a second tree build in one session fails (CTS-0065)
 cts: place
 	@$(STAGE) $(LEVEL)/cts $(BUILD)/7_cts.odb "$(call settings,CTS)" \
-	  $(BUILD)/6_place.odb flow/scripts/cts.tcl $(BACKEND_TCL) -- \
-	  $(BACKEND_OPENROAD) -log $(BUILD)/7_cts.log flow/scripts/cts.tcl
+	  $(BUILD)/6_place.odb flow/scripts/cts.tcl flow/scripts/cts_sram.tcl $(BACKEND_TCL) -- \
+	  sh -c '$(BACKEND_OPENROAD) -log $(BUILD)/7_cts_tree.log flow/scripts/cts.tcl && \
+	    $(BACKEND_OPENROAD) -log $(BUILD)/7_cts.log flow/scripts/cts_sram.tcl'
 
 # groute
 export GRT_CONGESTION_ITERATIONS ?= 50
@@ -45,3 +48,81 @@ groute: cts
 	@$(STAGE) $(LEVEL)/groute $(BUILD)/8_groute.odb "$(call settings,GRT ROUTE)" \
 	  $(BUILD)/7_cts.odb flow/scripts/groute.tcl flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log flow/scripts/groute.tcl
+
+# droute
+export DRT_SETUP_LIMIT ?= -0.10
+export DRT_END_ITERATION ?= 64
+export DRT_ANTENNA_ROUNDS ?= 3
+
+.PHONY: droute
+
+droute: groute
+	@$(STAGE) $(LEVEL)/droute $(BUILD)/9_route.odb "$(call settings,DRT GRT ROUTE)" \
+	  $(BUILD)/8_groute.odb $(BUILD)/8_groute.rpt flow/scripts/droute.tcl $(BACKEND_TCL) -- \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/9_route.log flow/scripts/droute.tcl
+
+# Extraction rules of the kit, maximum RC for the slow corner and minimum RC for the fast one
+BACKEND_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+export BACKEND_RCX_RULES ?= slow $(BACKEND_RCX)/ihp-sg13g2.max.magic.rules \
+  typ $(BACKEND_RCX)/ihp-sg13g2.nom.magic.rules fast $(BACKEND_RCX)/ihp-sg13g2.min.magic.rules
+
+# finish
+export FINISH_FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+.PHONY: finish
+
+finish: droute
+	@$(STAGE) $(LEVEL)/finish $(BUILD)/10_final.odb "$(call settings,FINISH) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
+	  $(BUILD)/9_route.odb flow/scripts/finish.tcl $(BACKEND_TCL) -- \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/10_final.log flow/scripts/finish.tcl
+
+# eco, run on the finished block when ECO_STAGE is eco
+ECO_STAGE ?= finish
+export ECO_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
+export ECO_MAX_UTILIZATION ?= 70
+export ECO_SETUP_MARGIN ?= 0.02
+export ECO_HOLD_MARGIN ?= 0.02
+
+.PHONY: eco
+
+eco: finish
+	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
+	  $(BUILD)/10_final.odb flow/scripts/eco.tcl $(BACKEND_TCL) -- \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/11_eco.log flow/scripts/eco.tcl
+
+# The database that the views and the stream are taken from
+FINAL_DB := $(if $(filter eco,$(ECO_STAGE)),11_eco,10_final)
+
+# gds
+GDS_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS)
+GDS_FILES := $(KIT_CELL_GDS) $(MACRO_GDS) $(BLOCK_GDS)
+
+.PHONY: gds
+
+gds: $(ECO_STAGE)
+	@$(STAGE) $(LEVEL)/gds $(BUILD)/$(LEVEL).gds "FINAL_DB=$(FINAL_DB)" \
+	  $(BUILD)/$(FINAL_DB).def flow/scripts/gds.py $(GDS_LEFS) $(GDS_FILES) $(KIT_LYT) $(KIT_PLATFORM)/sg13g2.map -- \
+	  $(PYTHON_EXE) flow/scripts/gds.py --def $(BUILD)/$(FINAL_DB).def --top $(SYNTH_TOP) \
+	    --lyt $(KIT_LYT) --map $(KIT_PLATFORM)/sg13g2.map --lef $(GDS_LEFS) --gds $(GDS_FILES) \
+	    --out $(BUILD)/$(LEVEL).gds
+
+# views, each Liberty and SPEF in a session of its own corner, each SDC in one of its own mode
+VIEWS_MODES ?= func scan_shift scan_capture mbist
+VIEWS_MODEL_MODE ?= flow
+
+.PHONY: views
+
+views: $(ECO_STAGE)
+	@$(STAGE) $(LEVEL)/views $(BUILD)/views/$(LEVEL).lef "FINAL_DB=$(FINAL_DB) VIEWS_MODES=$(VIEWS_MODES) VIEWS_MODEL_MODE=$(VIEWS_MODEL_MODE) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
+	  $(BUILD)/$(FINAL_DB).odb flow/scripts/views.tcl $(BACKEND_TCL) $(KIT_TYP_LIB) $(MACRO_TYP_LIBS) -- \
+	  sh -c 'for corner in fast typ slow; do \
+	      VIEWS_DB=$(FINAL_DB).odb VIEWS_WHAT=model VIEWS_CORNER=$$corner VIEWS_MODE=$(VIEWS_MODEL_MODE) \
+	      $(BACKEND_OPENROAD) -log $(BUILD)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
+	    done; \
+	    for mode in $(VIEWS_MODES); do \
+	      VIEWS_DB=$(FINAL_DB).odb VIEWS_WHAT=sdc VIEWS_CORNER=slow VIEWS_MODE=$$mode \
+	      $(BACKEND_OPENROAD) -log $(BUILD)/views_$$mode.log flow/scripts/views.tcl || exit 1; \
+	    done'
+
+.PHONY: backend
+backend: gds views

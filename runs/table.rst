@@ -164,3 +164,21 @@ routing. Cell area leaves out the SRAMs.
      - not run
      - 483,351
      - slew and load margins alone, not kept
+   * - 20
+     - place
+     - -0.585
+     - -4.1
+     - not judged
+     - 166 / 140
+     - not run
+     - 482,843
+     - run 17's settings with the pipelined Kalman engine (run 20), the channel as it stands
+   * - top 1
+     - place
+     - -7.048
+     - -1587.6
+     - not judged
+     - 24360 / 14956
+     - not run
+     - 327,813
+     - vortex_pat on the run 20 abstract (run 20), first placement of the top

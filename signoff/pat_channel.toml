@@ -6,8 +6,8 @@ build = "build/pat_channel"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+odb = "$build/10_final.odb"
+gds = "$build/pat_channel.gds"
 
 # Modes
 [[mode]]

@@ -7,8 +7,8 @@ channel = "build/pat_channel"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
+odb = "$build/10_final.odb"
+gds = "$build/vortex_pat.gds"
 
 # Modes
 [[mode]]
@@ -50,7 +50,7 @@ input_pct = [0.0, 10.0]
 [[macro]]
 name = "pat_channel"
 lef = "$channel/pat_channel.lef"
-gds = "$channel/6_final.gds"
+gds = "$channel/pat_channel.gds"
 lib = { slow = "$channel/pat_channel_slow.lib", typical = "$channel/pat_channel_typ.lib", fast = "$channel/pat_channel_fast.lib" }
 
 # Memories

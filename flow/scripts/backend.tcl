@@ -151,18 +151,36 @@ proc corner_figures {} {
   return $lines
 }
 
-# Clock latency spread over the registers at the slow corner
+# Read data registers, which A_DOUT feeds
+proc read_registers {} {
+  return [get_cells -of_objects [get_fanout -from [get_pins -of_objects [macro_cells] -filter "direction == output"] \
+    -endpoints_only -flat]]
+}
+
+# Clock latency spread at the slow corner, over the register tree, the read data registers
+# and the macro clock pins
 proc clock_figures {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
+  set trees [dict create]
+  foreach cell [read_registers] {
+    dict set trees [get_full_name $cell] sram
   }
-  set arrivals [lsort -real $arrivals]
-  set count [llength $arrivals]
-  return [list \
-    [format "%-22s %.3f" clock_latency_min_ns [lindex $arrivals 0]] \
-    [format "%-22s %.3f" clock_latency_median_ns [lindex $arrivals [expr {$count / 2}]]] \
-    [format "%-22s %.3f" clock_latency_max_ns [lindex $arrivals end]]]
+  foreach cell [macro_cells] {
+    dict set trees [get_full_name $cell] macro
+  }
+  set arrivals [dict create core {} sram {} macro {}]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set tree [expr {[dict exists $trees $cell] ? [dict get $trees $cell] : "core"}]
+    dict lappend arrivals $tree [get_property $pin arrival_max_rise]
+  }
+  set lines {}
+  foreach tree {core sram macro} {
+    set values [lsort -real [dict get $arrivals $tree]]
+    set count [llength $values]
+    lappend lines [format "%-22s %.3f %.3f %.3f (%d pins)" ${tree}_latency_min_med_max \
+      [lindex $values 0] [lindex $values [expr {$count / 2}]] [lindex $values end] $count]
+  }
+  return $lines
 }
 
 # Advance of each macro's clock over the registers that drive it, per corner, as the hold check

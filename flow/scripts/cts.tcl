@@ -38,6 +38,7 @@ set tree_args [list -sink_clustering_enable \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUFFERS) \
+  -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets]
 clock_tree_synthesis {*}$tree_args
 

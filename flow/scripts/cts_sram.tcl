@@ -7,6 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
 set branch_root [$block findInst sram_clock_root]
 set branch_entry [$branch_root findITerm A]
+set start [clock seconds]
 
 # Build the branch alone, so that it is not balanced against the register tree
 clock_tree_synthesis -sink_clustering_enable \
@@ -14,6 +15,7 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUFFERS) \
+  -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets -dont_use_dummy_load -clk_nets sram_clock
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -98,6 +100,7 @@ set lines [concat [stage_figures] \
     [format "%-22s %d" hold_cells [llength $hold_cells]] \
     [format "%-22s %.0f" hold_cell_area_um2 [inst_area $hold_cells]] \
     [format "%-22s %.1f" hold_cell_area_pct [expr {100.0 * [inst_area $hold_cells] / [dict get [cell_summary] cell_area_um2]}]] \
+    [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]] \
     "macro clock advance over the driving registers (ns), after the tree:"] $branch_lines \
   [list "after repair:"] [advance_lines [macro_advances]]]
 write_report $build/7_cts.rpt $lines

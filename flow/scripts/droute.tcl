@@ -16,10 +16,9 @@ if {$setup < $::env(DRT_SETUP_LIMIT)} {
 }
 
 # Route in detail on the signal layers
-lassign [split $::env(ROUTE_SIGNAL_LAYERS) -] bottom_layer top_layer
+source flow/scripts/route_layers.tcl
 set route_args [list -output_drc $build/9_route_drc.rpt -drc_report_iter_step 10 \
-  -droute_end_iter $::env(DRT_END_ITERATION) \
-  -bottom_routing_layer Metal1 -top_routing_layer $top_layer -verbose 1]
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
 
 # Mend antennas and route the changed nets again

@@ -19,19 +19,21 @@ if {![grt::have_detailed_route]} {
   error "finish: the database has no detailed route"
 }
 
-# Extract at nominal RC and time both corners with it
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FINISH_RCX_RULES)
-write_spef $build/10_final.spef
+# Extract with maximum RC for the slow corner and minimum RC for the fast one
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_final.spef
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
+  write_spef $build/10_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_final_$corner.spef
 }
 set_propagated_clock [all_clocks]
 set extracted [corner_figures]
 
 # Report the stage
 set markers [drt::detailed_route_num_drvs]
-set lines [concat [stage_figures] [list "extracted, nominal RC at both corners:"] $extracted [clock_figures] \
+set lines [concat [stage_figures] [list "extracted, maximum RC slow and minimum RC fast:"] $extracted [clock_figures] \
   [list [format "%-22s %d" antenna_nets $antenna_nets] \
     [format "%-22s %.0f" wire_length_um [signal_wire_length]] \
     [format "%-22s %.0f" scan_in_nets_um [signal_wire_length SCD]] \

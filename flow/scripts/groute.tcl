@@ -15,14 +15,20 @@ file delete -force $congestion_file
 global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
-set routed_figures [concat [corner_figures] [congestion_figures $congestion_file]]
+set routed_figures [corner_figures]
+foreach line [congestion_figures $congestion_file] {
+  lappend routed_figures "first_$line"
+}
+if {[file exists $congestion_file]} {
+  file rename -force $congestion_file $build/8_groute_congestion_first.rpt
+}
 
 # Repair slew, capacitance and fanout on the routed wires
 repair_design -max_utilization $::env(GRT_MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_file
-global_route -end_incremental -congestion_report_file $congestion_file
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
 
 # Repair setup, then hold
@@ -34,7 +40,7 @@ set hold_cells [added_insts $before_hold]
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_file
-global_route -end_incremental -congestion_report_file $congestion_file
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 
 # Protect long nets with diodes
 set before_diodes [inst_names]

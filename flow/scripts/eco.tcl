@@ -1,0 +1,125 @@
+# Timing ECO on the routed block
+source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
+set ::clock_tree_built 1
+load_stage $build/10_final.odb
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Time with the sign-off run's parasitics where they exist, else extract afresh
+proc read_parasitics {stage} {
+  foreach corner {slow fast} {
+    set found [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
+    if {$stage eq "before" && [llength $found] == 1} {
+      puts "eco: $corner corner from [lindex $found 0]"
+      read_spef -corner $corner [lindex $found 0]
+      continue
+    }
+    puts "eco: $corner corner extracted afresh"
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
+    write_spef $::build/11_eco_${stage}_$corner.spef
+    read_spef -corner $corner $::build/11_eco_${stage}_$corner.spef
+  }
+}
+read_parasitics before
+set before_figures [corner_figures]
+
+# Note every net's pins and every cell's master, to find what the repair touches
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Lock the placed cells, so that legalisation moves only new and resized ones
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Repair what the routed timing still misses
+global_route -start_incremental
+repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+# Unlock a resized cell so that it can be legalised
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed_cells $name
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $name
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net whose pins changed, so that the router connects them afresh
+set rerouted 0
+set pins_after [net_pins]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $changed_cells} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental
+puts "eco: [llength $changed_cells] cells added or resized, $rerouted nets routed again"
+
+# Route the changed nets, mend antennas and fill again
+source flow/scripts/route_layers.tcl
+set route_args [list -output_drc $build/11_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= $::env(DRT_ANTENNA_ROUNDS) && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(GRT_DIODE_CELL) -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  detailed_route {*}$route_args
+}
+filler_placement $::env(FINISH_FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Time the result with fresh parasitics
+read_parasitics after
+set lines [concat [stage_figures] [list "before the ECO:"] $before_figures \
+  [list "after the ECO:"] [corner_figures] \
+  [list [format "%-22s %d" changed_cells [llength $changed_cells]] \
+    [format "%-22s %d" rerouted_nets $rerouted] \
+    [format "%-22s %d" route_markers [drt::detailed_route_num_drvs]] \
+    [format "%-22s %d" antenna_nets [check_antennas]] \
+    [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]]]]
+write_report $build/11_eco.rpt $lines
+
+write_db $build/11_eco.odb
+write_def $build/11_eco.def
+write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/11_eco.v

@@ -1,0 +1,51 @@
+# Hand-off views of the routed block
+source flow/scripts/load.tcl
+source flow/scripts/backend.tcl
+set views $build/views
+file mkdir $views
+set top $::env(SYNTH_TOP)
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+
+# Read the kit at one corner only, so that every arc of the model is that corner's
+read_lef $::env(KIT_TECH_LEF)
+read_lef $::env(KIT_CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+set libraries [dict create \
+  slow [concat $::env(KIT_SLOW_LIB) $::env(MACRO_SLOW_LIBS)] \
+  typ [concat $::env(KIT_TYP_LIB) $::env(MACRO_TYP_LIBS)] \
+  fast [concat $::env(KIT_FAST_LIB) $::env(MACRO_FAST_LIBS)]]
+foreach lib [dict get $libraries $corner] {
+  read_liberty $lib
+}
+read_db $build/$::env(VIEWS_DB)
+set ::clock_tree_built 1
+set ::TIMING_MODE $mode
+read_sdc $::env(FLOW_SDC)
+
+# Write the mode's constraints as the tool reads them, with the tree's latencies resolved
+if {$::env(VIEWS_WHAT) eq "sdc"} {
+  write_sdc -no_timestamp $views/${top}_$mode.sdc
+  puts "views: wrote ${top}_$mode.sdc"
+  exit
+}
+
+# Extract with the kit's rules for the corner's RC
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
+write_spef $views/${top}_$corner.spef
+read_spef $views/${top}_$corner.spef
+
+# Leave the port drivers out of the model's arcs, since the top drives the ports itself
+set_input_transition 0.0 [all_inputs]
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+puts "views: wrote ${top}_$corner.lib and ${top}_$corner.spef"
+
+# Write the abstract and the netlist once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $views/$top.v
+  puts "views: wrote $top.lef and $top.v"
+}

@@ -26,12 +26,12 @@ Figures come from commit FIGURES_COMMIT and the runs named. Timing holds at the 
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`FIGURE samples_per_cycle`) | bench, workload run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.7% / 99.0%; 27 of 30 and 18 of 20 (top), both bars (channel) | runs/03_bench.rst |
-| Channel placed setup slack | WNS no worse than -0.36 ns | CHANNEL_PLACE_WNS | CHANNEL_PLACE_RUN |
-| Unwrap logic | within 5.7 ns | UNWRAP_ARRIVAL | CHANNEL_PLACE_RUN |
+| Channel placed setup slack | WNS no worse than -0.36 ns | -0.120 ns with placement parasitics (-0.585 ns with global-route parasitics), ideal clocks | runs/20_placement_both_levels.rst |
+| Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
 | Setup and hold after the clock tree | closed in every mode at both corners | CTS_FIGURES | CTS_RUN |
 | SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | SRAM_ADVANCE | CTS_RUN |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,002 at LAGS = 12 (nearest in 12 to 24); top 15,858 | runs/01_lags.rst |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | CHANNEL_UTIL | CHANNEL_PLACE_RUN |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,002 at LAGS = 12 (nearest in 12 to 24), 24,882 now; top 15,858 | runs/01_lags.rst, runs/20_placement_both_levels.rst |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | 52.9% at placement, in an outline sized for 56% after the tree and repair; not frozen | runs/20_placement_both_levels.rst |
 | Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
 | Chain lengths | within 2% of one another | 2,462 to 2,463 flops (0.04%), shift simulated on placed netlists | `make check-scan` |
 | Scan nets | under 8% of each partition's routed wirelength | 10.4% estimated before routing (open) | `make check-layout` |
