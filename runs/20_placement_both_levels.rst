@@ -53,10 +53,18 @@ From ``build/vortex_pat/6_place.rpt``::
    after repair, placement parasitics:
    setup_wns_ns           -6.836
 
-The worst path ends at ``u_ch0/scan_in[6]``: in the flow's own timing mode the shift path from
-the top segment's lockup latch into the channel is timed at the 7.14 ns core period, while it
-only ever shifts at 40 ns, which the sign-off mode scan_shift times. The TAP's and the reset
-synchronizers' paths follow (-3.3 to -3.8 ns), from the same mode. The overflow sits in the
+The worst endpoints are the channels' pins, timed against the channel's Liberty as written from
+its placed database with ideal clocks in the flow's own mode::
+
+   u_ch0/scan_in[7] (pat_channel)         -1.53    5.31   -6.84 (VIOLATED)
+   u_ch1/scan_en (pat_channel)            -4.60    2.10   -6.69 (VIOLATED)
+   u_ch1/core_rst_n (pat_channel)         -0.92    1.65   -2.57 (VIOLATED)
+   u_ch2/mbist_addr[7] (pat_channel)      -1.31    0.55   -1.87 (VIOLATED)
+
+The shift path from the top segment's lockup latch into ``u_ch0`` is timed there at the 7.14 ns
+core period, while it only shifts at 40 ns, which the sign-off mode scan_shift times. The
+negative required times at scan_en and the MBIST inputs point at the channel's timing view
+itself, which has not been examined yet. In pclk the APB slave's scan enables miss by 2.87 ns. The overflow sits in the
 spine and at the channel mouths. Neither was worked on in this run: the placement serves to judge
 the spine, the channels and the pin sides, which ``make check-layout`` holds (channels 29.40 um).
 

@@ -112,8 +112,10 @@ Open:
 - routing, GDS, the hand-off views and the whole `signoff run` of both levels. The channel's
   first clock tree is built (run 21); its global route has not finished yet. At placement the
   channel reads -0.585 ns with global-route parasitics, with 166 overflow left (run 20)
-- the top's first placement overflows (24,360 on 14,956 edges) and misses setup by 7 ns, mostly
-  on shift paths that the flow's own timing mode times at the core period (run 20)
+- the top's first placement overflows (24,360 on 14,956 edges) and misses setup by 7 ns. The
+  misses end at the channels' pins (scan_in, scan_en, core_rst_n, mbist_*), timed against the
+  channel's Liberty written from its placed, ideal-clock database in the flow's own mode, and at
+  the APB slave's scan enables in pclk (run 20)
 - the scan wire share (10.4% estimated against 8%), the utilization after the tree and repair,
   the power and IR runs, the TopMetal2 measure on a GDS, and the netlist simulations on final
   netlists
