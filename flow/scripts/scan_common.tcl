@@ -90,3 +90,66 @@ proc serpentine {items pass_height} {
   }
   return $order
 }
+
+# Put each synchronizer's first stage right before its second stage in the chains
+# A first stage elsewhere would also feed the next scan flop and break the synchronizer's structure.
+# A first stage whose second stage lies in another chain trades places with a plain flop there, so
+# the chain lengths stay as they were.
+proc pair_synchronizers {chains} {
+  set chain_count [llength $chains]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach inst [lindex $chains $chain] {
+      if {![string match *stage1_q* [$inst getName]]} {
+        continue
+      }
+      set second_name [string map {stage1_q stage2_q} [$inst getName]]
+
+      # Find the chain of the second stage
+      set second_chain -1
+      for {set other 0} {$other < $chain_count} {incr other} {
+        foreach candidate [lindex $chains $other] {
+          if {[$candidate getName] eq $second_name} {
+            set second_chain $other
+            set second $candidate
+          }
+        }
+      }
+      if {$second_chain < 0} {
+        error "scan: no scan flop $second_name after [$inst getName]"
+      }
+
+      # Trade the first stage for a plain flop of the second stage's chain
+      set first_chain -1
+      for {set other 0} {$other < $chain_count} {incr other} {
+        if {[lsearch -exact [lindex $chains $other] $inst] >= 0} {
+          set first_chain $other
+        }
+      }
+      if {$first_chain != $second_chain} {
+        set target [lindex $chains $second_chain]
+        set plain ""
+        foreach candidate $target {
+          if {![string match *stage?_q* [$candidate getName]]} {
+            set plain $candidate
+            break
+          }
+        }
+        if {$plain eq ""} {
+          error "scan: no plain flop to trade for [$inst getName]"
+        }
+        set source [lindex $chains $first_chain]
+        set source [lreplace $source [lsearch -exact $source $inst] [lsearch -exact $source $inst] $plain]
+        set target [lreplace $target [lsearch -exact $target $plain] [lsearch -exact $target $plain]]
+        lset chains $first_chain $source
+        lset chains $second_chain [linsert $target 0 $inst]
+      }
+
+      # Move the first stage to just before the second
+      set order [lindex $chains $second_chain]
+      set order [lreplace $order [lsearch -exact $order $inst] [lsearch -exact $order $inst]]
+      set order [linsert $order [lsearch -exact $order $second] $inst]
+      lset chains $second_chain $order
+    }
+  }
+  return $chains
+}

@@ -33,13 +33,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Walk the band east and back west
   set order [serpentine $band $pass_height]
 
-  # End no chain on a synchronizer's first stage
-  set last [lindex $order end]
-  if {[string match *stage1_q* [$last getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 $last]
-  }
   lappend chains $order
 }
+
+# Chain each synchronizer's first stage straight into its second
+set chains [pair_synchronizers $chains]
 
 # Connect enables, chain order, lockup latches and ports
 set enable_net [port_load_net $::env(SCAN_ENABLE_PORT)]
