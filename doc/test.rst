@@ -119,17 +119,17 @@ and is not kept in the repository.
      - 361 or 362 (2,895 scan flops in 8 parts), plus its lockup latches
      - stitched in the top's placement
    * - One channel segment
-     - 525 (4,200 scan flops in 8 bands at ``LAGS`` = 12), plus its lockup latch
+     - 529 or 530 (4,236 scan flops in 8 bands at ``LAGS`` = 12), plus its lockup latch
      - stitched in the channel's placement, shift simulated
    * - Tail flop
      - 1
      - stitched in the top's placement
    * - Whole chain
-     - 2,462 or 2,463
+     - 2,478 to 2,483
      - shift simulated on the placed netlists
 
 Two chains differ by at most one flop in each of their five segments, well within the target of
-2% of a chain (0.04% as simulated). At 40 ns a load of 2,463 cycles takes about 99 µs. The top has ten
+2% of a chain (0.20% as simulated). At 40 ns a load of 2,483 cycles takes about 99 µs. The top has ten
 lockup latches at present: one at each of the eight exits to ``u_ch0`` and two where a segment
 changes clock tree.
 

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 12 and 13: SRAM pin edges and wrappers
-=========================================
+==========================================
 
 The first placement at ``LAGS`` = 12 (27,613 cells, 52.8% utilization) met the placement
 target, but its congestion estimate overflowed almost only over the SRAMs, where Metal2 to

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 16: every wrapper level at its pins
-=====================================
+=======================================
 
 In run 14 the worst path was a read of the phase model::
 

@@ -1,6 +1,6 @@
-=======================================
+=========================================
 Run 17 to 19: margins of placement repair
-=======================================
+=========================================
 
 After run 16 the routing estimate hardly overflows, and what is left of the slack is lost to
 routed wires that are longer than placement estimates. The three runs start from the global

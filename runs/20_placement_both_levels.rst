@@ -7,8 +7,9 @@ Commands::
    make LEVEL=pat_channel THREADS=6 place
    make LEVEL=vortex_pat THREADS=6 place
 
-The channel was placed with the settings of run 17 and the Kalman engine whose adder inputs are
-registered a cycle ahead. The top was then placed from the channel's placed abstract.
+The channel was placed with the settings of run 17, the Kalman engine whose adder inputs are
+registered a cycle ahead, and chains that keep each synchronizer's first stage next to its
+second. The top was then placed from the channel's placed abstract.
 
 Channel
 -------
@@ -20,14 +21,14 @@ repair. From ``build/pat_channel/6_place.rpt``::
    cells                  27674
    scan_flops             4236
    utilization_pct        52.9
-   congested_edges        140
-   route_overflow         166
+   congested_edges        132
+   route_overflow         158
    after repair, placement parasitics:
    setup_wns_ns           -0.120
    setup_tns_ns           -0.120
    after repair, global-route parasitics:
-   setup_wns_ns           -0.585
-   setup_tns_ns           -4.111
+   setup_wns_ns           -0.721
+   setup_tns_ns           -4.596
 
 The placed slack with placement parasitics, the target of this stage, is -0.120 ns against a
 floor of -0.36 ns (5% of the period). The unwrap's worst path runs from
@@ -35,9 +36,9 @@ floor of -0.36 ns (5% of the period). The unwrap's worst path runs from
 
    u_unwrap: logic 3.327 ns (arrival 3.860 ns less clock-to-output 0.533 ns) against a budget of 5.700 ns, margin 2.373 ns
 
-With global-route parasitics the worst units are ``u_dump_peak`` (-0.585 ns) and
-``u_delay_model`` (-0.559 ns). The global-route overflow went from 5 in run 17 to 166 with the
-engine change alone, so the placement is sensitive to small netlist changes.
+The global-route overflow went from 5 in run 17 to 158 with the engine change and the chain
+stitcher's synchronizer pairing, so the placement is sensitive to small netlist changes; the
+worst units with global-route parasitics are the SRAM wrappers and ``u_dump_peak``.
 
 Top
 ---

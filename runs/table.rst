@@ -166,10 +166,10 @@ routing. Cell area leaves out the SRAMs.
      - slew and load margins alone, not kept
    * - 20
      - place
-     - -0.585
-     - -4.1
+     - -0.721
+     - -4.6
      - not judged
-     - 166 / 140
+     - 158 / 132
      - not run
      - 482,843
      - run 17's settings with the pipelined Kalman engine (run 20), the channel as it stands

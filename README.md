@@ -19,22 +19,22 @@ The design is **not signed off**. Both levels are placed; neither is routed yet.
 
 ## Targets
 
-Figures were made on the RTL of commit ca54b19 with the flow of commit 9b59468, each by the run named. Timing holds at the slow corner
+Figures were made on the RTL of commit ca54b19 with the flow of commit 9b16a90, each by the run named. Timing holds at the slow corner
 (1.08 V, 125 °C) with 5% OCV and the clock uncertainty; hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`FIGURE samples_per_cycle`) | bench, workload run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.7% / 99.0%; 27 of 30 and 18 of 20 (top), both bars (channel) | runs/03_bench.rst |
-| Channel placed setup slack | WNS no worse than -0.36 ns | -0.120 ns with placement parasitics (-0.585 ns with global-route parasitics), ideal clocks | runs/20_placement_both_levels.rst |
+| Channel placed setup slack | WNS no worse than -0.36 ns | -0.120 ns with placement parasitics (-0.721 ns with global-route parasitics), ideal clocks | runs/20_placement_both_levels.rst |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
 | Setup and hold after the clock tree | closed in every mode at both corners | first tree, flow mode only: setup -0.167 ns slow; hold +0.204 ns slow, +0.045 ns fast; not routed | runs/21_cts_trial.rst |
 | SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 0.943 to 0.970 ns slow, 0.408 to 0.421 ns fast | runs/21_cts_trial.rst |
 | Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,002 at LAGS = 12 (nearest in 12 to 24), 24,882 now; top 15,858 | runs/01_lags.rst, runs/20_placement_both_levels.rst |
 | Utilization of each channel | 56%, fixing the outline at RTL freeze | 52.9% at placement, in an outline sized for 56% after the tree and repair; not frozen | runs/20_placement_both_levels.rst |
 | Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
-| Chain lengths | within 2% of one another | 2,462 to 2,463 flops (0.04%), shift simulated on placed netlists | `make check-scan` |
-| Scan nets | under 8% of each partition's routed wirelength | 10.4% estimated before routing (open) | `make check-layout` |
+| Chain lengths | within 2% of one another | 2,478 to 2,483 flops (0.20%), shift simulated on the placed netlists of run 20 | `make check-scan` |
+| Scan nets | under 8% of each partition's routed wirelength | 11.2% estimated before routing, half of it the scan-enable tree (open) | `make check-layout` |
 | Hold buffers | under 10% of cell area | 0.5% after the first tree, before routing | runs/21_cts_trial.rst |
 | Static IR drop | 2% per rail at 1.25 times the workload's power | not measured yet | |
 | March C- on all 14 macros | passes in simulation of the final netlist | passes on the placed netlists; no final netlist yet | `make check-mbist` |
@@ -111,12 +111,12 @@ Open:
 
 - routing, GDS, the hand-off views and the whole `signoff run` of both levels. The channel's
   first clock tree is built (run 21); its global route has not finished yet. At placement the
-  channel reads -0.585 ns with global-route parasitics, with 166 overflow left (run 20)
+  channel reads -0.721 ns with global-route parasitics, with 158 overflow left (run 20)
 - the top's first placement overflows (24,360 on 14,956 edges) and misses setup by 7 ns. The
   misses end at the channels' pins (scan_in, scan_en, core_rst_n, mbist_*), timed against the
   channel's Liberty written from its placed, ideal-clock database in the flow's own mode, and at
   the APB slave's scan enables in pclk (run 20)
-- the scan wire share (10.4% estimated against 8%), the utilization after the tree and repair,
+- the scan wire share (11.2% estimated against 8%), the utilization after the tree and repair,
   the power and IR runs, the TopMetal2 measure on a GDS, and the netlist simulations on final
   netlists
 - RTL freeze and the frozen outline, which follow the first full pass
