@@ -20,7 +20,7 @@ module pat_apb_master (
   } request_t;
 
   request_t    requests[$];
-  int unsigned issued;
+  int unsigned sent;
   int unsigned completed;
   event        requested;
   event        served;
@@ -49,7 +49,7 @@ module pat_apb_master (
     wait_limit = 400;
     drive_delay = 1.0;
     timeouts = 0;
-    issued = 0;
+    sent = 0;
     completed = 0;
   end
 
@@ -134,8 +134,8 @@ module pat_apb_master (
     request.write = write;
     request.address = address;
     request.wdata = wdata;
-    issued++;
-    ticket = issued;
+    sent++;
+    ticket = sent;
     requests.push_back(request);
     ->requested;
     while (completed < ticket) begin

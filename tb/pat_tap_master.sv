@@ -23,7 +23,7 @@ module pat_tap_master (
   } request_t;
 
   request_t    requests[$];
-  int unsigned issued;
+  int unsigned sent;
   int unsigned completed;
   event        requested;
   event        served;
@@ -40,7 +40,7 @@ module pat_tap_master (
     tdi = 1'b0;
     aborted = 1'b0;
     tdo_errors = 0;
-    issued = 0;
+    sent = 0;
     completed = 0;
   end
 
@@ -132,8 +132,8 @@ module pat_tap_master (
     request.data = data;
     request.length = length;
     request.pause_after = pause_after;
-    issued++;
-    ticket = issued;
+    sent++;
+    ticket = sent;
     requests.push_back(request);
     ->requested;
     while (completed < ticket) begin

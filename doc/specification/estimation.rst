@@ -15,10 +15,10 @@ Notation
 ~~~~~~~~
 
 All values are two's complement integers unless they are called unsigned. A format Qm.n has m
-integer bits (sign included) and n fraction bits, so a raw word v stands for v / 2^n. Two helper
+integer bits (sign included) and n fraction bits, so a raw word v stands for v / 2^n. Two small
 functions are used throughout.
 
-.. list-table:: Arithmetic helpers
+.. list-table:: Arithmetic functions
    :header-rows: 1
    :widths: 25 75
 

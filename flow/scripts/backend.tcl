@@ -1,4 +1,4 @@
-# Helpers of the stages after placement
+# Procedures of the stages after placement
 
 # Every SRAM macro of the block
 proc macro_insts {} {

@@ -1,4 +1,4 @@
-# Kit, design and report helpers
+# Kit, design and report procedures
 
 set level $::env(LEVEL)
 set build $::env(BUILD)

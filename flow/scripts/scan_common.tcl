@@ -1,4 +1,4 @@
-# Scan stitching helpers
+# Scan stitching procedures
 
 # Find the net that a port drives behind its input buffer
 proc port_load_net {name} {

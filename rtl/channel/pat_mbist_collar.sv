@@ -58,7 +58,7 @@ module pat_mbist_collar (
     end
   end
 
-  // Issue commands only inside the guard
+  // Pass commands only inside the guard
   assign command_ok = mbist_en && enable_d1 && bist_en && enable_d3;
 
   always_ff @(posedge clk or negedge rst_n) begin
