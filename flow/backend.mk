@@ -87,7 +87,7 @@ export ECO_HOLD_MARGIN ?= 0.02
 
 eco: finish
 	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
-	  $(BUILD)/10_final.odb flow/scripts/eco.tcl $(BACKEND_TCL) -- \
+	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef flow/scripts/eco.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/11_eco.log flow/scripts/eco.tcl
 
 # The database that the views and the stream are taken from

@@ -6,23 +6,13 @@ load_stage $build/10_final.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Time with the sign-off run's parasitics where they exist, else extract afresh
-proc read_parasitics {stage} {
-  foreach corner {slow fast} {
-    set found [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
-    if {$stage eq "before" && [llength $found] == 1} {
-      puts "eco: $corner corner from [lindex $found 0]"
-      read_spef -corner $corner [lindex $found 0]
-      continue
-    }
-    puts "eco: $corner corner extracted afresh"
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
-    write_spef $::build/11_eco_${stage}_$corner.spef
-    read_spef -corner $corner $::build/11_eco_${stage}_$corner.spef
-  }
+# Time with the sign-off run's parasitics where they exist, else with the finishing stage's
+foreach corner {slow fast} {
+  set found [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
+  set spef [expr {[llength $found] == 1 ? [lindex $found 0] : "$build/10_final_$corner.spef"}]
+  puts "eco: $corner corner from $spef"
+  read_spef -corner $corner $spef
 }
-read_parasitics before
 set before_figures [corner_figures]
 
 # Note every net's pins and every cell's master, to find what the repair touches
@@ -109,8 +99,20 @@ filler_placement $::env(FINISH_FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# Write the database before extraction, which drops the router's patches
+write_db $build/11_eco.odb
+write_def $build/11_eco.def
+write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/11_eco.v
+
 # Time the result with fresh parasitics
-read_parasitics after
+foreach corner {slow fast} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
+  write_spef $build/11_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/11_eco_$corner.spef
+}
 set lines [concat [stage_figures] [list "before the ECO:"] $before_figures \
   [list "after the ECO:"] [corner_figures] \
   [list [format "%-22s %d" changed_cells [llength $changed_cells]] \
@@ -119,7 +121,3 @@ set lines [concat [stage_figures] [list "before the ECO:"] $before_figures \
     [format "%-22s %d" antenna_nets [check_antennas]] \
     [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]]]]
 write_report $build/11_eco.rpt $lines
-
-write_db $build/11_eco.odb
-write_def $build/11_eco.def
-write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/11_eco.v

@@ -10,7 +10,7 @@ filler_placement $::env(FINISH_FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# Check supplies, placement and antennas
+# Check the supplies, antennas and route
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
@@ -18,6 +18,18 @@ set antenna_nets [check_antennas -report_file $build/10_final_antennas.rpt]
 if {![grt::have_detailed_route]} {
   error "finish: the database has no detailed route"
 }
+
+# Run the router's checker over the filled layout
+drt::check_drc -output_file $build/10_final_drc.rpt
+set handle [open $build/10_final_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $handle]]
+close $handle
+
+# Write the database, its DEF for streaming and the netlist before extraction, which drops
+# the router's patches
+write_db $build/10_final.odb
+write_def $build/10_final.def
+write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/10_final.v
 
 # Extract with maximum RC for the slow corner and minimum RC for the fast one
 foreach corner {slow fast} {
@@ -32,9 +44,9 @@ set_propagated_clock [all_clocks]
 set extracted [corner_figures]
 
 # Report the stage
-set markers [drt::detailed_route_num_drvs]
 set lines [concat [stage_figures] [list "extracted, maximum RC slow and minimum RC fast:"] $extracted [clock_figures] \
-  [list [format "%-22s %d" antenna_nets $antenna_nets] \
+  [list [format "%-22s %d" checker_markers $markers] \
+    [format "%-22s %d" antenna_nets $antenna_nets] \
     [format "%-22s %.0f" wire_length_um [signal_wire_length]] \
     [format "%-22s %.0f" scan_in_nets_um [signal_wire_length SCD]] \
     [format "%-22s %.0f" scan_enable_nets_um [signal_wire_length SCE]] \
@@ -45,7 +57,3 @@ write_sram_report $build/10_final_sram.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $build/10_final_paths.rpt
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $build/10_final_paths.rpt
 
-# Write the database, its DEF for streaming and the netlist
-write_db $build/10_final.odb
-write_def $build/10_final.def
-write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/10_final.v

@@ -45,7 +45,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 # Protect long nets with diodes
 set before_diodes [inst_names]
 repair_antennas $::env(GRT_DIODE_CELL) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 set diodes [added_insts $before_diodes]
 check_placement -verbose
 global_connect
