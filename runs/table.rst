@@ -182,3 +182,21 @@ routing. Cell area leaves out the SRAMs.
      - not run
      - 327,813
      - vortex_pat on the run 20 abstract (run 20), first placement of the top
+   * - 21
+     - cts
+     - -0.167
+     - -0.2
+     - +0.204 slow, +0.045 fast
+     - not routed
+     - not run
+     - 539,965
+     - first clock tree, SRAMs clocked 0.94 to 0.97 ns ahead (run 21)
+   * - 22
+     - global route
+     - -0.099
+     - -0.1
+     - +0.193 slow, +0.033 fast
+     - 266 / 251
+     - not run
+     - 541,620
+     - first global route with repair; overflow bars detailed routing (run 22)

@@ -28,7 +28,7 @@ Figures were made on the RTL of commit ca54b19 with the flow of commit 9b16a90, 
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.7% / 99.0%; 27 of 30 and 18 of 20 (top), both bars (channel) | runs/03_bench.rst |
 | Channel placed setup slack | WNS no worse than -0.36 ns | -0.120 ns with placement parasitics (-0.721 ns with global-route parasitics), ideal clocks | runs/20_placement_both_levels.rst |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
-| Setup and hold after the clock tree | closed in every mode at both corners | first tree, flow mode only: setup -0.167 ns slow; hold +0.204 ns slow, +0.045 ns fast; not routed | runs/21_cts_trial.rst |
+| Setup and hold after the clock tree | closed in every mode at both corners | flow mode only, at global route: setup -0.099 ns slow; hold +0.193 ns slow, +0.033 ns fast; overflow 266, not detail-routed | runs/21_cts_trial.rst, runs/22_groute_trial.rst |
 | SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 0.943 to 0.970 ns slow, 0.408 to 0.421 ns fast | runs/21_cts_trial.rst |
 | Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,002 at LAGS = 12 (nearest in 12 to 24), 24,882 now; top 15,858 | runs/01_lags.rst, runs/20_placement_both_levels.rst |
 | Utilization of each channel | 56%, fixing the outline at RTL freeze | 52.9% at placement, in an outline sized for 56% after the tree and repair; not frozen | runs/20_placement_both_levels.rst |
@@ -110,7 +110,7 @@ Closed:
 Open:
 
 - routing, GDS, the hand-off views and the whole `signoff run` of both levels. The channel's
-  first clock tree is built (run 21); its global route has not finished yet. At placement the
+  first clock tree and global route are built (runs 21 and 22), but the route overflows by 266. At placement the
   channel reads -0.721 ns with global-route parasitics, with 158 overflow left (run 20)
 - the top's first placement overflows (24,360 on 14,956 edges) and misses setup by 7 ns. The
   misses end at the channels' pins (scan_in, scan_en, core_rst_n, mbist_*), timed against the
