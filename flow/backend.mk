@@ -1,22 +1,28 @@
 # Stages after placement: clock tree, routing, finishing, stream-out, views and ECO
 
 BACKEND_THREADS ?= 4
-BACKEND_OPENROAD := THREADS=$(BACKEND_THREADS) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+BACKEND_OPENROAD := env THREADS=$(BACKEND_THREADS) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 BACKEND_TCL := flow/scripts/load.tcl flow/scripts/backend.tcl $(FLOW_SDC) $(KIT_VIEWS)
 
 # cts
 export CTS_CLOCK_PORT ?= core_clk
+export CTS_PORT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 100
+export CTS_MAX_FANOUT ?= 8
+# Keep the tree on default rules, since the global router gave up wider clock rules one net at
+# a time, each after a full round of congestion iterations
 export CTS_NDR ?= none
 export CTS_SRAM_ROOT_BUFFER ?= sg13g2_buf_8
 export CTS_SRAM_ROOT_OFFSET ?= 20.0
 export CTS_SRAM_DELAY_CELL ?= sg13g2_buf_2
 export CTS_SRAM_ADVANCE ?= 0.86 0.35
-export CTS_SRAM_MARGIN ?= 0.03
-export CTS_SRAM_TOLERANCE ?= 0.10
+# Margins over the minimum, slow and fast, for the routed clock wires, which came out 0.23 and
+# 0.11 ns slower on the farthest macro than the placement estimate
+export CTS_SRAM_MARGIN ?= 0.25 0.12
+export CTS_SRAM_TOLERANCE ?= 0.15
 export CTS_SRAM_MAX_STEPS ?= 40
 export CTS_SETUP_MARGIN ?= 0.05
 export CTS_HOLD_MARGIN ?= 0.05
@@ -49,8 +55,9 @@ groute: cts
 	  $(BUILD)/7_cts.odb flow/scripts/groute.tcl flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log flow/scripts/groute.tcl
 
-# droute
-export DRT_SETUP_LIMIT ?= -0.10
+# droute, started only on a global route within these limits
+export DRT_OVERFLOW_LIMIT ?= 0
+export DRT_SETUP_LIMIT ?= -0.20
 export DRT_END_ITERATION ?= 64
 export DRT_ANTENNA_ROUNDS ?= 3
 
@@ -61,10 +68,12 @@ droute: groute
 	  $(BUILD)/8_groute.odb $(BUILD)/8_groute.rpt flow/scripts/droute.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/9_route.log flow/scripts/droute.tcl
 
-# Extraction rules of the kit, maximum RC for the slow corner and minimum RC for the fast one
-BACKEND_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-export BACKEND_RCX_RULES ?= slow $(BACKEND_RCX)/ihp-sg13g2.max.magic.rules \
-  typ $(BACKEND_RCX)/ihp-sg13g2.nom.magic.rules fast $(BACKEND_RCX)/ihp-sg13g2.min.magic.rules
+# Extraction rules of the flow, scaled to maximum RC at the slow corner and minimum RC at the
+# fast one by the 11% that the sign-off tool's corners lie from nominal. The kit's own minimum
+# and maximum rules (libs.tech/librelane/openrcx) gave nets several times heavier on the same
+# layout, so they are not used.
+export RCX_RULES ?= $(KIT_PLATFORM)/IHP_rcx_patterns.rules
+export RCX_SCALE ?= slow 1.11 typ 1.00 fast 0.89
 
 # finish
 export FINISH_FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -72,7 +81,7 @@ export FINISH_FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fil
 .PHONY: finish
 
 finish: droute
-	@$(STAGE) $(LEVEL)/finish $(BUILD)/10_final.odb "$(call settings,FINISH) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
+	@$(STAGE) $(LEVEL)/finish $(BUILD)/10_final.odb "$(call settings,FINISH RCX)" \
 	  $(BUILD)/9_route.odb flow/scripts/finish.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/10_final.log flow/scripts/finish.tcl
 
@@ -86,20 +95,28 @@ export ECO_HOLD_MARGIN ?= 0.02
 .PHONY: eco
 
 eco: finish
-	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
+	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE RCX)" \
 	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef flow/scripts/eco.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/11_eco.log flow/scripts/eco.tcl
 
-# The database that the views and the stream are taken from
+# The database that the views and the stream are taken from, under one name whether or not
+# the ECO ran
 FINAL_DB := $(if $(filter eco,$(ECO_STAGE)),11_eco,10_final)
 
-# gds
+.PHONY: final
+
+final: $(ECO_STAGE)
+	@$(STAGE) $(LEVEL)/final $(BUILD)/$(LEVEL).odb "FINAL_DB=$(FINAL_DB)" $(BUILD)/$(FINAL_DB).odb -- \
+	  cp $(BUILD)/$(FINAL_DB).odb $(BUILD)/$(LEVEL).odb
+
+# gds, with each hardened block's stream beside its abstract
+BLOCK_GDS ?= $(BLOCK_LEFS:.lef=.gds)
 GDS_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(MACRO_LEFS) $(BLOCK_LEFS)
 GDS_FILES := $(KIT_CELL_GDS) $(MACRO_GDS) $(BLOCK_GDS)
 
 .PHONY: gds
 
-gds: $(ECO_STAGE)
+gds: final
 	@$(STAGE) $(LEVEL)/gds $(BUILD)/$(LEVEL).gds "FINAL_DB=$(FINAL_DB)" \
 	  $(BUILD)/$(FINAL_DB).def flow/scripts/gds.py $(GDS_LEFS) $(GDS_FILES) $(KIT_LYT) $(KIT_PLATFORM)/sg13g2.map -- \
 	  $(PYTHON_EXE) flow/scripts/gds.py --def $(BUILD)/$(FINAL_DB).def --top $(SYNTH_TOP) \
@@ -108,21 +125,23 @@ gds: $(ECO_STAGE)
 
 # views, each Liberty and SPEF in a session of its own corner, each SDC in one of its own mode
 VIEWS_MODES ?= func scan_shift scan_capture mbist
+# Write the timing models without case analysis, so that the top also sees the scan and MBIST arcs
 VIEWS_MODEL_MODE ?= flow
 
 .PHONY: views
 
-views: $(ECO_STAGE)
-	@$(STAGE) $(LEVEL)/views $(BUILD)/views/$(LEVEL).lef "FINAL_DB=$(FINAL_DB) VIEWS_MODES=$(VIEWS_MODES) VIEWS_MODEL_MODE=$(VIEWS_MODEL_MODE) BACKEND_RCX_RULES=$(BACKEND_RCX_RULES)" \
-	  $(BUILD)/$(FINAL_DB).odb flow/scripts/views.tcl $(BACKEND_TCL) $(KIT_TYP_LIB) $(MACRO_TYP_LIBS) -- \
+views: final
+	@$(STAGE) $(LEVEL)/views $(BUILD)/views/$(LEVEL).lef "FINAL_DB=$(FINAL_DB) VIEWS_MODES=$(VIEWS_MODES) VIEWS_MODEL_MODE=$(VIEWS_MODEL_MODE) $(call settings,RCX)" \
+	  $(BUILD)/$(LEVEL).odb flow/scripts/views.tcl $(BACKEND_TCL) $(KIT_TYP_LIB) $(MACRO_TYP_LIBS) -- \
 	  sh -c 'for corner in fast typ slow; do \
-	      VIEWS_DB=$(FINAL_DB).odb VIEWS_WHAT=model VIEWS_CORNER=$$corner VIEWS_MODE=$(VIEWS_MODEL_MODE) \
+	      VIEWS_DB=$(LEVEL).odb VIEWS_WHAT=model VIEWS_CORNER=$$corner VIEWS_MODE=$(VIEWS_MODEL_MODE) \
 	      $(BACKEND_OPENROAD) -log $(BUILD)/views_$$corner.log flow/scripts/views.tcl || exit 1; \
 	    done; \
 	    for mode in $(VIEWS_MODES); do \
-	      VIEWS_DB=$(FINAL_DB).odb VIEWS_WHAT=sdc VIEWS_CORNER=slow VIEWS_MODE=$$mode \
+	      VIEWS_DB=$(LEVEL).odb VIEWS_WHAT=sdc VIEWS_CORNER=slow VIEWS_MODE=$$mode \
 	      $(BACKEND_OPENROAD) -log $(BUILD)/views_$$mode.log flow/scripts/views.tcl || exit 1; \
 	    done'
 
 .PHONY: backend
+
 backend: gds views

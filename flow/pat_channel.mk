@@ -90,3 +90,6 @@ export PLACE_ROUTE_ITERATIONS := 50
 export ROUTE_SIGNAL_LAYERS := Metal2-Metal5
 export ROUTE_CLOCK_LAYERS := Metal2-Metal5
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05
+
+# eco: the routed channel gets one scripted repair round on its extracted parasitics
+ECO_STAGE := eco

@@ -6,7 +6,7 @@ build = "build/pat_channel"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/10_final.odb"
+odb = "$build/pat_channel.odb"
 gds = "$build/pat_channel.gds"
 
 # Modes

@@ -26,16 +26,6 @@ proc macro_input_pins {} {
   return $pins
 }
 
-proc macro_clock_pins {} {
-  set pins {}
-  foreach pin [get_pins -of_objects [macro_cells] -filter "direction == input"] {
-    if {[get_property $pin is_clock]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 # Clock pins of the registers whose data reaches the given pins
 proc driver_clock_pins {pins} {
   set found {}
@@ -45,15 +35,6 @@ proc driver_clock_pins {pins} {
     }
   }
   return $found
-}
-
-# Mean late clock arrival, which is the slow corner's
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
 }
 
 # Clock arrival at a pin in one corner, early or late
@@ -76,38 +57,99 @@ proc report_value {file name} {
   return $value
 }
 
-# Routed length of the signal nets, and of those that a test pin reads
+# Routed length of the signal nets, or of those that reach the given cell pins
 proc signal_wire_length {{pins {}}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set length 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength $pins]} {
-      set found 0
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in $pins} {
-          set found 1
-          break
-        }
+  if {[llength $pins]} {
+    set nets [get_nets -of_objects [get_pins -hierarchical [lmap pin $pins {string cat * / $pin}]]]
+  } else {
+    set nets {}
+    foreach net [get_nets *] {
+      if {[get_full_name $net] ni {VDD VSS}} {
+        lappend nets $net
       }
-      if {!$found} {
-        continue
-      }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      incr length [$wire getLength]
     }
   }
-  return [expr {$length / double($dbu)}]
+  set file [file join $::build wire_length.tmp]
+  suppress_message GRT 240
+  report_wire_length -net $nets -detailed_route -file $file
+  unsuppress_message GRT 240
+  set handle [open $file]
+  set length 0.0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^drt: \S+ ([0-9.]+)} $line -> value]} {
+      set length [expr {$length + $value}]
+    }
+  }
+  close $handle
+  file delete $file
+  return $length
 }
 
-# Timing pin of a database pin
-proc iterm_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+# Extract each corner to its own SPEF and read it. The flow's one set of rules is scaled to
+# maximum RC for the slow corner and minimum RC for the fast one.
+proc extract_corners {prefix corners} {
+  foreach corner $corners {
+    set scale [dict get $::env(RCX_SCALE) $corner]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    write_spef ${prefix}_$corner.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# Split the loads of every clock buffer that drives more than the fanout limit into groups
+# of nearby loads, each behind a copy of that buffer
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1] $iterm]
+      }
+    }
+    set fanout [llength $loads]
+    if {$driver eq {} || $fanout <= $limit} {
+      continue
+    }
+    set groups [expr {($fanout + $limit - 1) / $limit}]
+    if {$groups > $limit} {
+      error "clock net [$net getName] drives $fanout pins, too many to split once"
+    }
+    set size [expr {($fanout + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set master [[$driver getInst] getMaster]
+    for {set first 0} {$first < $fanout} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master clock_split_$count]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clock_split_net_$count]
+      $branch setSigType CLOCK
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      incr count
+    }
+    puts "cts: split the $fanout loads of [$net getName] over $groups buffers"
+  }
+  return $count
 }
 
 # Instance names, to find what a repair added
@@ -162,19 +204,19 @@ proc read_registers {} {
 proc clock_figures {} {
   set trees [dict create]
   foreach cell [read_registers] {
-    dict set trees [get_full_name $cell] sram
+    dict set trees [get_full_name $cell] read
   }
   foreach cell [macro_cells] {
     dict set trees [get_full_name $cell] macro
   }
-  set arrivals [dict create core {} sram {} macro {}]
+  set arrivals [dict create core {} read {} macro {}]
   foreach pin [all_registers -clock_pins] {
     set cell [get_full_name [get_cells -of_objects $pin]]
     set tree [expr {[dict exists $trees $cell] ? [dict get $trees $cell] : "core"}]
     dict lappend arrivals $tree [get_property $pin arrival_max_rise]
   }
   set lines {}
-  foreach tree {core sram macro} {
+  foreach tree {core read macro} {
     set values [lsort -real [dict get $arrivals $tree]]
     set count [llength $values]
     lappend lines [format "%-22s %.3f %.3f %.3f (%d pins)" ${tree}_latency_min_med_max \
@@ -246,7 +288,8 @@ proc advance_lines {advances} {
 # Worst slack of every timed macro pin and of every read data register, per corner
 proc write_sram_report {file} {
   set handle [open $file w]
-  set read_ends [get_fanout -from [get_pins -of_objects [macro_cells] -filter "direction == output"] -endpoints_only -flat]
+  set read_ends [get_fanout -from [get_pins -of_objects [macro_cells] -filter "direction == output"] \
+    -endpoints_only -flat]
   foreach corner {slow fast} {
     foreach {title delay pins} [list \
       "hold at macro inputs" min [macro_input_pins] \
@@ -255,13 +298,15 @@ proc write_sram_report {file} {
       "hold of the read path" min $read_ends] {
       set ends [find_timing_paths -path_delay $delay -to $pins -scenes $corner \
         -group_path_count [expr {[llength $pins] * 2}] -endpoint_path_count 1 -unique_paths_to_endpoint]
+      if {[llength $ends] == 0} {
+        error "no timed path for $title at the $corner corner"
+      }
       set slacks {}
       foreach end $ends {
         lappend slacks [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
       }
       set slacks [lsort -real -index 1 $slacks]
-      set worst [expr {[llength $slacks] ? [lindex $slacks 0 1] : "none"}]
-      puts $handle "$title, $corner corner: [llength $slacks] pins, worst slack $worst ns"
+      puts $handle "$title, $corner corner: [llength $slacks] pins, worst slack [lindex $slacks 0 1] ns"
       foreach entry $slacks {
         puts $handle [format "  %-60s %8.3f" {*}$entry]
       }

@@ -5,19 +5,33 @@ load_stage $build/6_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm $::env(CTS_CLOCK_PORT)]
-set clock_net [$clock_port getNet]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 
-# Find the early sinks: the macro clock pins and the read data registers behind A_DOUT
+# Buffer the clock port beside its pin, so that the top drives one input and the long wires
+# to the tree roots hang on a strong buffer
+set input_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)] clock_input]
+$input_buffer setLocation $port_x $port_y
+$input_buffer setPlacementStatus PLACED
+set clock_net [odb::dbNet_create $block clock_input_net]
+$clock_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clock_net
+}
+[$input_buffer findITerm A] connect $port_net
+[$input_buffer findITerm X] connect $clock_net
+detailed_placement
+
+# Find the early sinks, the macro clock pins. The read data registers stay on the register
+# tree, where the read path gains the advance.
 set early_sinks {}
 foreach macro [macro_insts] {
-  set read_registers [get_cells -of_objects \
-    [get_fanout -from [get_pins [$macro getName]/A_DOUT*] -endpoints_only -flat]]
-  set insts [concat [list $macro] [lmap cell $read_registers {sta::sta_to_db_inst $cell}]]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq $clock_net} {
-        lappend early_sinks $iterm
-      }
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend early_sinks $iterm
     }
   }
 }
@@ -44,12 +58,9 @@ clock_tree_synthesis {*}$tree_args
 
 # Hang the early sinks on a branch of their own beside the clock port, which the next
 # session builds, because a second tree build in one session fails (CTS-0065)
-set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 + round($::env(CTS_SRAM_ROOT_OFFSET) * $dbu)}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set root_master [[ord::get_db] findMaster $::env(CTS_SRAM_ROOT_BUFFER)]
 set branch_root [odb::dbInst_create $block $root_master sram_clock_root]
-$branch_root setLocation $port_x $port_y
+$branch_root setLocation [expr {$port_x + round($::env(CTS_SRAM_ROOT_OFFSET) * $dbu)}] $port_y
 $branch_root setPlacementStatus PLACED
 set branch_net [odb::dbNet_create $block sram_clock]
 $branch_net setSigType CLOCK

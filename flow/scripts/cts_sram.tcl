@@ -4,7 +4,7 @@ source flow/scripts/backend.tcl
 load_stage $build/7_cts_tree.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clock_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+set clock_net [[[$block findInst clock_input] findITerm X] getNet]
 set branch_root [$block findInst sram_clock_root]
 set branch_entry [$branch_root findITerm A]
 set start [clock seconds]
@@ -17,14 +17,19 @@ clock_tree_synthesis -sink_clustering_enable \
   -buf_list $::env(CTS_BUFFERS) \
   -apply_ndr $::env(CTS_NDR) \
   -repair_clock_nets -dont_use_dummy_load -clk_nets sram_clock
+
+# Split clock buffers above the fanout limit, which the tree builder leaves at the root of
+# small gated trees
+set split_buffers [split_clock_fanout $::env(CTS_MAX_FANOUT)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Put delay cells in front of the branch or the register tree until the advance meets its
 # minimum at both corners, with the least excess at the slow corner
 lassign $::env(CTS_SRAM_ADVANCE) minimum_slow minimum_fast
-set minimum_slow [expr {$minimum_slow + $::env(CTS_SRAM_MARGIN)}]
-set minimum_fast [expr {$minimum_fast + $::env(CTS_SRAM_MARGIN)}]
+lassign $::env(CTS_SRAM_MARGIN) margin_slow margin_fast
+set minimum_slow [expr {$minimum_slow + $margin_slow}]
+set minimum_fast [expr {$minimum_fast + $margin_fast}]
 set tolerance $::env(CTS_SRAM_TOLERANCE)
 set delay_master [[ord::get_db] findMaster $::env(CTS_SRAM_DELAY_CELL)]
 set delay_cells 0
@@ -58,7 +63,9 @@ for {set step 0} {1} {incr step} {
   set beside [[[lindex $loads 0] getInst] getLocation]
   $cell setLocation {*}$beside
   $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${side}_clock_delay_$step]
+  # Name the net apart from its cell, since a parasitic node of a net that is named like an
+  # instance reads as a pin of that instance
+  set net [odb::dbNet_create $block ${side}_clock_delayed_$step]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -100,6 +107,7 @@ set lines [concat [stage_figures] \
     [format "%-22s %d" hold_cells [llength $hold_cells]] \
     [format "%-22s %.0f" hold_cell_area_um2 [inst_area $hold_cells]] \
     [format "%-22s %.1f" hold_cell_area_pct [expr {100.0 * [inst_area $hold_cells] / [dict get [cell_summary] cell_area_um2]}]] \
+    [format "%-22s %d" split_clock_buffers $split_buffers] \
     [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]] \
     "macro clock advance over the driving registers (ns), after the tree:"] $branch_lines \
   [list "after repair:"] [advance_lines [macro_advances]]]

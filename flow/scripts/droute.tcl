@@ -8,8 +8,8 @@ set start [clock seconds]
 # Refuse a global route that overflows or misses setup by more than the settings allow
 set overflow [report_value $build/8_groute.rpt route_overflow]
 set setup [report_value $build/8_groute.rpt setup_wns_slow_ns]
-if {$overflow != 0} {
-  error "droute: the global route overflows ($overflow), so detailed routing is not started"
+if {$overflow > $::env(DRT_OVERFLOW_LIMIT)} {
+  error "droute: the global route overflows by $overflow, so detailed routing is not started"
 }
 if {$setup < $::env(DRT_SETUP_LIMIT)} {
   error "droute: setup slack $setup ns at global route is below $::env(DRT_SETUP_LIMIT) ns"

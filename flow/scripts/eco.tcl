@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
 # Repair what the routed timing still misses
 global_route -start_incremental
 repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+# Keep buffers in place: removing one on extracted parasitics crashed the resizer (stitchTrees)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
 
 # Unlock a resized cell so that it can be legalised
@@ -105,14 +107,7 @@ write_def $build/11_eco.def
 write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/11_eco.v
 
 # Time the result with fresh parasitics
-foreach corner {slow fast} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
-  write_spef $build/11_eco_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/11_eco_$corner.spef
-}
+extract_corners $build/11_eco {slow fast}
 set lines [concat [stage_figures] [list "before the ECO:"] $before_figures \
   [list "after the ECO:"] [corner_figures] \
   [list [format "%-22s %d" changed_cells [llength $changed_cells]] \

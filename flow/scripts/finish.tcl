@@ -15,7 +15,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 set antenna_nets [check_antennas -report_file $build/10_final_antennas.rpt]
-if {![grt::have_detailed_route]} {
+if {![grt::have_detailed_route [ord::get_db_block]]} {
   error "finish: the database has no detailed route"
 }
 
@@ -32,14 +32,7 @@ write_def $build/10_final.def
 write_verilog -remove_cells $::env(FINISH_FILL_CELLS) $build/10_final.v
 
 # Extract with maximum RC for the slow corner and minimum RC for the fast one
-foreach corner {slow fast} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
-  write_spef $build/10_final_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/10_final_$corner.spef
-}
+extract_corners $build/10_final {slow fast}
 set_propagated_clock [all_clocks]
 set extracted [corner_figures]
 

@@ -37,9 +37,13 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_") \
             and not cell.name.endswith("_DEF_FILL"):
         cell.clear()
+drawn = set()
 for path in args.gds:
     print(f"gds: merging {path}")
     layout.read(path)
+    library = db.Layout()
+    library.read(path)
+    drawn |= {cell.name for cell in library.each_cell()}
 
 # Copy the design's tree alone into the stream
 stream = db.Layout()
@@ -47,10 +51,11 @@ stream.dbu = layout.dbu
 stream_top = stream.create_cell(args.top)
 stream_top.copy_tree(top)
 
-# Fail on a cell without layout or a cell outside the tree
+# Fail on a cell that no library draws or a cell outside the tree. Some kit cells are empty
+# in the kit's own GDS, and those pass.
 errors = 0
 for cell in stream.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name not in drawn:
         print(f"gds: error: cell {cell.name} has no layout")
         errors += 1
     elif cell.name != args.top and cell.parent_cells() == 0:

@@ -15,8 +15,8 @@ file delete -force $congestion_file
 global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
-set routed_figures [corner_figures]
-foreach line [congestion_figures $congestion_file] {
+set routed_figures {}
+foreach line [concat [corner_figures] [congestion_figures $congestion_file]] {
   lappend routed_figures "first_$line"
 }
 if {[file exists $congestion_file]} {

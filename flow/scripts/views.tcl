@@ -17,8 +17,9 @@ set libraries [dict create \
   slow [concat $::env(KIT_SLOW_LIB) $::env(MACRO_SLOW_LIBS)] \
   typ [concat $::env(KIT_TYP_LIB) $::env(MACRO_TYP_LIBS)] \
   fast [concat $::env(KIT_FAST_LIB) $::env(MACRO_FAST_LIBS)]]
+define_corners $corner
 foreach lib [dict get $libraries $corner] {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $build/$::env(VIEWS_DB)
 set ::clock_tree_built 1
@@ -32,11 +33,8 @@ if {$::env(VIEWS_WHAT) eq "sdc"} {
   exit
 }
 
-# Extract with the kit's rules for the corner's RC
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file [dict get $::env(BACKEND_RCX_RULES) $corner]
-write_spef $views/${top}_$corner.spef
-read_spef $views/${top}_$corner.spef
+# Extract at the corner's RC
+extract_corners $views/$top $corner
 
 # Leave the port drivers out of the model's arcs, since the top drives the ports itself
 set_input_transition 0.0 [all_inputs]
