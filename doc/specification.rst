@@ -472,10 +472,9 @@ section "Channel datapath" above.
 Floorplan
 =========
 
-The sizes below are derived twice. The plan's column uses the estimated cell areas. The column of
-the current synthesis repeats the same arithmetic with the areas that the floorplan scripts
-measure on the present RTL, which is not yet frozen. At RTL freeze the second column becomes the
-frozen outline.
+The sizes below are derived twice. The plan's column uses the estimated cell areas. The frozen
+column repeats the same arithmetic with the areas that the floorplan scripts measure on the frozen
+RTL (see "RTL freeze" below), and its channel outline is the one the flow builds.
 
 Channel outline
 ---------------
@@ -485,8 +484,10 @@ The channel is a rectangle with an aspect of 1.5:1, taller than wide, at 56% uti
 
    49,488 + 70,850 + 93,181 = 213,519 µm².
 
-The cell area A is the area of the scanned netlist plus 18% for the clock tree and repair. The
-core area is then (A + 213,519) / 0.56, its width is sqrt(core area / 1.5) rounded up to the
+The cell area A is the area of the scanned netlist plus 22% for the clock tree and repair, and
+300 µm² for the eight lockup latches and their ties. The plan allowed 18%, but placement repair,
+the clock tree and hold buffers added 22.2% and 22.6% in runs 21 and 22, which left the core
+at 57.2% with 18%. The core area is then (A + 213,519) / 0.56, its width is sqrt(core area / 1.5) rounded up to the
 0.48 µm site, and its height is 1.5 times the width rounded up to the 3.78 µm row. A margin of
 3.84 µm at the sides and 3.78 µm at the ends gives the outline.
 
@@ -496,25 +497,25 @@ core area is then (A + 213,519) / 0.56, its width is sqrt(core area / 1.5) round
 
    * - Quantity
      - Plan (estimate)
-     - Current synthesis
+     - Frozen
    * - Cell area A (µm²)
      - 400,000
-     - 441,614 x 1.18 + 300 = 521,405
+     - 441,614 x 1.22 + 300 = 539,069
    * - Core area at 56% (µm²)
      - 1,095,600
-     - 1,312,363
+     - 1,343,907
    * - Core (µm)
      - 854.88 x 1,285.20
-     - 935.52 x 1,406.16
+     - 946.56 x 1,421.28
    * - Sites by rows
      - 1,781 by 340
-     - 1,949 by 372
+     - 1,972 by 376
    * - Outline (µm)
      - 862.56 x 1,292.76
-     - 943.20 x 1,413.72
+     - 954.24 x 1,428.84
 
 At ``LAGS`` = 12, the value within 12 to 24 nearest the estimate, the channel holds 23,304
-logic cells (4,236 of them flops), well above the plan's 17,000, so its outline is 9% wider and
+logic cells (4,236 of them flops), well above the plan's 17,000, so its outline is 11% wider and
 taller than planned. The cell counts at each value of ``LAGS`` are in the run record of the
 LAGS decision.
 
@@ -849,10 +850,29 @@ given in *Vortex-PAT interface*, section "TAP", and the test operations and the 
 *Vortex-PAT test description*.
 
 
-Outline freeze
-==============
+RTL freeze
+==========
 
-The outlines above rest on the estimated cell area. At RTL freeze the channel's outline is fixed
-from the measured cell area of its synthesized and scanned netlist at 56% utilization and the
-1.5:1 aspect, and the spine and die follow from it as derived above. The frozen outline then joins
-the specification's limits.
+The RTL of both levels is frozen. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, and the change names it.
+
+The channel's outline is fixed from the measured cell area of the frozen RTL's synthesized and
+scanned netlist (441,614 µm² at ``LAGS`` = 12) at 56% utilization and the 1.5:1 aspect, as
+derived in "Channel outline" above:
+
+.. list-table:: Frozen channel outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Core (µm)
+     - 946.56 x 1,421.28 (1,972 sites by 376 rows)
+   * - Outline (µm)
+     - 954.24 x 1,428.84
+   * - Expected utilization after the tree and repair
+     - 55.9%
+
+The flow's floorplan settings hold these sizes (``FLOORPLAN_CORE_SIZE``), and the spine and die
+follow from them as derived above. The sign-off limits have no key for an outline, so the outline
+is held by the flow settings and by the utilization check of the routed channel.

@@ -14,16 +14,19 @@ export SYNTH_ABC_PERIOD_PS := 7142
 export SYNTH_ABC_DRIVER := sg13g2_buf_4
 export SYNTH_ABC_LOAD_FF := 6.0
 
+# The back end repeats exactly at a fixed thread count
+BACKEND_THREADS ?= 8
+
 # floorplan
 # The core is sized from the scan netlist's cell area. Placement repair, the clock
-# tree and hold buffers add 15 to 20% on this kit, so 18% is allowed for them, and
-# 300 um2 for the eight lockup latches and their ties. An empty FLOORPLAN_CORE_SIZE
-# derives the core; at RTL freeze it holds the width and height.
+# tree and hold buffers added 21.7 to 22.6% in the routed runs, so 22% is allowed for
+# them, and 300 um2 for the eight lockup latches and their ties. The outline is frozen
+# at the core that this derivation gave on the frozen RTL (441,614 um2 of scan cells).
 export FLOORPLAN_UTILIZATION := 0.56
 export FLOORPLAN_ASPECT := 1.5
-export FLOORPLAN_GROWTH := 0.18
+export FLOORPLAN_GROWTH := 0.22
 export FLOORPLAN_EXTRA_UM2 := 300
-export FLOORPLAN_CORE_SIZE :=
+export FLOORPLAN_CORE_SIZE := 946.56 1421.28
 export FLOORPLAN_MARGIN := 3.84 3.78
 
 # macros

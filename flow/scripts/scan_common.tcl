@@ -54,7 +54,7 @@ proc add_lockup {name data_net flop} {
   set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] $name]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_high]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $data_net
