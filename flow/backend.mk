@@ -2,7 +2,9 @@
 
 BACKEND_THREADS ?= 4
 BACKEND_OPENROAD := env THREADS=$(BACKEND_THREADS) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
-BACKEND_TCL := flow/scripts/load.tcl flow/scripts/backend.tcl $(FLOW_SDC) $(KIT_VIEWS)
+# A level's own repair procedures, where it has them, are an input of every stage after placement
+BACKEND_TCL := flow/scripts/load.tcl flow/scripts/backend.tcl $(wildcard flow/scripts/$(LEVEL)/repair.tcl) \
+  $(FLOW_SDC) $(KIT_VIEWS)
 
 # cts
 export CTS_CLOCK_PORT ?= core_clk
@@ -34,9 +36,9 @@ export CTS_MAX_UTILIZATION ?= 70
 # Build the SRAM branch in a second session, because a second tree build in one session fails (CTS-0065)
 cts: place
 	@$(STAGE) $(LEVEL)/cts $(BUILD)/7_cts.odb "$(call settings,CTS)" \
-	  $(BUILD)/6_place.odb flow/scripts/cts.tcl flow/scripts/cts_sram.tcl $(BACKEND_TCL) -- \
-	  sh -c '$(BACKEND_OPENROAD) -log $(BUILD)/7_cts_tree.log flow/scripts/cts.tcl && \
-	    $(BACKEND_OPENROAD) -log $(BUILD)/7_cts.log flow/scripts/cts_sram.tcl'
+	  $(BUILD)/6_place.odb $(call script,cts) $(call script,cts_sram) $(BACKEND_TCL) -- \
+	  sh -c '$(BACKEND_OPENROAD) -log $(BUILD)/7_cts_tree.log $(call script,cts) && \
+	    $(BACKEND_OPENROAD) -log $(BUILD)/7_cts.log $(call script,cts_sram)'
 
 # groute
 export GRT_CONGESTION_ITERATIONS ?= 50
@@ -52,8 +54,8 @@ export GRT_ANTENNA_MARGIN ?= 20
 
 groute: cts
 	@$(STAGE) $(LEVEL)/groute $(BUILD)/8_groute.odb "$(call settings,GRT ROUTE)" \
-	  $(BUILD)/7_cts.odb flow/scripts/groute.tcl flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
-	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log flow/scripts/groute.tcl
+	  $(BUILD)/7_cts.odb $(call script,groute) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log $(call script,groute)
 
 # droute, started only on a global route within these limits
 export DRT_OVERFLOW_LIMIT ?= 0
@@ -141,6 +143,14 @@ views: final
 	      VIEWS_DB=$(LEVEL).odb VIEWS_WHAT=sdc VIEWS_CORNER=slow VIEWS_MODE=$$mode \
 	      $(BACKEND_OPENROAD) -log $(BUILD)/views_$$mode.log flow/scripts/views.tcl || exit 1; \
 	    done'
+
+.PHONY: picture_final
+
+# Picture of the final layout, for the README and the run records
+picture_final: final
+	@$(STAGE) $(LEVEL)/picture_final $(BUILD)/$(LEVEL)_routed.png "FINAL_DB=$(FINAL_DB)" \
+	  $(BUILD)/$(FINAL_DB).def scripts/flow_picture.py -- \
+	  $(PYTHON_EXE) scripts/flow_picture.py $(BUILD)/$(FINAL_DB).def $(BUILD)/$(LEVEL)_routed.png
 
 .PHONY: backend
 

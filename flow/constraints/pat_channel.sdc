@@ -28,11 +28,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold the test controls of the mode
 # MBIST state is held on registers, not on mbist_en, because the collar registers its enable first. Every
 # path from these two registers is still timed in scan_capture.
-if {$timing_mode eq "flow"} {
-  # Flow mode: test_mode is static in every sign-off mode, so hold it here too and keep the resizer from
-  # repairing its 150-pin net as a 7 ns path. scan_en stays free so that shift paths get hold repair.
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Flow mode holds no test control, so that the resizer buffers the test_mode and scan_en nets and
+# repairs the capture paths through the SRAM bypass and the reset bypass. With test_mode held, its
+# 296-pin net was left undriven and core_rst_n's path to every flop in the test modes went untimed.
 if {$timing_mode eq "func"} {
   # Functional mode: test logic off
   set_case_analysis 0 [get_ports test_mode]

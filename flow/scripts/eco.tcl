@@ -43,6 +43,65 @@ foreach inst [$block getInsts] {
 # Repair what the routed timing still misses
 global_route -start_incremental
 repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+# Upsize the driver of every net that still breaks a capacitance or slew limit on the extracted
+# parasitics. repair_design judges wires by the global route, and routes that detour round the
+# SRAM columns came out up to seven times longer than that.
+proc electrical_drivers {} {
+  set drivers [dict create]
+  foreach check {-max_capacitance -max_slew} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem strength]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $strength && [get_lib_cells -quiet $stem$larger] ne ""} {
+      return $stem$larger
+    }
+  }
+  return ""
+}
+
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [electrical_drivers]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  foreach name $drivers {
+    set cell [get_cells $name]
+    set larger [next_size [get_property $cell ref_name]]
+    if {$larger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells $larger] 0]
+      incr upsized
+    } else {
+      puts "eco: no larger cell for $name"
+    }
+  }
+}
+puts "eco: $upsized drivers upsized for capacitance and slew"
 # Keep buffers in place: removing one on extracted parasitics crashed the resizer (stitchTrees)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
   -skip_buffer_removal

@@ -40,12 +40,23 @@ proc port_drive_net {name} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       set input [[$iterm getInst] findITerm A]
-      set net [$input getNet]
-      break
+      set inner [$input getNet]
+      cut_driver $inner
+      return $inner
     }
   }
+
+  # Give a port that synthesis tied off a buffer of its own, as every other port has
   cut_driver $net
-  return $net
+  set port [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(GPL_PORT_BUFFER)] ${port}_port_buffer]
+  set inner [odb::dbNet_create $block ${port}_port_data]
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $inner
+  set box [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # Add a lockup latch that takes a bit from a net and opens on the low phase of a flop's clock
