@@ -89,10 +89,13 @@ finish: droute
 
 # eco, run on the finished block when ECO_STAGE is eco
 ECO_STAGE ?= finish
-export ECO_SPEF_DIR ?= build/signoff/$(LEVEL)/parasitics
+# The ECO times with the finished block's own parasitics, unless a folder of SPEF files of the same
+# database is given
+export ECO_SPEF_DIR ?=
 export ECO_MAX_UTILIZATION ?= 70
 export ECO_SETUP_MARGIN ?= 0.02
 export ECO_HOLD_MARGIN ?= 0.02
+export ECO_BUFFER_CELL ?= sg13g2_buf_4
 
 .PHONY: eco
 

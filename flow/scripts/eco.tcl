@@ -6,10 +6,17 @@ load_stage $build/10_final.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Time with the sign-off run's parasitics where they exist, else with the finishing stage's
+# Time with the finishing stage's parasitics, or with those of a given folder. A sign-off run's
+# folder may hold another database's parasitics, so it is never taken unasked.
 foreach corner {slow fast} {
-  set found [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
-  set spef [expr {[llength $found] == 1 ? [lindex $found 0] : "$build/10_final_$corner.spef"}]
+  set spef $build/10_final_$corner.spef
+  if {$::env(ECO_SPEF_DIR) ne ""} {
+    set found [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
+    if {[llength $found] != 1} {
+      error "eco: no single $corner SPEF in $::env(ECO_SPEF_DIR)"
+    }
+    set spef [lindex $found 0]
+  }
   puts "eco: $corner corner from $spef"
   read_spef -corner $corner $spef
 }
@@ -47,6 +54,14 @@ repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
 # Upsize the driver of every net that still breaks a capacitance or slew limit on the extracted
 # parasitics. repair_design judges wires by the global route, and routes that detour round the
 # SRAM columns came out up to seven times longer than that.
+proc find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
 proc electrical_drivers {} {
   set drivers [dict create]
   foreach check {-max_capacitance -max_slew} {
@@ -57,15 +72,12 @@ proc electrical_drivers {} {
       if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
         continue
       }
-      set pin [get_pins -quiet $name]
-      if {$pin eq ""} {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      }
+      set pin [find_pin $name]
       if {$pin eq ""} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        dict set drivers [get_full_name $driver] 1
       }
     }
   }
@@ -85,23 +97,33 @@ proc next_size {master} {
 }
 
 set upsized 0
+set buffered 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers [electrical_drivers]
   if {[llength $drivers] == 0} {
     break
   }
   foreach name $drivers {
-    set cell [get_cells $name]
+    set pin [find_pin $name]
+    set cell [get_cells -of_objects $pin]
     set larger [next_size [get_property $cell ref_name]]
     if {$larger ne ""} {
       replace_cell $cell [lindex [get_lib_cells $larger] 0]
       incr upsized
+    } elseif {$round == 1} {
+      # Buffer the net of a driver that has no larger size
+      if {[catch {insert_buffer -buffer_cell $::env(ECO_BUFFER_CELL) -net [get_nets -of_objects $pin] \
+          -buffer_name eco_buffer_$buffered -net_name eco_net_$buffered} message]} {
+        puts "eco: $name not buffered: $message"
+      } else {
+        incr buffered
+      }
     } else {
-      puts "eco: no larger cell for $name"
+      puts "eco: $name still over a limit"
     }
   }
 }
-puts "eco: $upsized drivers upsized for capacitance and slew"
+puts "eco: $upsized drivers upsized and $buffered nets buffered for capacitance and slew"
 # Keep buffers in place: removing one on extracted parasitics crashed the resizer (stitchTrees)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
   -skip_buffer_removal
