@@ -93,9 +93,11 @@ ECO_STAGE ?= finish
 # database is given
 export ECO_SPEF_DIR ?=
 export ECO_MAX_UTILIZATION ?= 70
-export ECO_SETUP_MARGIN ?= 0.02
+# The sign-off extraction came out up to 0.03 ns slower than the flow's on the channel's worst paths
+export ECO_SETUP_MARGIN ?= 0.08
 export ECO_HOLD_MARGIN ?= 0.02
 export ECO_BUFFER_CELL ?= sg13g2_buf_4
+export ECO_MAX_SLEW ?= 1.0
 
 .PHONY: eco
 

@@ -100,7 +100,7 @@ ECO_STAGE := eco
 # droute
 # The global route leaves 38 units of overflow over the inner SRAM column, on gcells that the
 # macro's detailed obstructions leave without capacity, and the detailed router finishes them
-# with no violation (run 24). The setup limit lets through the scan_en paths, which the flow
+# with no violation (run 30). The setup limit lets through the scan_en paths, which the flow
 # mode times at the core period but only shift uses, at 40 ns.
 export DRT_OVERFLOW_LIMIT := 40
 export DRT_SETUP_LIMIT := -0.30

@@ -77,6 +77,12 @@ proc electrical_drivers {} {
         continue
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        # Leave the clock tree as it was built and balanced
+        set cell [get_cells -of_objects $driver]
+        if {[string match {*clk*} [get_full_name $cell]] || [string match {delaybuf*} [get_full_name $cell]] ||
+            [string match {*clock*} [get_full_name $cell]] || [string match sg13g2_slgcp* [get_property $cell ref_name]]} {
+          continue
+        }
         dict set drivers [get_full_name $driver] 1
       }
     }
@@ -95,6 +101,10 @@ proc next_size {master} {
   }
   return ""
 }
+
+# Hold every net to a tighter slew than the Liberty's here, since a slow edge at the end of such a route
+# costs more delay than the resizer's estimate gives it
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
 set upsized 0
 set buffered 0

@@ -44,6 +44,7 @@ module pat_code_gen (
   logic [15:0] apply_epoch_q;
   logic        armed_q;
   logic [32:0] pending_sum_q;
+  logic        pending_carry_q;
 
   logic [9:0]  search_g1_q;
   logic [9:0]  search_g2_q;
@@ -55,6 +56,10 @@ module pat_code_gen (
   logic [31:0] phase_q;
   logic [31:0] rate_q;
   logic [32:0] phase_sum;
+  logic [33:0] phase_double_sum;
+  logic        carry_q;
+  logic [32:0] pending_sum;
+  logic [33:0] pending_double_sum;
   logic        arm_write;
   logic        set_write;
   logic        match_q;
@@ -85,12 +90,19 @@ module pat_code_gen (
     end
   end
 
-  // Precompute the first phase of the pending set
+  // Precompute the first phase of the pending set and the carry of the step after it
+  // The carry of (P + R) mod 2^32 + R is bit 32 of P + 2R exclusive-or the carry of P + R, since the
+  // two carries differ by at most one.
+  assign pending_sum = {1'b0, phase_pending_q} + {1'b0, rate_pending_q};
+  assign pending_double_sum = {2'b0, phase_pending_q} + {1'b0, rate_pending_q, 1'b0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_sum_q <= '0;
+      pending_sum_q   <= '0;
+      pending_carry_q <= 1'b0;
     end else begin
-      pending_sum_q <= {1'b0, phase_pending_q} + {1'b0, rate_pending_q};
+      pending_sum_q   <= pending_sum;
+      pending_carry_q <= pending_double_sum[32] ^ pending_sum[32];
     end
   end
 
@@ -162,7 +174,10 @@ module pat_code_gen (
   assign code_load = apply;
 
   // Advance the code NCO by one sample
+  // carry_q always holds the carry of phase_q + rate_q, worked out a sample ahead from phase_q + 2 rate_q,
+  // so that the chip step does not wait for the 32-bit sum.
   assign phase_sum = {1'b0, phase_q} + {1'b0, rate_q};
+  assign phase_double_sum = {2'b0, phase_q} + {1'b0, rate_q, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,9 +185,11 @@ module pat_code_gen (
       g2_q    <= 10'h3FF;
       phase_q <= '0;
       rate_q  <= '0;
+      carry_q <= 1'b0;
     end else if (apply) begin
       phase_q <= pending_sum_q[31:0];
       rate_q  <= rate_pending_q;
+      carry_q <= pending_carry_q;
       if (pending_sum_q[32]) begin
         g1_q <= g1_step(search_g1_q);
         g2_q <= g2_step(search_g2_q);
@@ -182,7 +199,8 @@ module pat_code_gen (
       end
     end else if (sample_valid) begin
       phase_q <= phase_sum[31:0];
-      if (phase_sum[32]) begin
+      carry_q <= phase_double_sum[32] ^ carry_q;
+      if (carry_q) begin
         g1_q <= g1_step(g1_q);
         g2_q <= g2_step(g2_q);
       end
