@@ -856,6 +856,17 @@ RTL freeze
 The RTL of both levels is frozen. From here on an RTL change needs a reason from a report, a
 review finding or a failing test, and the change names it.
 
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Change and reason
+   * - Code generators (``pat_code_gen``)
+     - The carry of the code NCO's 32-bit phase sum is kept in a register, worked out a sample
+       ahead from the phase plus twice the rate. The top's first global route (run 26) missed
+       setup by 1.05 ns on the chip step into the Gold-code registers, and nowhere else.
+
 The channel's outline is fixed from the measured cell area of the frozen RTL's synthesized and
 scanned netlist (441,614 µm² at ``LAGS`` = 12) at 56% utilization and the 1.5:1 aspect, as
 derived in "Channel outline" above:

@@ -200,3 +200,21 @@ routing. Cell area leaves out the SRAMs.
      - not run
      - 541,620
      - first global route with repair; overflow bars detailed routing (run 22)
+   * - 23
+     - eco (routed, filled, streamed)
+     - +0.051 (flow mode); sign-off -2.100 recovery
+     - 0.0
+     - +0.060 slow, +0.001 fast
+     - 0 (global route)
+     - 0
+     - 541,136
+     - frozen outline, 56.1%; first whole sign-off run: slack, electrical open (run 23)
+   * - 30
+     - eco (routed, filled, streamed)
+     - +0.045 (flow mode)
+     - 0.0
+     - +0.109 slow, +0.022 fast
+     - 38 / 38 (global route)
+     - 0
+     - see run 30
+     - test_mode timed in the flow mode, ECO holds 1.0 ns slew; sign-off slack and electrical pass (run 30)
