@@ -66,6 +66,9 @@
       ch_expect(k, CH_LOSS_COUNT, 32'h0000_ffff, "LOSS_COUNT");
     end
     apb_expect(TOP_STATUS, 32'h0, 32'h0000_01f1, "top STATUS");
+    if (spacing_checks == 0) begin
+      fail("no two records of one epoch were timed on the stream");
+    end
   endtask
 
   // Each reset alone in mid-traffic, then all together
@@ -531,6 +534,84 @@
     check_value("MBIST running seen", seen_running, 1);
   endtask
 
+  // Memory contents of channel 0 after a test_mode pulse in March element M1 (r0 w1 upward).
+  // test_mode holds the macros' enables low, so the write under the pulse is lost, and the read
+  // data registers load the bypass copy, so a compare in the pulse fails. The run bit's synchronizer
+  // input is held low in test mode, so the run stops with the commands already on their way.
+  localparam int PULSE_CYCLE = 520;
+  localparam int WINDOW_FIRST = 112;
+  localparam int WINDOW_LAST = 143;
+
+  task automatic test_mode_abort();
+    logic [31:0] data;
+    string pattern[3];
+    string shape;
+    longint unsigned start;
+    int first_zero;
+
+    // Give the bypass copy data that no background matches
+    ch_write(0, CH_MEM_DATA_LO, 32'h5555_5555);
+    ch_write(0, CH_MEM_DATA_HI, 32'h5555_5555);
+    tap_mbist_run(1'b1);
+    start = core_cycles;
+    while (core_cycles < start + PULSE_CYCLE) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (2) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b0;
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+    apb_expect(TOP_MBIST_STATUS, 32'h0000_001c, 32'h0000_ffff, "MBIST_STATUS after test_mode: stopped, channel 0 failing");
+    tap_mbist_run(1'b0);
+
+    // Read the window of entries in all three memories
+    for (int memory = 0; memory < 3; memory++) begin
+      pattern[memory] = "";
+      for (int entry = WINDOW_FIRST; entry <= WINDOW_LAST; entry++) begin
+        ch_write(0, CH_MEM_ADDR, {22'h0, 2'(memory), 8'(entry)});
+        ch_write(0, CH_MEM_CTRL, 32'h2);
+        mem_wait(0);
+        ch_read(0, CH_MEM_DATA_LO, data);
+        if (data === 32'h0) begin
+          pattern[memory] = {pattern[memory], "0"};
+        end else if (data === 32'hffff_ffff) begin
+          pattern[memory] = {pattern[memory], "1"};
+        end else begin
+          pattern[memory] = {pattern[memory], "x"};
+          fail($sformatf("memory %0d entry %0d holds %08h after March elements M0 and M1", memory, entry, data));
+        end
+      end
+      $display("memory %0d entries %0d to %0d: %s", memory, WINDOW_FIRST, WINDOW_LAST, pattern[memory]);
+    end
+
+    // Expect ones, the entry written under the pulse, the writes on their way, then the untouched zeros
+    checks++;
+    if (pattern[1] != pattern[0] || pattern[2] != pattern[0]) begin
+      fail($sformatf("the three memories differ after one command stream: %s, %s, %s", pattern[0], pattern[1], pattern[2]));
+    end
+    for (int memory = 0; memory < 3; memory++) begin
+      shape = pattern[memory].substr(0, 0);
+      first_zero = -1;
+      for (int i = 0; i < pattern[memory].len(); i++) begin
+        if (pattern[memory][i] != shape[shape.len() - 1]) begin
+          shape = {shape, pattern[memory].substr(i, i)};
+        end
+        if (first_zero < 0 && pattern[memory][i] == "0") begin
+          first_zero = i;
+        end
+      end
+      checks++;
+      if (shape != "1010" || pattern[memory][first_zero + 1] != "1") begin
+        fail($sformatf("memory %0d after the pulse: %s, expected ones, one lost write, ones, zeros", memory, pattern[memory]));
+      end
+    end
+  endtask
+
   task automatic run_mbist();
     logic [63:0] patterns[4];
     logic [63:0] entry;
@@ -624,6 +705,10 @@
     end
     apb_expect(TOP_MBIST_STATUS, 32'h0, 32'h0000_0003, "run bit left high starts nothing");
     tap_mbist_run(1'b0);
+
+    // Abort by test_mode in the first group's upward r0 w1 element
+    step("MBIST aborted by a test_mode pulse");
+    test_mode_abort();
 
     // Tracking again after the models are reloaded
     step("tracking after MBIST");

@@ -310,6 +310,7 @@ module vortex_pat_tb;
     if (u_tap.tdo_errors != 0) begin
       fail($sformatf("tdo high in Run-Test/Idle %0d times", u_tap.tdo_errors));
     end
+    $display("%s: %0d record spacings checked, longest %0d cycles", test_name, spacing_checks, spacing_longest);
     $display("%s: %0d checks, %0d records checked, %0d carrier phases checked, %0d errors, %0d core cycles", test_name,
              checks, records_checked, carrier_checks, errors, core_cycles);
     if (errors == 0) begin
@@ -393,6 +394,66 @@ module vortex_pat_tb;
     end
   end
 
+  // Record starts on the stream
+
+  // Keep the cycle of each record's first word and the stalled cycles so far
+  localparam int RECORD_SPAN = RECORD_HEADER_WORDS + 3 * LAGS;
+  localparam int GRANT_TURN = 4;
+
+  longint unsigned stream_starts[$];
+  longint unsigned stream_stalls[$];
+  longint unsigned stall_cycles;
+  bit              stream_in_record;
+  bit              spacing_valid;
+  longint unsigned spacing_start;
+  longint unsigned spacing_stalls;
+  longint unsigned spacing_closed_at;
+  int unsigned     spacing_checks;
+  int unsigned     spacing_longest;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (m_axis_tready !== 1'b1) begin
+        stall_cycles++;
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        if (!stream_in_record) begin
+          stream_starts.push_back(core_cycles);
+          stream_stalls.push_back(stall_cycles);
+        end
+        stream_in_record = (m_axis_tlast !== 1'b1);
+      end
+    end
+  end
+
+  // Records of two channels that closed their epochs on one sample are captured in one cycle, and the
+  // second waits while the first is received. With the stream never stalled, their first words leave
+  // at most one channel record (5 + 3 LAGS cycles) plus the packer's turn (swap, grant and the
+  // two-cycle view of obs_ready) apart. Weak and flagged epochs end the filter at other times.
+  function automatic void spacing_check(input int k, input logic [63:0] words[$], input longint unsigned start,
+                                        input longint unsigned stalls, input bit matched);
+    longint unsigned closed_at;
+    longint unsigned spacing;
+    bit clean;
+    closed_at = scoreboard.matched_closed_at;
+    clean = matched && (words[0][60:56] == 5'd0);
+    if (clean && spacing_valid && closed_at == spacing_closed_at && stalls == spacing_stalls) begin
+      spacing = start - spacing_start;
+      spacing_checks++;
+      if (spacing > spacing_longest) begin
+        spacing_longest = int'(spacing);
+      end
+      if (spacing > RECORD_SPAN + GRANT_TURN) begin
+        fail($sformatf("channel %0d epoch %0d: record left the stream %0d cycles after the one before, expected at most %0d",
+                       k, words[0][25:17], spacing, RECORD_SPAN + GRANT_TURN));
+      end
+    end
+    spacing_valid = clean;
+    spacing_start = start;
+    spacing_stalls = stalls;
+    spacing_closed_at = closed_at;
+  endfunction
+
   // Model feeding and record collection
 
   function automatic void feed_model();
@@ -406,6 +467,7 @@ module vortex_pat_tb;
   function automatic void collect_records();
     logic [64:0] beat;
     int k;
+    int unsigned matched;
     while (u_sink.words.size() != 0) begin
       beat = u_sink.words.pop_front();
       record_words.push_back(beat[63:0]);
@@ -415,7 +477,14 @@ module vortex_pat_tb;
           fail($sformatf("record of %0d words from channel %0d; the bench expects LAGS = %0d", record_words.size(), k,
                          LAGS));
         end
+        matched = scoreboard.matched[k];
         scoreboard.check(record_words, model.channels[k]);
+        if (stream_starts.size() == 0) begin
+          fail("record on the stream without a first word seen");
+        end else begin
+          spacing_check(k, record_words, stream_starts.pop_front(), stream_stalls.pop_front(),
+                        scoreboard.matched[k] != matched);
+        end
         physical_check(k, record_words);
         carrier_check(k, record_words);
         records_checked++;
@@ -445,6 +514,10 @@ module vortex_pat_tb;
     model.reset();
     u_source.restart(u_source.epoch_length);
     record_words.delete();
+    stream_starts.delete();
+    stream_stalls.delete();
+    stream_in_record = 1'b0;
+    spacing_valid = 1'b0;
     for (int k = 0; k < 4; k++) begin
       scoreboard.clear_loss(k, model.channels[k].records_made);
     end
@@ -1137,6 +1210,11 @@ module vortex_pat_tb;
       residual_offset[k] = 0;
     end
     core_cycles = 0;
+    stall_cycles = 0;
+    stream_in_record = 1'b0;
+    spacing_valid = 1'b0;
+    spacing_checks = 0;
+    spacing_longest = 0;
     nominal_samples = 0;
     reset_nets_known = 1'b0;
     core_rst_n = 1'b1;

@@ -134,11 +134,13 @@ package pat_channel_model_pkg;
   class pat_record;
     int unsigned     serial;
     logic [8:0]      epoch;
+    longint unsigned closed_at;
     logic [63:0]     words[$];
 
     function new();
       serial = 0;
       epoch = '0;
+      closed_at = 0;
     endfunction
   endclass
 
@@ -595,6 +597,7 @@ package pat_channel_model_pkg;
       record = new();
       record.serial = records_made;
       record.epoch = epoch_index;
+      record.closed_at = sample_count;
       record.words.push_back({2'b00, 1'b0, flag_window, flag_underrun, by_limit, slip, weak_epoch, 16'h0000, 14'h0000,
                               epoch_index, samples[16:0]});
       record.words.push_back({8'(peak), peak_field, 12'h000, phase});

@@ -165,12 +165,16 @@ package pat_top_model_pkg;
     string       first_error;
     int unsigned error_lines;
 
+    // Sample count at the close of the epoch of the record matched last
+    longint unsigned matched_closed_at;
+
     function new(input int lag_count);
       lags = lag_count;
       mismatches = 0;
       format_errors = 0;
       first_error = "";
       error_lines = 0;
+      matched_closed_at = 0;
       for (int k = 0; k < 4; k++) begin
         received[k] = 0;
         matched[k] = 0;
@@ -289,6 +293,7 @@ package pat_top_model_pkg;
       if (words[0][61]) begin
         lost_flags[k]++;
       end
+      matched_closed_at = model.records[0].closed_at;
       void'(model.records.pop_front());
       matched[k]++;
     endfunction
