@@ -133,3 +133,20 @@ and wrote the channel's first row of ``runs/signoff.csv``. From its ``report.jso
 Mutants 21, 29 and 106 survive in the draw (the AXI4-Stream last and valid flags and the loss
 counter's saturation), with both bars met. The run did not judge the levels, goals or faults
 (none apply to the channel).
+
+Whole run after the record
+--------------------------
+
+With the record row in place and the pending list empty for the channel, the whole run gives::
+
+   PASS  slack        84 of 84 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pat_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The run's notes say what it left out: DRC inside the kit's SRAM macros and the density rules,
+glitch power (activity from a run without cell delays), and the logic equivalence of the scan
+path (compared with scan_en at 0, scan_out not compared), which the shift simulation of
+``make check-scan`` covers.
