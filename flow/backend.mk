@@ -84,8 +84,8 @@ export FINISH_FILL_CELLS ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fil
 
 finish: droute
 	@$(STAGE) $(LEVEL)/finish $(BUILD)/10_final.odb "$(call settings,FINISH RCX)" \
-	  $(BUILD)/9_route.odb flow/scripts/finish.tcl $(BACKEND_TCL) -- \
-	  $(BACKEND_OPENROAD) -log $(BUILD)/10_final.log flow/scripts/finish.tcl
+	  $(BUILD)/9_route.odb $(call script,finish) $(BACKEND_TCL) -- \
+	  $(BACKEND_OPENROAD) -log $(BUILD)/10_final.log $(call script,finish)
 
 # eco, run on the finished block when ECO_STAGE is eco
 ECO_STAGE ?= finish

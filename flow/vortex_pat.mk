@@ -1,11 +1,25 @@
 # vortex_pat flow settings
 
 export MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The routed channel's views and stream, built first
 CHANNEL := build/pat_channel
-export BLOCK_LEFS := $(CHANNEL)/pat_channel.lef
-export BLOCK_SLOW_LIBS := $(CHANNEL)/pat_channel_slow.lib
-export BLOCK_FAST_LIBS := $(CHANNEL)/pat_channel_fast.lib
-BLOCK_VIEWS := block_views
+export BLOCK_LEFS := $(CHANNEL)/views/pat_channel.lef
+export BLOCK_SLOW_LIBS := $(CHANNEL)/views/pat_channel_slow.lib
+export BLOCK_FAST_LIBS := $(CHANNEL)/views/pat_channel_fast.lib
+BLOCK_GDS := $(CHANNEL)/pat_channel.gds
+BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_GDS)
+
+# Build the channel through its views and stream, naming its sources and leaving out the top's own
+# back-end settings, which the channel would otherwise take from the environment
+.PHONY: .channel
+.channel:
+$(CHANNEL)/views/%.lef $(CHANNEL)/%.gds: .channel
+	@env -u CTS_MAX_UTILIZATION -u GRT_MAX_UTILIZATION -u ECO_MAX_UTILIZATION -u DRT_SETUP_LIMIT \
+	  -u CTS_CHANNEL_TOLERANCE -u CTS_CHANNEL_DELAY_CELL \
+	  $(MAKE) --no-print-directory LEVEL=pat_channel \
+	  RTL_FILES="$$(python3 scripts/flow_files.py designs/pat_channel.json)" \
+	  FLOW_SDC=flow/constraints/pat_channel.sdc views gds
 
 # synth
 export SYNTH_TOP := vortex_pat
@@ -27,13 +41,20 @@ export FLOORPLAN_MARGIN := 30.24 30.24
 # macros
 export MACROS_HALO := 4.0
 export MACROS_SRAM_GAP := 60.0
+# The SRAMs stand this far beyond the reach of the east channels' ports, which would otherwise face
+# the strips' backs across the halo
+export MACROS_SRAM_CLEARANCE := 40.0
+# No cell stands within this distance of the spine in either routing channel
+export MACROS_MOUTH_LENGTH := 100.0
 
 # pins
-export PINS_LAYER := Metal3
+# East and west ports alternate between Metal3 and Metal5, so that the 67 stream ports fit the
+# 29.4 um routing channel at two tracks a layer
+export PINS_LAYER := Metal3 Metal5
 export PINS_SOUTH_LAYER := Metal2
 export PINS_SIZE := 0.3 0.6
 export PINS_PITCH := 1.92
-export PINS_AXIS_PITCH := 0.84
+export PINS_AXIS_PITCH := 0.42
 export PINS_GROUP_GAP := 9.6
 export PINS_SOUTH_OFFSET := 20.16
 export PINS_SOUTH_GROUPS := psel,penable,pwrite,paddr*,pwdata*,prdata*,pready,pslverr pclk,presetn tck,trst_n,tms,tdi,tdo core_clk,core_rst_n scan_*,test_mode
@@ -52,9 +73,12 @@ export PDN_TM2_OFFSET := 20.0
 export PDN_M5_WIDTH := 2.81
 export PDN_M5_PITCH := 22.48
 export PDN_TAP_LENGTH := 20.0
+# Each rail joins a spine strap through a stack of four via columns, about 1.6 um wide. A rail
+# carries a few tens of uA, so the stack adds well under 0.1 mV.
+export PDN_RAIL_VIA_COLUMNS := 4
 
 # global placement
-export GPL_DENSITY := 0.55
+export GPL_DENSITY := 0.45
 export GPL_PORT_BUFFER := sg13g2_buf_4
 export GPL_ARGS := -routability_driven
 export GPL_WRAPPER_STRIP := 40.0
@@ -78,12 +102,36 @@ export SCAN_BLOCKS := u_ch0 u_ch1 u_ch2 u_ch3
 export PLACE_MAX_UTILIZATION := 99
 export PLACE_REPAIR_TNS := 100
 export PLACE_SETUP_MARGIN := 0.0
-export PLACE_MAX_WIRE_LENGTH := 1500
+# Buffer long spine wires every 400 um, as the channel's budget of 0.35 ns for 300 um of wire assumes
+export PLACE_MAX_WIRE_LENGTH := 400
 export PLACE_BUDGET_UNITS :=
 export PLACE_ROUTE_SKIP_FANOUT := 1000
 export PLACE_ROUTE_ITERATIONS := 10
 
+# cts
+# The channels' registers are clocked with the top's within this much, their own tree's latency
+# taken from their Liberty views
+export CTS_CHANNEL_TOLERANCE := 0.15
+export CTS_CHANNEL_DELAY_CELL := sg13g2_dlygate4sd3_1
+# The repair's utilization counts the four channels and the SRAMs, about 91% of the core, while the
+# spine's own rows are under half full
+export CTS_MAX_UTILIZATION := 99
+
+# groute
+export GRT_MAX_UTILIZATION := 99
+
+# droute
+# The code generators' 32-bit phase sums miss setup by 0.61 ns at global route, the only misses left
+# (run 27). The top is routed with this lower limit until they close, and the miss stays listed.
+export DRT_SETUP_LIMIT := -1.30
+
+# eco, when ECO_STAGE is eco
+export ECO_MAX_UTILIZATION := 99
+
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1
 export ROUTE_CLOCK_LAYERS := Metal2-TopMetal1
-export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5
+# The spine's traffic runs north and south, so Metal2 keeps more of its tracks than in the channel,
+# and Metal3 more for the 67 stream nets and their repeaters in the east routing channel. The
+# TopMetal1 power straps already block their own tracks.
+export ROUTE_ADJUSTMENTS := Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15

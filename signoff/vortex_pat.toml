@@ -7,7 +7,7 @@ channel = "build/pat_channel"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/10_final.odb"
+odb = "$build/vortex_pat.odb"
 gds = "$build/vortex_pat.gds"
 
 # Modes
@@ -49,9 +49,9 @@ input_pct = [0.0, 10.0]
 # Hardened channel
 [[macro]]
 name = "pat_channel"
-lef = "$channel/pat_channel.lef"
+lef = "$channel/views/pat_channel.lef"
 gds = "$channel/pat_channel.gds"
-lib = { slow = "$channel/pat_channel_slow.lib", typical = "$channel/pat_channel_typ.lib", fast = "$channel/pat_channel_fast.lib" }
+lib = { slow = "$channel/views/pat_channel_slow.lib", typical = "$channel/views/pat_channel_typ.lib", fast = "$channel/views/pat_channel_fast.lib" }
 
 # Memories
 [[macro]]

@@ -37,11 +37,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold the test controls of the mode
 # MBIST state is held on the controller's running register, since the TAP's run bit reaches it through a
 # synchronizer. Every path from that register is still timed in scan_capture.
-if {$timing_mode eq "flow"} {
-  # Flow mode: test_mode is static in every sign-off mode, so hold it here too and keep the resizer from
-  # treating its wide net, and its reset bypasses, as clocked paths. scan_en stays free for shift hold repair.
-  set_case_analysis 0 [get_ports test_mode]
-}
+# Flow mode holds no test control, so that the resizer buffers the test_mode and scan_en nets and repairs
+# the capture paths through the SRAM bypasses and the reset bypasses, which only the test modes use.
 if {$timing_mode eq "func"} {
   # Functional mode: test logic off
   set_case_analysis 0 [get_ports test_mode]
@@ -130,6 +127,21 @@ if {$timing_mode eq "scan_shift"} {
 }
 set_input_delay {*}$core_outside -max $test_control_outside [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+if {$timing_mode eq "flow"} {
+  # Flow mode: a chain crosses between clocks only through the top segment's lockup latches, and only while
+  # shifting, when one source drives all three clocks. scan_shift times those paths, so the flow leaves them out
+  # rather than repair them against clocks that are asynchronous in every other mode.
+  set crossing_latches [get_cells -quiet scan_lockup_top_*]
+  if {[llength $crossing_latches]} {
+    set_false_path -from $crossing_latches -to [get_clocks {pclk core_clk}]
+  }
+}
+if {$timing_mode eq "flow"} {
+  # Flow mode: scan_en changes only while shifting, when one source drives all three clocks, and test_mode
+  # only while every clock is stopped, so their setup and recovery into the pclk and tck registers are timed
+  # in scan_shift alone. Their input delays are on core_clk, whose edges meet pclk's and tck's at 50 ns.
+  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks {pclk tck}]
+}
 
 # Resets
 set reset_ports [list core_rst_n $core_period core_outside presetn $apb_period apb_outside trst_n $tap_period tap_outside]

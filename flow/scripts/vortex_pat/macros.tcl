@@ -52,14 +52,23 @@ set spine_llx [expr {$core_llx + $channel_width}]
 set spine_urx $east_x
 set middle_y [expr {$core_lly + $channel_height + $gap / 2.0}]
 
-# Stand the ping-pong SRAMs upright near the east side, pins facing west, one each side of the mid-line
+# Stand the ping-pong SRAMs upright near the east side, pins facing west, one each side of the mid-line.
+# Keep them clear of the east channels' ports, since a strip facing those ports leaves them only the
+# halo and Metal5 to reach the spine.
+set reach 0.0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    set reach [expr {max($reach, [[$mterm getBBox] yMax] / double($dbu))}]
+  }
+}
+set port_reach [expr {$gap / 2.0 + $reach}]
 set halo $::env(MACROS_HALO)
 set srams [find_instances [lindex $::env(MACROS) 0]]
 set strip_width [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 set strip_length [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_x [expr {$spine_urx - $halo - $strip_width}]
 set row_height 3.78
-set sram_gap [expr {$::env(MACROS_SRAM_GAP) / 2.0}]
+set sram_gap [expr {max($::env(MACROS_SRAM_GAP) / 2.0, $port_reach + $::env(MACROS_SRAM_CLEARANCE))}]
 set north_sram_y [expr {$core_lly + $row_height * ceil(($middle_y + $sram_gap - $core_lly) / $row_height)}]
 set south_sram_y [expr {$core_lly + $row_height * floor(($middle_y - $sram_gap - $strip_length - $core_lly) / $row_height)}]
 put_macro [lindex $srams 0] R270 $sram_x $north_sram_y
@@ -67,6 +76,15 @@ put_macro [lindex $srams 1] R270 $sram_x $south_sram_y
 
 # Keep rows clear of the partitions and SRAMs
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Keep cells out of each routing channel's mouth at the spine, where the stream or samples, the
+# nearest channel ports and the spine's own north-south wires meet, so that repeaters and port
+# logic leave those tracks to the routes
+set mouth $::env(MACROS_MOUTH_LENGTH)
+set gap_south [expr {$core_lly + $channel_height}]
+set gap_north [expr {$gap_south + $gap}]
+create_blockage -region [list [expr {$spine_llx - $mouth}] $gap_south $spine_llx $gap_north]
+create_blockage -region [list $spine_urx $gap_south [expr {$spine_urx + $mouth}] $gap_north]
 
 # Place a list of ports along an edge from a start, at a pitch
 proc place_ports {patterns edge layer start pitch} {
@@ -85,13 +103,16 @@ proc place_ports {patterns edge layer start pitch} {
     error "no port matches $patterns"
   }
   set position $start
+  set index 0
   foreach name [lsort -dictionary -unique $names] {
+    set pin_layer [lindex $layer [expr {$index % [llength $layer]}]]
+    incr index
     switch $edge {
       west { set location [list 0 $position] }
       east { set location [list [expr {[$die xMax] / double($dbu)}] $position] }
       south { set location [list $position 0] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $::env(PINS_SIZE) \
+    place_pin -pin_name $name -layer $pin_layer -location $location -pin_size $::env(PINS_SIZE) \
       -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
@@ -145,6 +166,8 @@ foreach inst [concat $channels $srams] {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 lappend lines [format "%-22s %.2f to %.2f" spine_x_um $spine_llx $spine_urx]
+lappend lines [format "%-22s %.2f" channel_port_reach_um $port_reach]
+lappend lines [format "%-22s %.2f" sram_gap_um [expr {$north_sram_y - $south_sram_y - $strip_length}]]
 write_report $build/3_macros.rpt [concat $lines [stage_figures]]
 
 write_db $build/3_macros.odb

@@ -24,7 +24,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $
   -spacing $::env(PDN_TM1_SPACING) -offset $::env(PDN_TM1_OFFSET) -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TM2_WIDTH) -pitch $::env(PDN_TM2_PITCH) \
   -offset $::env(PDN_TM2_OFFSET) -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep each rail's via stack to a few columns under the 10 um straps, since a full-width stack on
+# every rail cuts every Metal2 and Metal4 track beneath, half the spine's north-south routing
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join each channel's TopMetal1 supply pins from the TopMetal2 straps
