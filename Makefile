@@ -95,6 +95,8 @@ tcl:
 
 include flow/checks.mk
 
+include flow/signoff.mk
+
 include flow/backend.mk
 
 include flow/ci.mk

@@ -61,8 +61,8 @@ no capture puts an unknown into a scan cell:
 - the lockup latches sit only on the scan path, which a capture cycle does not select,
 - the reset synchronizers are bypassed, so every reset is a pin.
 
-A four-state simulation of one capture and unload checks that no unknown bit appears (not built
-yet).
+A four-state simulation of one capture and unload on the netlists checks that no unknown bit
+appears (``make check-xprop``).
 
 Chain map
 ---------
@@ -126,7 +126,7 @@ and is not kept in the repository.
      - stitched in the top's placement
    * - Whole chain
      - 2,478 to 2,483
-     - shift simulated on the placed netlists
+     - shift simulated on the channel's final netlist inside the top's unfinished one
 
 Two chains differ by at most one flop in each of their five segments, well within the target of
 2% of a chain (0.20% as simulated). At 40 ns a load of 2,483 cycles takes about 99 µs. The top has ten
@@ -134,7 +134,8 @@ lockup latches at present: one at each of the eight exits to ``u_ch0`` and two w
 changes clock tree.
 
 ``make check-scan`` shifts a known sequence through every chain of a netlist and checks it at
-``scan_out``. It has run on the placed netlists of both levels, not yet on routed ones.
+``scan_out``. It has run on the channel's final netlist, alone and inside the top's netlist, which
+is not final yet.
 ``make check-xprop`` runs a four-state capture and unload and fails on any unknown bit.
 
 Six of the eight top chains begin on a falling-edge TAP flop, which shifts half a cycle ahead of
@@ -246,8 +247,10 @@ Results
 ``running`` and ``done`` of MBIST_STATUS tell you where the run is. When ``done`` is 1, the 14 fail
 bits are final, and a 1 marks a macro in which a read did not match. The same status is readable
 over APB in the top's MBIST_STATUS register. An aborted run ends with ``running`` and ``done`` both
-0, and its fail bits are not meaningful.
+0, and its fail bits hold only the compares made before it stopped, each set by the same rule. A
+read whose data register loaded the bypass copy under ``test_mode`` is compared like any other.
 
 A March C- simulation of all 14 macros on the final netlist checks the controller, the collars and
 the wrappers together: ``make check-mbist`` runs the bench's MBIST run with the netlists in place
-of the RTL. It has run on the placed netlists, not yet on routed ones.
+of the RTL. It has run on the channel's final netlist inside the top's netlist, which is not final
+yet.

@@ -23,7 +23,8 @@ def run_session(args, mode, corner):
         os.remove(report)
     environment = dict(os.environ, ODB=args.odb, LIBERTY=" ".join(getattr(args, f"{corner}_libs")),
                        SDC=" ".join(args.sdc), MODE=mode, CORNER=corner, REPORT=report,
-                       SPEF=getattr(args, f"spef_{corner}") or "", RC_TCL=args.rc_tcl)
+                       SPEF=getattr(args, f"spef_{corner}") or "", RC_TCL=args.rc_tcl,
+                       ANNOTATION_LIMIT_PCT=str(args.annotation_limit_pct))
     with open(log, "w") as handle:
         try:
             result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
@@ -32,19 +33,23 @@ def run_session(args, mode, corner):
         except subprocess.TimeoutExpired:
             return mode, corner, None, f"openroad did not finish in {args.timeout} s, see {log}"
     if result.returncode != 0 or not os.path.exists(report):
-        return mode, corner, None, f"openroad exited with {result.returncode} and no report, see {log}"
+        reasons = [line.strip() for line in open(log) if "FAIL" in line]
+        return mode, corner, None, (reasons[0] if reasons else
+                                    f"openroad exited with {result.returncode} and no report, see {log}")
     lines = open(report).read().splitlines()
-    first = lines[0].split() if lines else []
-    if first[:3] == ["CLOCK_SLEW", mode, corner] and first[3:] == ["no_limit"]:
-        return mode, corner, None, None
     match = re.match(r"^CLOCK_SLEW (\S+) (\S+) limit_ns (\S+) pins (\d+) over (\d+) worst_ns (\S+) parasitics (\S+)$",
                      lines[0] if lines else "")
     if not match:
         return mode, corner, None, f"unparsed report {report}"
-    limit, pins, over, worst = float(match.group(3)), int(match.group(4)), int(match.group(5)), float(match.group(6))
+    if match.group(1) != mode or match.group(2) != corner:
+        return mode, corner, None, f"report {report} is of another mode or corner"
+    limit = None if match.group(3) == "none" else float(match.group(3))
+    pins, over, worst = int(match.group(4)), int(match.group(5)), float(match.group(6))
     if pins == 0:
         return mode, corner, None, "no clock-tree pin found"
-    return mode, corner, (limit, pins, over, worst, match.group(7), lines[1:4]), None
+    examples = [line for line in lines[1:] if line.startswith("OVER")][:3]
+    worst_pins = [line.split(None, 1)[1] for line in lines[1:] if line.startswith("WORST")][:3]
+    return mode, corner, (limit, pins, over, worst, match.group(7), examples, worst_pins), None
 
 
 def main():
@@ -58,6 +63,8 @@ def main():
     parser.add_argument("--spef-fast", default="")
     parser.add_argument("--spef-typ", default="")
     parser.add_argument("--rc-tcl", required=True)
+    parser.add_argument("--state", default="given", help="final, or what the database is instead")
+    parser.add_argument("--annotation-limit-pct", type=float, default=0.1)
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--out", required=True)
@@ -68,7 +75,11 @@ def main():
     if not os.path.isfile(args.odb):
         say(f"FAIL: no database {args.odb}")
         sys.exit(1)
-    say(f"{args.odb}, constraints {' '.join(args.sdc)}")
+    say(f"{args.odb} ({args.state}), constraints {' '.join(args.sdc)}")
+    for corner in args.corners:
+        if args.state == "final" and not getattr(args, f"spef_{corner}"):
+            say(f"FAIL: the final database has no SPEF at the {corner} corner")
+            sys.exit(1)
 
     jobs = [(mode, corner) for mode in args.modes for corner in args.corners]
     results = {}
@@ -79,16 +90,21 @@ def main():
     misses = []
     limited = 0
     worst_over = 0
+    worst_slew = 0.0
+    corner_worst = {}
     for mode, corner in jobs:
         figures, error = results[(mode, corner)]
         if error is not None:
             misses.append(f"{mode} {corner}: {error}")
             continue
-        if figures is None:
-            say(f"{mode} {corner}: no clock-path slew limit in the constraints, nothing to measure")
+        limit, pins, over, worst, parasitics, examples, worst_pins = figures
+        worst_slew = max(worst_slew, worst)
+        corner_worst[corner] = max(corner_worst.get(corner, 0.0), worst)
+        if limit is None:
+            say(f"{mode} {corner}: {pins} clock pins, worst slew {worst:.3f} ns, no clock-path slew limit to hold "
+                f"it to (parasitics {parasitics.replace('_', ' ')}); slowest: {', '.join(worst_pins)}")
             continue
         limited += 1
-        limit, pins, over, worst, parasitics, examples = figures
         say(f"{mode} {corner}: {pins} clock pins, worst slew {worst:.3f} ns against {limit:.3f} ns, "
             f"{over} over (parasitics {parasitics.replace('_', ' ')})")
         worst_over = max(worst_over, over)
@@ -97,6 +113,10 @@ def main():
             for line in examples:
                 say(f"  {line}")
     print(f"FIGURE clock_slew_limited_runs {limited}")
+    print(f"FIGURE clock_slew_worst_ns {worst_slew:.3f}")
+    for corner in args.corners:
+        if corner in corner_worst:
+            print(f"FIGURE clock_slew_worst_{corner}_ns {corner_worst[corner]:.3f}")
     print(f"FIGURE clock_slew_pins_over {worst_over}")
     for miss in misses:
         say(f"FAIL: {miss}")

@@ -36,18 +36,19 @@ set ::clock_tree_built 1
 foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
-set handle [open $::env(REPORT) w]
+# Measure without a limit too, to report the worst slew
 if {[llength $::clock_path_limits] == 0} {
-  puts $handle "CLOCK_SLEW $mode $corner no_limit"
-  close $handle
   puts "check_clock_slew: $mode $corner: the constraints set no clock-path slew limit"
-  exit 0
+  set limit inf
+} else {
+  set limit [tcl::mathfunc::min {*}$::clock_path_limits]
 }
-set limit [tcl::mathfunc::min {*}$::clock_path_limits]
 
 # Read the parasitics
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  source [file join [file dirname [info script]] check_parasitics.tcl]
+  read_own_spef $::env(SPEF) -
+  check_annotation $::env(ANNOTATION_LIMIT_PCT)
   set parasitics "extracted"
 } else {
   source $::env(RC_TCL)
@@ -59,6 +60,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Read the slew at every pin of the clock network
 set pins 0
 set over {}
+set slews {}
 set worst 0.0
 foreach pin [get_pins -hierarchical *] {
   if {![sta::is_clock $pin]} {
@@ -66,6 +68,7 @@ foreach pin [get_pins -hierarchical *] {
   }
   incr pins
   set slew [get_property $pin slew_max]
+  lappend slews [list [get_full_name $pin] $slew]
   if {$slew > $worst} {
     set worst $slew
   }
@@ -74,10 +77,15 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 set over [lsort -real -decreasing -index 1 $over]
-puts $handle [format "CLOCK_SLEW %s %s limit_ns %.4f pins %d over %d worst_ns %.4f parasitics %s" \
-  $mode $corner $limit $pins [llength $over] $worst [string map {" " _} $parasitics]]
+set handle [open $::env(REPORT) w]
+puts $handle [format "CLOCK_SLEW %s %s limit_ns %s pins %d over %d worst_ns %.4f parasitics %s" \
+  $mode $corner [expr {$limit eq "inf" ? "none" : [format %.4f $limit]}] $pins [llength $over] $worst \
+  [string map {" " _} $parasitics]]
 foreach item [lrange $over 0 19] {
   puts $handle [format "OVER %s %.4f" {*}$item]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $slews] 0 4] {
+  puts $handle [format "WORST %s %.4f" {*}$item]
 }
 close $handle
 puts [exec cat $::env(REPORT)]

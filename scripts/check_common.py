@@ -145,3 +145,19 @@ def run(command, log_path, timeout, cwd=None):
     if result.returncode != 0:
         fail(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log_path}")
     return open(log_path).read()
+
+
+def read_inputs(path):
+    """The database of a level and the files that belong to it, as check_inputs.py lists them."""
+    if not os.path.isfile(path):
+        fail(f"no input list {path}")
+    return dict(line.rstrip("\n").split(" ", 1) for line in open(path) if " " in line.rstrip("\n"))
+
+
+def check_source(netlist, inputs):
+    """Fail unless the netlist was written from the listed database as it is now."""
+    source = open(netlist + ".source").read().split() if os.path.isfile(netlist + ".source") else []
+    wanted = [inputs.get("odb", "")] + inputs.get("stamp", "").split()
+    if source != wanted:
+        fail(f"{netlist} was written from {' '.join(source) or 'an unknown database'}, "
+             f"not from {' '.join(wanted)}")

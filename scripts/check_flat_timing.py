@@ -8,6 +8,9 @@ import re
 import subprocess
 import sys
 
+import check_common
+from check_common import check_source, read_inputs
+
 MODES = ["func", "scan_shift", "scan_capture", "mbist"]
 CORNERS = ["slow", "fast"]
 
@@ -30,7 +33,8 @@ def run_session(args, mode, corner):
     environment = dict(os.environ, MODE=mode, CORNER=corner, LIBERTY=" ".join(getattr(args, f"{corner}_libs")),
                        NETLISTS=" ".join(args.netlist), TOP=args.top, SDC=args.sdc, REPORT=report,
                        BLOCKS=" ".join(args.blocks), SPEFS=" ".join(spefs),
-                       CLOCK_TREE_BUILT="1" if args.clock_tree_built else "0")
+                       CLOCK_TREE_BUILT="1" if args.clock_tree_built else "0",
+                       ANNOTATION_LIMIT_PCT=str(args.annotation_limit_pct))
     if os.path.exists(report):
         os.remove(report)
     with open(log, "w") as handle:
@@ -40,7 +44,9 @@ def run_session(args, mode, corner):
         except subprocess.TimeoutExpired:
             return mode, corner, None, f"sta did not finish in {args.timeout} s, see {log}"
     if result.returncode != 0 or not os.path.exists(report):
-        return mode, corner, None, f"sta exited with {result.returncode} and no report, see {log}"
+        reasons = [line.strip() for line in open(log) if "FAIL" in line]
+        return mode, corner, None, (reasons[0] if reasons else
+                                    f"sta exited with {result.returncode} and no report, see {log}")
     text = open(report).read()
     match = re.search(r"^FLAT (\S+) (\S+) setup_wns_ns (\S+) setup_tns_ns (\S+) hold_wns_ns (\S+) hold_tns_ns (\S+)$",
                       text, re.M)
@@ -67,22 +73,48 @@ def main():
     parser.add_argument("--block-spef-slow", default="")
     parser.add_argument("--block-spef-fast", default="")
     parser.add_argument("--clock-tree-built", action="store_true")
+    parser.add_argument("--top-inputs", help="the top's input list, which gives its SPEF and state")
+    parser.add_argument("--block-inputs", help="the channel's input list")
+    parser.add_argument("--annotation-limit-pct", type=float, default=0.1)
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
+    check_common.CHECK_NAME = "check_flat_timing"
     os.makedirs(args.out, exist_ok=True)
 
+    # Take each level's SPEF from its input list, and require it of a final database
+    states = {}
+    trees = []
+    for level, listing in (("top", args.top_inputs), ("block", args.block_inputs)):
+        if not listing:
+            continue
+        inputs = read_inputs(listing)
+        check_source(args.netlist[0 if level == "top" else 1], inputs)
+        states[level] = inputs.get("state", "")
+        trees.append(inputs.get("tree") == "1")
+        say(f"{inputs.get('level')}: {inputs.get('odb')} ({states[level]})")
+        for corner in CORNERS:
+            spef = inputs.get(f"spef_{corner}", "")
+            setattr(args, f"{level}_spef_{corner}", spef)
+            if states[level] == "final" and not spef:
+                say(f"FAIL: the final database of {inputs.get('level')} has no SPEF at the {corner} corner")
+                sys.exit(1)
+    if len(trees) == 2 and all(trees):
+        args.clock_tree_built = True
     for corner in CORNERS:
         top_spef = getattr(args, f"top_spef_{corner}")
         block_spef = getattr(args, f"block_spef_{corner}")
         if not top_spef and not block_spef:
             say(f"note: no SPEF at the {corner} corner, so it is timed without parasitics")
         elif not (top_spef and block_spef):
-            say(f"FAIL: the {corner} corner has a SPEF for one level only")
-            sys.exit(1)
-    say(f"clocks {'propagated' if args.clock_tree_built else 'ideal, since no clock tree is built'}")
+            if states and any(state != "final" for state in states.values()):
+                say(f"note: the {corner} corner has a SPEF for one level only, since the other is not final")
+            else:
+                say(f"FAIL: the {corner} corner has a SPEF for one level only")
+                sys.exit(1)
+    say(f"clocks {'propagated' if args.clock_tree_built else 'ideal, since not both levels have a clock tree'}")
 
     # Time every mode at both corners, a session each
     jobs = [(mode, corner) for mode in args.modes for corner in CORNERS]

@@ -34,19 +34,15 @@ foreach netlist $::env(NETLISTS) {
 link_design $::env(TOP)
 
 # Read parasitics, the top's first, then each channel's under its instance
+source [file join [file dirname [info script]] check_parasitics.tcl]
 if {[llength $spefs] == 0} {
   puts "check_flat_timing: note: no SPEF given, so the nets have no parasitics"
 }
 foreach {spef instance} $spefs {
-  if {![file exists $spef]} {
-    puts "check_flat_timing: FAIL: missing SPEF $spef"
-    exit 1
-  }
-  if {$instance eq "-"} {
-    read_spef $spef
-  } else {
-    read_spef -path $instance $spef
-  }
+  read_own_spef $spef $instance
+}
+if {[llength $spefs] / 2 == [llength $blocks] + 1} {
+  check_annotation $::env(ANNOTATION_LIMIT_PCT)
 }
 
 # Read the top's constraints for the mode

@@ -128,7 +128,8 @@ def main():
             macro_area += area
             continue
         cell_area += area
-        if inst.getName().startswith(args.hold_prefix) and kind == "buffer":
+        # The repair names a hold buffer holdN, after the module path of the pin it serves
+        if inst.getName().split("/")[-1].startswith(args.hold_prefix) and kind == "buffer":
             hold_area += area
             hold_count += 1
     utilization = 100.0 * (cell_area + macro_area) / core_area
@@ -254,9 +255,12 @@ def main():
         sys.exit(1)
     scan_pct = 100.0 * (enable_length + data_length) / total
     say(f"wirelength {total / units / 1000:.1f} mm, scan data {data_length / units / 1000:.2f} mm "
-        f"({shared_nets} nets shared with functional loads), scan enable {enable_length / units / 1000:.2f} mm "
+        f"({shared_nets} nets shared with functional loads, each counted as the distance from its scan pin to "
+        f"its nearest other pin), scan enable {enable_length / units / 1000:.2f} mm "
         f"in {len(enable_nets)} nets")
     print(f"FIGURE wirelength_mm {total / units / 1000:.1f}")
+    print(f"FIGURE scan_enable_mm {enable_length / units / 1000:.1f}")
+    print(f"FIGURE scan_data_mm {data_length / units / 1000:.1f}")
     print(f"FIGURE scan_wire_pct {scan_pct:.2f}")
     if args.level == "top":
         say("scan share of the top's own wiring reported only, since the target is each partition's")
@@ -265,7 +269,8 @@ def main():
 
     # Share of hold buffers in the cell area
     hold_pct = 100.0 * hold_area / cell_area if cell_area > 0 else 0.0
-    say(f"{hold_count} hold buffers ({args.hold_prefix}*) of {hold_area:.0f} um2 in {cell_area:.0f} um2 of cells")
+    say(f"{hold_count} hold buffers (*/{args.hold_prefix}*) of {hold_area:.0f} um2 in {cell_area:.0f} um2 of cells")
+    print(f"FIGURE hold_buffers {hold_count}")
     print(f"FIGURE hold_buffer_area_pct {hold_pct:.2f}")
     if hold_pct >= args.hold_area_max_pct:
         misses.append(f"hold buffers are {hold_pct:.2f}% of the cell area, not under {args.hold_area_max_pct}%")

@@ -80,7 +80,8 @@ def main():
     parser.add_argument("--design", required=True, help="designs/LEVEL.json")
     parser.add_argument("--trace", required=True, help="chain trace of the level")
     parser.add_argument("--block-trace", help="chain trace of the hardened block, for a top")
-    parser.add_argument("--flow-map", nargs="*", default=[], help="the flow's scan_chains.txt of the level, then of the block")
+    parser.add_argument("--flow-map", default="", help="the flow's scan_chains.txt of the level")
+    parser.add_argument("--block-flow-map", default="", help="the flow's scan_chains.txt of the hardened block")
     parser.add_argument("--netlist", nargs="+", required=True, help="netlists, the level's first")
     parser.add_argument("--models", nargs="*", default=[], help="cell and macro models")
     parser.add_argument("--out", required=True)
@@ -122,10 +123,16 @@ def main():
         misses.append(f"chain lengths spread by {spread:.2f}%, over {BALANCE_PCT}%")
 
     # Compare the traced order with the flow's chain maps
-    for index, path in enumerate(args.flow_map):
-        traced = level_chains if index == 0 else block_chains
+    maps = ((args.flow_map, level_chains), (args.block_flow_map, block_chains))
+    if not args.flow_map:
+        say("note: the level's chain order is not compared with a chain map of the flow")
+    if block_chains is not None and not args.block_flow_map:
+        say("note: the block's chain order is not compared with a chain map of the flow")
+    for path, traced in maps:
+        if not path:
+            continue
         if traced is None:
-            fail("a second chain map needs a block trace")
+            fail("a block chain map needs a block trace")
         listed = read_flow_map(path)
         for chain in range(args.chains):
             names = [element["name"] for element in traced[chain]]

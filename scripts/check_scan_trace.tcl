@@ -28,8 +28,8 @@ proc cell_kind {master} {
   switch -glob $name {
     sg13g2_sdf* { return scan_flop }
     sg13g2_df* { return flop }
-    sg13g2_dl* { return latch }
     sg13g2_buf_* - sg13g2_dlygate* - sg13g2_dlyb* { return buffer }
+    sg13g2_dl* { return latch }
     sg13g2_inv_* { return inverter }
     sg13g2_*lgcp* { return clock_gate }
   }

@@ -27,11 +27,12 @@ def main():
     parser.add_argument("--top", help="top cell, else the layout's only top cell")
     parser.add_argument("--layer", default="134/0", help="TopMetal2 drawing layer")
     parser.add_argument("--exclude", default="27/0", help="inductor layer, where the rule does not apply")
+    parser.add_argument("--sanity-layer", default="8/0", help="Metal1, which every layout of a level holds")
     parser.add_argument("--report", help="marker database of the violations")
     args = parser.parse_args()
 
-    if not os.path.isfile(args.layout):
-        say(f"FAIL: no layout {args.layout}")
+    if not args.layout or not os.path.isfile(args.layout):
+        say(f"FAIL: no layout {args.layout or 'of the final database yet'}")
         sys.exit(1)
     layout = db.Layout()
     options = db.LoadLayoutOptions()
@@ -70,6 +71,11 @@ def main():
         if index is None:
             return db.Region()
         return db.Region(cell.begin_shapes_rec(index))
+
+    # Require Metal1, to tell an empty or badly mapped stream from a layout without TopMetal2
+    if region(args.sanity_layer).is_empty():
+        say(f"FAIL: {args.layout} has no shapes on {args.sanity_layer} under {cell.name}, so it is no layout of the level")
+        sys.exit(1)
 
     # Find the wide parts of every TopMetal2 line
     metal = region(args.layer).merged()

@@ -15,6 +15,26 @@ if {![file exists $::env(ODB)]} {
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
+# Leave out the fill cells, which have no function
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isFiller]} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+file mkdir [file dirname $::env(NETLIST)]
+
+# Write the netlist for timing with the database's own names, which its SPEF uses
+if {[info exists ::env(TIMING_NETLIST)]} {
+  write_verilog -remove_cells $fillers $::env(TIMING_NETLIST)
+  set handle [open $::env(TIMING_NETLIST).source w]
+  puts $handle "$::env(ODB) [file size $::env(ODB)] [file mtime $::env(ODB)]"
+  close $handle
+  puts "check_write_netlist: timing netlist of $::env(ODB) written to $::env(TIMING_NETLIST)"
+}
+
 # Rename nets that share a name with an instance
 # Verilog allows no net and instance of the same name in one module, which the database does.
 set renamed {}
@@ -26,10 +46,12 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $renamed] > 0} {
-  puts "check_write_netlist: note: [llength $renamed] nets share a name with an instance and are renamed in this netlist, first [lindex $renamed 0]"
+  puts "check_write_netlist: note: [llength $renamed] nets share a name with an instance and are renamed in the simulation netlist, first [lindex $renamed 0]"
 }
 
-# Write the netlist without supply pins
-file mkdir [file dirname $::env(NETLIST)]
-write_verilog $::env(NETLIST)
+# Write the netlist for simulation without supply pins
+write_verilog -remove_cells $fillers $::env(NETLIST)
+set handle [open $::env(NETLIST).source w]
+puts $handle "$::env(ODB) [file size $::env(ODB)] [file mtime $::env(ODB)]"
+close $handle
 puts "check_write_netlist: [llength [$block getInsts]] instances of $::env(ODB) written to $::env(NETLIST)"

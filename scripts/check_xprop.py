@@ -190,7 +190,13 @@ def main():
     if phases != ["reset", "load", "capture", "end"] or len(unload) != unload_cycles or len(loads) != load_cycles:
         fail(f"the simulation stopped early (phases {phases}, {len(unload)} of {unload_cycles} unload cycles)")
 
+    # Keep the first report of each output in each phase
     misses = []
+    for phase in unknown:
+        first = {}
+        for kind, name, value in unknown[phase]:
+            first.setdefault((kind, name), value)
+        unknown[phase] = [(kind, name, value) for (kind, name), value in first.items()]
     for kind, name, value in unknown["after_reset"]:
         if kind == "control":
             misses.append(f"control output {name} is unknown after reset ({value})")

@@ -18,6 +18,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("tm2_spacing")
 layer = layout.layer(134, 0)
+metal1 = layout.layer(8, 0)
 
 
 def box(x, y, width, height):
@@ -27,5 +28,8 @@ def box(x, y, width, height):
 for x, width, gap, neighbour, run in GROUPS:
     box(x, 0.0, width, 200.0)
     box(x + width + gap, 0.0, neighbour, run)
+
+# Add a Metal1 rail, which every layout of a level holds
+top.shapes(metal1).insert(db.DBox(0.0, -10.0, 400.0, -9.56))
 layout.write(sys.argv[1])
 print(f"tm2_spacing: {len(GROUPS)} line pairs written to {sys.argv[1]}")

@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Both levels to stream and views, their sign-off runs and the project checks
+
+set -uo pipefail
+export TMPDIR=/tmp
+
+# Drop what an enclosing make exported, so that each level's make starts from its own settings
+if [ -n "${MAKELEVEL:-}" ]; then
+  for name in $(sed -n 's/^export \([A-Z_][A-Z0-9_]*\).*/\1/p' Makefile flow/*.mk | sort -u) \
+      LEVEL BUILD THREADS OMP_NUM_THREADS MAKEFLAGS MFLAGS MAKELEVEL; do
+    [ "$name" = TMPDIR ] || unset "$name"
+  done
+fi
+
+threads=${SIGNOFF_THREADS:-6}
+check_threads=${CHECK_THREADS:-3}
+out=${SIGNOFF_OUT:-build/signoff}
+logs=build/checks/signoff
+mkdir -p "$logs"
+results=()
+failed=0
+
+# Run one item with its log, and note its result
+item() {
+  local name=$1
+  shift
+  local log=$logs/${name//\//_}.log
+  local start=$SECONDS
+  echo "signoff: $name started, log $log"
+  if "$@" > "$log" 2>&1; then
+    results+=("PASS    $name ($((SECONDS - start)) s)")
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+    return 0
+  fi
+  failed=$((failed + 1))
+  results+=("FAIL    $name ($((SECONDS - start)) s, $log)")
+  echo "signoff: $name FAILED in $((SECONDS - start)) s; the end of $log:"
+  tail -n 15 "$log" | sed 's/^/    /'
+  return 1
+}
+
+# Note an item that cannot run
+not_run() {
+  failed=$((failed + 1))
+  results+=("FAIL    $1 (not run: $2)")
+  echo "signoff: $1 FAILED, not run: $2"
+}
+
+# Pass a sign-off run only on SIGNOFF PASS, since OPEN and PARTIAL also exit with 0
+signoff_run() {
+  local output
+  output=$(mktemp)
+  signoff run "$@" | tee "$output"
+  local status=${PIPESTATUS[0]}
+  local verdict
+  verdict=$(grep '^SIGNOFF ' "$output" | tail -n 1)
+  rm -f "$output"
+  echo "signoff: exit status $status, verdict ${verdict:-none}"
+  [ "$status" -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]
+}
+
+# Build the channel to its stream and views, ECO included, then the top from the channel
+channel_built=0
+top_built=0
+if item build/pat_channel make --no-print-directory LEVEL=pat_channel THREADS="$threads" \
+    FLOW_SDC=flow/constraints/pat_channel.sdc gds views; then
+  channel_built=1
+  if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat THREADS="$threads" \
+      FLOW_SDC=flow/constraints/vortex_pat.sdc gds views; then
+    top_built=1
+  fi
+else
+  not_run build/vortex_pat "the channel did not build"
+fi
+
+# Run sign-off on each level, the channel first, since the top's run reads the channel's verdict
+if [ $channel_built = 1 ]; then
+  item signoff/pat_channel signoff_run signoff/pat_channel.toml -D build=build/pat_channel -j "$threads" \
+    --out "$out/pat_channel"
+else
+  not_run signoff/pat_channel "the channel did not build"
+fi
+if [ $top_built = 1 ]; then
+  item signoff/vortex_pat signoff_run signoff/vortex_pat.toml -D build=build/vortex_pat -D channel=build/pat_channel \
+    -j "$threads" --out "$out/vortex_pat"
+else
+  not_run signoff/vortex_pat "the top did not build"
+fi
+
+# Run every project check on the final databases
+checks=(check-scan-channel check-xprop-channel check-layout-channel check-tm2-channel check-clock-slew-channel
+  check-scan-top check-xprop-top check-layout-top check-tm2-top check-clock-slew-top
+  check-flat-timing check-mbist check-power)
+for check in "${checks[@]}"; do
+  if [ $channel_built = 0 ] || { [ $top_built = 0 ] && [[ $check != *-channel ]]; }; then
+    not_run "$check" "a level did not build"
+    continue
+  fi
+  item "$check" make --no-print-directory CHECK_REQUIRE_FINAL=1 CHECK_THREADS="$check_threads" "$check"
+done
+
+# Print one line per item
+echo "signoff: summary"
+printf '    %s\n' "${results[@]}"
+echo "signoff: $(( ${#results[@]} - failed )) of ${#results[@]} items passed"
+[ $failed -eq 0 ]
