@@ -172,3 +172,151 @@ Weaknesses
 - The spacing check covers only pairs of clean records closed on one sample with the stream never
   stalled. Records with weak or flagged epochs, and the runs with ``m_axis_tready`` held low, are
   not timed.
+
+The top's survivors
+-------------------
+
+Commands, from the repository's root::
+
+   signoff run signoff/vortex_pat.toml --only bench,coverage,mutants -j 2 --out build/mut2/so_top
+   signoff run signoff/pat_channel.toml --only bench,coverage,mutants -j 2 --out build/mut2/so_ch
+
+The top's draw left six survivors at 26 of 30 and 18 of 20. Two more checks were added to the
+bench, and the RTL was not changed. The draw is the same as before, so the numbers compare directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 37 35 20
+
+   * - Mutant
+     - Change
+     - What it breaks, seen from the top
+     - After
+   * - 1
+     - Bit 1 of the rate inverted in the pending phase plus twice the rate (``gen_code[1]``)
+     - The chip step on the second sample after an apply, when that sum lies within 4 LSB of 2^32
+     - caught, ``test=workload``
+   * - 12
+     - Bit 29 of the waveform buffer's bypass copy stuck at 0 (``u_ch0``)
+     - One bit of the copy read in ``test_mode``
+     - survives
+   * - 25
+     - Data bit 27 left out of the delay model's bypass copy (``u_ch0``)
+     - One bit of the copy read in ``test_mode``
+     - survives
+   * - 27
+     - The collar's ``command_ok`` stuck at 1 (``u_ch0``)
+     - Nothing, see below
+     - survives
+   * - 90
+     - The compare of the top buffers' read data never enabled (``u_mbist``)
+     - Fail bits 12 and 13 are never set
+     - caught, ``test=mbist``
+   * - 94
+     - ``capture_wait`` stuck at 0 (``u_ch0.u_obs_stream``)
+     - A capture that meets the header words of the record before it is lost, and not counted
+     - survives
+
+Tests added
+-----------
+
+**MBIST stopped by ``test_mode`` in the top group** (``test=mbist``). After the pulse in channel
+0's group, the bench starts another run and raises ``test_mode`` for two core cycles 1,036 cycles
+into the top group, in element M2 (r1 w0 upward). Both buffers' read data registers then load the
+bypass copy of the packer's idle port, which after a reset is not all ones, so the reads compared
+under the pulse fail. The bench checks that MBIST_STATUS reads 0x1 in the top group before the
+pulse and 0xc000 after it: stopped, not done, both buffer bits set and no channel bit. Mutant 90
+leaves it at 0.
+
+**Code NCO on a chip boundary** (``test=workload``). Each generator's rate has bit 1 cleared and
+its phase set to -2 x rate - 1, so the phase reaches 2^32 - 1 on the second sample after the apply,
+one LSB short of a chip step. The model and the RTL agree on every record. Mutant 1 works the carry
+out from a rate 2 LSB too large and steps one chip early, so the channel's records and OBS
+registers no longer match the model.
+
+Each check was seen to fail on a copy of the RTL with the mutant written in by hand (the build in
+``build/mut2/sim``), and all 12 runs pass on the unchanged RTL.
+
+Results
+-------
+
+The figures before come from the same three checks run with the bench before this change
+(``build/mut/so_ch`` and ``build/mut/so_top2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - pat_channel before
+     - pat_channel after
+     - vortex_pat before
+     - vortex_pat after
+   * - bench (12 runs)
+     - pass, 13.1 s
+     - pass, 10.4 s
+     - pass, 12.7 s
+     - pass, 11.7 s
+   * - lines
+     - 99.67%
+     - 99.67%
+     - 99.68%
+     - 99.68%
+   * - branches
+     - 99.63% (542 of 544)
+     - 99.63% (542 of 544)
+     - 99.42% (859 of 864)
+     - 99.42% (859 of 864)
+   * - mutants, all modules
+     - 28 of 30
+     - 28 of 30
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control logic
+     - 19 of 20
+     - 19 of 20
+     - 18 of 20
+     - 19 of 20
+
+The top's mutant lines after (``build/mut2/so_top``)::
+
+   PASS  mutants      2 of 2 items passed, 1052 s
+           all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+           control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+           note: survivor 12 (all): rtl/common/pat_sram_256x48.sv:61: u_ch0.u_waveform.bypass_d[29] ...
+           note: survivor 25 (all): rtl/common/pat_sram_256x32.sv:61: u_ch0.u_delay_model.wdata[27] ...
+           note: survivor 27 (all): rtl/channel/pat_mbist_collar.sv:62: u_ch0.u_mbist_collar.command_ok ...
+           note: survivor 94 (control): rtl/channel/pat_obs_stream.sv:117: u_ch0.u_obs_stream.capture_wait ...
+
+The channel's survivors are the same three as before (21, 29 and 106).
+
+Survivors that remain
+---------------------
+
+- **12 and 25** change one bit of a bypass copy. The specification says that the copy holds the
+  data inputs folded with the address and enables, but not which input goes to which bit, so an
+  expected value would come from the RTL alone. The copy is seen at the ports only through a
+  software read made under ``test_mode`` or an MBIST compare in which the copy matches the
+  background in every other bit, and both need that map. The scan test covers these bits.
+- **27** lets a BIST command through outside the guard. The controller raises ``mbist_en`` 8
+  cycles before its first command and lowers it 8 cycles after its last, an abort stops the
+  commands before the enable falls, and the collar and the controller share ``core_rst_n``. No
+  command ever reaches the collar within the 3 cycles in which ``command_ok`` differs from
+  ``mbist_en``, so no port of ``vortex_pat`` changes. The rule is visible only at the channel's
+  own ports.
+- **94** needs channel 0's record to be granted within the 4 cycles before the next record's
+  capture. The grant search in ``test=backpressure`` finds the boundary between a dropped and a
+  sent record, but channel 0's grant lands either after the capture or well before it, because
+  the packer's round robin puts the other channels' waiting records ahead of it. With the mutant
+  written into all four channels the search meets the window in channels 0, 2 and 3 and the run
+  fails. With channel 0 alone it never does (``build/mut2/sim/log_m94b_backpressure.log``). A search
+  with the other channels disabled would put channel 0's grant first and should reach it.
+
+Weaknesses of the new checks
+----------------------------
+
+- The top group's check expects both buffer bits from a copy of the packer's idle port that is not
+  all ones. That holds after a reset with no record written, which is how ``test=mbist`` runs it,
+  but the interface does not fix the copy's value.
+- The code NCO boundary is set only in ``test=workload``, and only for the no-carry side of it.
+- ``make check-mbist`` and the sign-off's netlist simulations, which also run ``test=mbist``, were
+  not run with the new pulse.

@@ -35,8 +35,13 @@
     step("reset");
     reset_all();
     monitors_on = 1'b1;
+    // Start every code NCO one LSB short of a chip step on the second sample after the apply.
+    // With bit 1 of the rate clear, a phase of -2 rate - 1 gives a sum of 2^32 - 1 there, so a
+    // carry worked out from a rate off by 2 LSB adds a chip.
     for (int k = 0; k < 4; k++) begin
       plans[k] = default_plan(k);
+      plans[k].code_rate[1] = 1'b0;
+      plans[k].code_phase = 32'(0) - 2 * plans[k].code_rate - 32'd1;
     end
 
     step("programming four channels");
@@ -612,6 +617,36 @@
     end
   endtask
 
+  // A test_mode pulse in the top group's element M2 (r1 w0 upward). The buffers' read data
+  // registers load the copy of the packer's idle port, which after a reset is not all ones, so the
+  // reads compared under the pulse fail in both buffers and no channel bit is set.
+  localparam int GROUP_CYCLES = 2584;
+  localparam int TOP_PULSE_CYCLE = 4 * GROUP_CYCLES + 1036;
+
+  task automatic top_test_mode_abort();
+    longint unsigned start;
+    tap_mbist_run(1'b1);
+    start = core_cycles;
+    while (core_cycles < start + 4 * GROUP_CYCLES + 300) begin
+      @(posedge core_clk);
+    end
+    apb_expect(TOP_MBIST_STATUS, 32'h0000_0001, 32'h0000_ffff, "MBIST running and passing in the top group");
+    while (core_cycles < start + TOP_PULSE_CYCLE) begin
+      @(posedge core_clk);
+    end
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    repeat (2) begin
+      @(negedge core_clk);
+    end
+    test_mode = 1'b0;
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+    apb_expect(TOP_MBIST_STATUS, 32'h0000_c000, 32'h0000_ffff, "MBIST_STATUS after test_mode: stopped, both buffers failing");
+    tap_mbist_run(1'b0);
+  endtask
+
   task automatic run_mbist();
     logic [63:0] patterns[4];
     logic [63:0] entry;
@@ -709,6 +744,10 @@
     // Abort by test_mode in the first group's upward r0 w1 element
     step("MBIST aborted by a test_mode pulse");
     test_mode_abort();
+
+    // Abort by test_mode in the top group's upward r1 w0 element
+    step("MBIST aborted by a test_mode pulse in the top group");
+    top_test_mode_abort();
 
     // Tracking again after the models are reloaded
     step("tracking after MBIST");
