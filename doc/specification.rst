@@ -596,19 +596,19 @@ at the channel's estimated 23.5 µm² per cell after scan and repair (400,000 / 
 
    * - Quantity
      - Plan (estimate)
-     - Current synthesis
+     - Frozen
    * - Height (µm)
      - 2 x 1,292.76 + 29.4, rounded to 2,615.76
-     - 2 x 1,459.08 + 29.4, rounded to 2,948.40
+     - 2 x 1,428.84 + 29.4, rounded to 2,887.92
    * - Logic area after scan and repair (µm²)
      - 258,800
-     - 290,190 x 1.18 = 342,424
+     - 300,541 x 1.18 = 354,638
    * - Logic width at 50% (µm)
      - 197.9
-     - 232.3
+     - 245.7
    * - Spine width (µm)
      - 324.96
-     - 359.52
+     - 372.48
 
 The TopMetal1 that the spine reserves for power (see "Top grid") takes routing tracks, not
 placement area, so the logic and macros set the width.
@@ -631,16 +631,16 @@ spine, and its height the spine's, each plus 2 x 30.24 µm.
 
    * - Quantity
      - Plan (estimate)
-     - Current synthesis
+     - Frozen
    * - Width (µm)
      - 60.48 + 2 x 862.56 + 324.96 = 2,110.6
-     - 60.48 + 2 x 975.36 + 359.52 = 2,370.7
+     - 60.48 + 2 x 954.24 + 372.48 = 2,341.44
    * - Height (µm)
      - 60.48 + 2,615.76 = 2,676.2
-     - 60.48 + 2,948.40 = 3,008.9
+     - 60.48 + 2,887.92 = 2,948.40
    * - Area (mm²)
      - 5.65
-     - 7.13
+     - 6.90
 
 
 Power

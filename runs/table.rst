@@ -2,8 +2,9 @@
 Run table
 =========
 
-Every run of the channel that decided something. Slack is setup at the slow corner with 5% OCV
-and ideal clocks. For runs that stop at placement (``make place``) it is read with the
+Every run that decided something, of the channel and (rows named top) of the top. Slack is setup
+at the slow corner with 5% OCV, with ideal clocks up to placement and propagated clocks after the
+tree; routed runs give it with extracted parasitics in the flow's own mode. For runs that stop at placement (``make place``) it is read with the
 parasitics of the global route that estimates congestion, and the overflow is that route's.
 Hold is not judged before the clock tree is built, and DRC is counted only after detailed
 routing. Cell area leaves out the SRAMs.
@@ -218,3 +219,30 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - see run 30
      - test_mode timed in the flow mode, ECO holds 1.0 ns slew; sign-off slack and electrical pass (run 30)
+   * - top 24
+     - place
+     - -2.145
+     - -112.6
+     - not judged
+     - 38 / 34
+     - not run
+     - not recorded
+     - vortex_pat: SRAMs clear of the east ports, four-column rail vias, routed channel views (run 24)
+   * - top 26
+     - global route
+     - -1.053
+     - -62.7
+     - +0.189 slow, +0.038 fast
+     - 0 / 0
+     - not run
+     - not recorded
+     - vortex_pat: a clock branch per SRAM and for the channels; misses only in the code generators (run 26)
+   * - top 27
+     - finish (routed, streamed, no ECO)
+     - -0.367
+     - -5.707
+     - +0.048 slow, -0.027 fast
+     - 0 / 0
+     - 0
+     - 400,576
+     - vortex_pat on the code generators' carry register; sign-off open (runs 27 and 32)
