@@ -10,35 +10,45 @@ around a spine with the sample input, four Gold-code generators, an APB3 registe
 observable packer with two ping-pong buffers and a 64-bit AXI4-Stream output, the MBIST
 controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
-![pat_channel after detailed placement](runs/pat_channel_place.png)
+![pat_channel routed](runs/pat_channel_routed.png)
 
-The picture is the channel after detailed placement (ports on the west edge, the three SRAM
-strips on the east edge). `runs/vortex_pat_place.png` shows the top's first placement.
+The picture is the routed channel of run 30 (ports on the west edge, the three SRAM strips on the
+east edge). `runs/vortex_pat_routed.png` shows the routed top, with the four channels around
+the spine.
 
-The design is **not signed off**. Both levels are placed; neither is routed yet.
+The design is **not signed off**. The channel passes every check of `signoff run` (run 30). The
+top is routed and streamed, and its whole sign-off run is open (see Status).
+
+The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
+(*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test. One change has been made since: the code
+generators' chip-step carry, for the top's setup (run 26).
 
 ## Targets
 
-Figures were made on the RTL of commit ca54b19 with the flow of commit 9b16a90, each by the run named. Timing holds at the slow corner
-(1.08 V, 125 °C) with 5% OCV and the clock uncertainty; hold also at the fast corner.
+Channel figures come from the sign-off run of run 30 and top figures from run 32 (see Status for
+the commits).
+Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty, in every
+mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 1.0 sample per cycle | 1.0 (`FIGURE samples_per_cycle`) | bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.7% / 99.0%; 27 of 30 and 18 of 20 (top), both bars (channel) | runs/03_bench.rst |
-| Channel placed setup slack | WNS no worse than -0.36 ns | -0.120 ns with placement parasitics (-0.721 ns with global-route parasitics), ideal clocks | runs/20_placement_both_levels.rst |
+| Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run; channel 99.67% / 99.63%, mutants 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/30_channel_signoff.rst, runs/31_mutant_survivors.rst |
+| Channel setup and hold | closed in every mode at both corners | setup +0.080 ns, hold +0.025 ns (sign-off, extracted) | runs/30_channel_signoff.rst |
+| Top setup and hold | closed in every mode at both corners | routed, before an ECO: flow mode -0.367 ns setup slow, -0.027 ns hold fast. Sign-off: setup -0.838 ns (func, core_rst_n into `u_ch2`), -3.447 ns (scan_shift, scan_en into the TAP), hold -3.100 ns (pclk lockup latch into core_clk scan inputs) | runs/27_top_routed.rst, runs/32_top_signoff.rst |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
-| Setup and hold after the clock tree | closed in every mode at both corners | flow mode only, at global route: setup -0.099 ns slow; hold +0.193 ns slow, +0.033 ns fast; overflow 266, not detail-routed | runs/21_cts_trial.rst, runs/22_groute_trial.rst |
-| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 0.943 to 0.970 ns slow, 0.408 to 0.421 ns fast | runs/21_cts_trial.rst |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,002 at LAGS = 12 (nearest in 12 to 24), 24,882 now; top 15,858 | runs/01_lags.rst, runs/20_placement_both_levels.rst |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | 52.9% at placement, in an outline sized for 56% after the tree and repair; not frozen | runs/20_placement_both_levels.rst |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.41 to 1.55 ns slow, 0.54 to 0.62 ns fast, routed | runs/30_channel_signoff.rst (`10_final.rpt`) |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,833 at LAGS = 12 (nearest in 12 to 24); top 17,529 with the channels as black boxes | runs/01_lags.rst |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.25% routed, in the frozen outline | runs/30_channel_signoff.rst |
 | Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
-| Chain lengths | within 2% of one another | 2,478 to 2,483 flops (0.20%), shift simulated on the placed netlists of run 20 | `make check-scan` |
-| Scan nets | under 8% of each partition's routed wirelength | 11.2% estimated before routing, half of it the scan-enable tree (open) | `make check-layout` |
-| Hold buffers | under 10% of cell area | 0.5% after the first tree, before routing | runs/21_cts_trial.rst |
-| Static IR drop | 2% per rail at 1.25 times the workload's power | not measured yet | |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on the placed netlists; no final netlist yet | `make check-mbist` |
-| Four-state capture and unload | no unknown bit | none on the placed netlists; no final netlist yet | `make check-xprop` |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment (0.19%), 2,479 to 2,484 through the die (0.20%); every chain shifts in simulation of both final netlists | `make check-scan` |
+| Scan nets | under 8% of each partition's routed wirelength | **missed**: 9.98% on the routed channel (scan enable 87.3 mm, chains 101.5 mm of 1,892.7 mm) | `make check-layout` |
+| Hold buffers | under 10% of cell area | 0.64% (channel), 0.63% (top), routed | `make check-layout` |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.133% (1.60 mV) at 36.9 mW; top 0.734% (8.8 mV) at 185.4 mW from the six taps per rail | runs/30_channel_signoff.rst, runs/32_top_signoff.rst |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, with no access against the macros' rules; the MBIST run draws 178.96 mW against the workload's 189.91 mW (0.942, finding R5) on both final netlists | `make check-mbist` |
+| Four-state capture and unload | no unknown bit | no unknown bit in the capture and unload of either final netlist (4,236 and 19,849 bits); **missed** at the top after reset: scan_out[3] and [7] unknown | `make check-xprop` |
+| DRC and LVS | clean | 0 and clean at both levels | runs/30_channel_signoff.rst, runs/32_top_signoff.rst |
 
 ## Documents
 
@@ -73,10 +83,14 @@ on both levels and holds the placed channel to its floorplan and scan targets
 `make LEVEL=pat_channel place` runs the channel's flow stage by stage (synthesis, floorplan,
 macros and pins, power grid, global placement with scan stitching, placement) into
 `build/pat_channel/`; each stage is redone only when the content of its inputs changes.
-`make LEVEL=vortex_pat place` builds the channel's abstract and places the top. The stages after
-placement (clock tree, routing, views) are in `flow/backend.mk`, and the project's own checks
-(`make checks`, `make check-selftest`) in `flow/checks.mk`. `build/` may be a link to a folder
-elsewhere; nothing in it is kept in the repository.
+`make LEVEL=pat_channel gds views` goes on through the clock tree, global and detailed routing,
+finishing, the scripted ECO, the stream and the hand-off views (`flow/backend.mk`).
+`make LEVEL=vortex_pat gds views` builds the channel's views and stream first and then the top.
+The project's own checks are `make checks` and `make check-selftest` (`flow/checks.mk`).
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each and
+then every project check, and ends non-zero on any miss. It takes hours and runs outside CI.
+`build/` may be a link to a folder elsewhere; nothing in it is kept in the repository.
 
 ## Tools
 
@@ -95,30 +109,40 @@ The project needs these installed tools:
 
 ## Status
 
-Every open item of both levels stands in `signoff/pending` with its figure or cause.
+Every open item of both levels stands in `signoff/pending` with its figure or cause. The
+channel's database was built with the flow of commit 7fa3c60 and judged in run 30; the top's was
+built with the flow of commit ad976e1 and judged in run 32. The project's checks ran on both
+final databases with the scripts of commit 60a8a92.
 
 Closed:
 
 - the specification, interface, design review, integration notes and test description
-- the RTL of both levels at full size, with `LAGS` set to 12 from the cell count
-- the reference model and the bench: every run passes, with coverage and both mutant bars met
-- constraints of both levels in the four modes, with `signoff --early` passing
-- the channel placed on its designed floorplan within the timing target, with eight balanced
-  chains and lockup latches stitched by placement
-- the top placed on its floorplan from the channel's placed abstract
+- the RTL of both levels at full size, with `LAGS` set to 12 from the cell count, frozen with the
+  channel's outline
+- the reference model and the bench: every run passes, with coverage and both mutant bars met at
+  both levels
+- `pat_channel`: routed, filled and streamed in its frozen outline, with its hand-off views, and
+  **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 30)
+- the top's floorplan, power grid with six TopMetal2 taps per rail, clock tree balanced to the
+  channels' latency, routing (0 DRC markers), stream and views (runs 24 to 27)
+- the project's checks on the final netlists: chain lengths and shift, four-state capture and
+  unload of the channel, March C- on all 14 macros, MBIST power against the workload, TopMetal2
+  spacing on both streams, clock-tree slew, utilization, channel widths and hold buffers
 
 Open:
 
-- routing, GDS, the hand-off views and the whole `signoff run` of both levels. The channel's
-  first clock tree and global route are built (runs 21 and 22), but the route overflows by 266. At placement the
-  channel reads -0.721 ns with global-route parasitics, with 158 overflow left (run 20)
-- the top's first placement overflows (24,360 on 14,956 edges) and misses setup by 7 ns. The
-  misses end at the channels' pins (scan_in, scan_en, core_rst_n, mbist_*), timed against the
-  channel's Liberty written from its placed, ideal-clock database in the flow's own mode, and at
-  the APB slave's scan enables in pclk (run 20)
-- the scan wire share (11.2% estimated against 8%), the utilization after the tree and repair,
-  the power and IR runs, the TopMetal2 measure on a GDS, and the netlist simulations on final
-  netlists
-- RTL freeze and the frozen outline, which follow the first full pass
-- the channel is 46% over its cell estimate even at the smallest accepted `LAGS`, and the top's
-  own logic 44% over its estimate (run 01)
+- `vortex_pat` sign-off: slack, crossings, electrical, antenna, structure, equiv and rtl stand
+  open with their figures in `signoff/pending` (run 32). The top has not had its ECO stage, its
+  scan stitcher lets two synchronizers' first stages feed lockup latches, the pclk lockup latches
+  miss hold into core_clk scan inputs in the functional modes, and scan_en misses setup into the
+  TAP's falling-edge flops in shift
+- the channel's scan nets are 9.98% of its routed wire, against under 8%
+- flat timing across both levels misses in every mode (`check_flat_timing` rows)
+- scan_out[3] and [7] of the top are unknown after reset in the four-state check. On the
+  global-routed netlist the chains ended in flops without reset; the final netlist's tails were
+  not traced yet
+- mutants 21, 29 and 106 of the channel's draw survive (run 31); 21 and 106 change nothing at the
+  top's ports, and 29 needs 65,279 dropped records
+- the channel is 46% over its cell estimate even at the smallest accepted `LAGS` (run 01), and
+  the top's own logic synthesizes to 17,529 cells against its estimate of 11,000, so both levels
+  hold 109,194 placed cells against the plan's 79,000 or so (run 32)
