@@ -10,16 +10,16 @@ export BLOCK_FAST_LIBS := $(CHANNEL)/views/pat_channel_fast.lib
 BLOCK_GDS := $(CHANNEL)/pat_channel.gds
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_GDS)
 
-# Build the channel through its views and stream, naming its sources and leaving out the top's own
-# back-end settings, which the channel would otherwise take from the environment
+# Build the channel through its views and stream in a clean environment. Every setting that this
+# make exports, and every variable of its command line, would otherwise reach the channel's make
+# from the environment, where it changes the channel's values or drops out of its stage stamps and
+# rebuilds the channel.
 .PHONY: .channel
 .channel:
 $(CHANNEL)/views/%.lef $(CHANNEL)/%.gds: .channel
-	@env -u CTS_MAX_UTILIZATION -u GRT_MAX_UTILIZATION -u ECO_MAX_UTILIZATION -u DRT_SETUP_LIMIT \
-	  -u CTS_CHANNEL_TOLERANCE -u CTS_CHANNEL_DELAY_CELL \
-	  $(MAKE) --no-print-directory LEVEL=pat_channel \
-	  RTL_FILES="$$(python3 scripts/flow_files.py designs/pat_channel.json)" \
-	  FLOW_SDC=flow/constraints/pat_channel.sdc views gds
+	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
+	  PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp \
+	  $(MAKE) --no-print-directory LEVEL=pat_channel views gds
 
 # synth
 export SYNTH_TOP := vortex_pat
@@ -125,7 +125,8 @@ export GRT_MAX_UTILIZATION := 99
 # (run 27). The top is routed with this lower limit until they close, and the miss stays listed.
 export DRT_SETUP_LIMIT := -1.30
 
-# eco, when ECO_STAGE is eco
+# eco: the routed top gets one scripted repair round on its extracted parasitics
+ECO_STAGE := eco
 export ECO_MAX_UTILIZATION := 99
 
 # routing layers, also read by the placement reports

@@ -246,3 +246,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 400,576
      - vortex_pat on the code generators' carry register; sign-off open (runs 27 and 32)
+   * - top 33
+     - eco (routed, streamed)
+     - -0.235
+     - -0.885
+     - +0.183 slow, +0.022 fast
+     - 0 / 0
+     - 0
+     - 402,421
+     - vortex_pat after its ECO; sign-off open (run 33)

@@ -26,7 +26,7 @@ generators' chip-step carry, for the top's setup (run 26).
 
 ## Targets
 
-Channel figures come from the sign-off run of run 30 and top figures from run 32 (see Status for
+Channel figures come from the sign-off run of run 30 and top figures from run 33 (see Status for
 the commits).
 Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty, in every
 mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
@@ -36,7 +36,7 @@ mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run; channel 99.67% / 99.63%, mutants 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/30_channel_signoff.rst, runs/31_mutant_survivors.rst |
 | Channel setup and hold | closed in every mode at both corners | setup +0.080 ns, hold +0.025 ns (sign-off, extracted) | runs/30_channel_signoff.rst |
-| Top setup and hold | closed in every mode at both corners | routed, before an ECO: flow mode -0.367 ns setup slow, -0.027 ns hold fast. Sign-off: setup -0.838 ns (func, core_rst_n into `u_ch2`), -3.447 ns (scan_shift, scan_en into the TAP), hold -3.100 ns (pclk lockup latch into core_clk scan inputs) | runs/27_top_routed.rst, runs/32_top_signoff.rst |
+| Top setup and hold | closed in every mode at both corners | **missed**. After the ECO, flow mode -0.235 ns setup slow, +0.022 ns hold fast. Sign-off: setup -0.838 ns (func, core_rst_n into `u_ch2`), -3.443 ns (scan_shift, scan_en into the TAP), hold -3.094 ns (pclk lockup latch into core_clk scan inputs) | runs/32_top_signoff.rst, runs/33_top_eco.rst |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
 | SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.41 to 1.55 ns slow, 0.54 to 0.62 ns fast, routed | runs/30_channel_signoff.rst (`10_final.rpt`) |
 | Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,833 at LAGS = 12 (nearest in 12 to 24); top 17,529 with the channels as black boxes | runs/01_lags.rst |
@@ -111,8 +111,9 @@ The project needs these installed tools:
 
 Every open item of both levels stands in `signoff/pending` with its figure or cause. The
 channel's database was built with the flow of commit 7fa3c60 and judged in run 30; the top's was
-built with the flow of commit ad976e1 and judged in run 32. The project's checks ran on both
-final databases with the scripts of commit 60a8a92.
+built with the flow of commit ad976e1, judged in run 32, given its ECO with the flow of this
+commit and judged again in run 33. The project's checks ran with the scripts of commit 60a8a92
+on the channel's final database and on the top's database of run 27, before its ECO.
 
 Closed:
 
@@ -124,16 +125,15 @@ Closed:
 - `pat_channel`: routed, filled and streamed in its frozen outline, with its hand-off views, and
   **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 30)
 - the top's floorplan, power grid with six TopMetal2 taps per rail, clock tree balanced to the
-  channels' latency, routing (0 DRC markers), stream and views (runs 24 to 27)
+  channels' latency, routing (0 DRC markers), stream and views (runs 24 to 27 and 33)
 - the project's checks on the final netlists: chain lengths and shift, four-state capture and
   unload of the channel, March C- on all 14 macros, MBIST power against the workload, TopMetal2
   spacing on both streams, clock-tree slew, utilization, channel widths and hold buffers
 
 Open:
 
-- `vortex_pat` sign-off: slack, crossings, electrical, antenna, structure, equiv and rtl stand
-  open with their figures in `signoff/pending` (run 32). The top has not had its ECO stage, its
-  scan stitcher lets two synchronizers' first stages feed lockup latches, the pclk lockup latches
+- `vortex_pat` sign-off: slack, crossings, electrical, structure, equiv and rtl stand open with
+  their figures in `signoff/pending` (run 33). Its scan stitcher lets two synchronizers' first stages feed lockup latches, the pclk lockup latches
   miss hold into core_clk scan inputs in the functional modes, and scan_en misses setup into the
   TAP's falling-edge flops in shift
 - the channel's scan nets are 9.98% of its routed wire, against under 8%
