@@ -44,7 +44,7 @@ mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 | Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
 | Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment (0.19%), 2,479 to 2,484 through the die (0.20%); every chain shifts in simulation of both final netlists | `make check-scan` |
 | Scan nets | under 8% of each partition's routed wirelength | **missed**: 9.98% on the routed channel (scan enable 87.3 mm, chains 101.5 mm of 1,892.7 mm) | `make check-layout` |
-| Hold buffers | under 10% of cell area | 0.64% (channel), 0.63% (top), routed | `make check-layout` |
+| Hold buffers | under 10% of cell area | 0.64% (channel), 0.90% (top), routed | `make check-layout` |
 | Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.133% (1.60 mV) at 36.9 mW; top 0.734% (8.8 mV) at 185.4 mW from the six taps per rail | runs/30_channel_signoff.rst, runs/32_top_signoff.rst |
 | March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, with no access against the macros' rules; the MBIST run draws 178.96 mW against the workload's 189.91 mW (0.942, finding R5) on both final netlists | `make check-mbist` |
 | Four-state capture and unload | no unknown bit | no unknown bit in the capture and unload of either final netlist (4,236 and 19,849 bits); **missed** at the top after reset: scan_out[3] and [7] unknown | `make check-xprop` |
@@ -112,8 +112,8 @@ The project needs these installed tools:
 Every open item of both levels stands in `signoff/pending` with its figure or cause. The
 channel's database was built with the flow of commit 7fa3c60 and judged in run 30; the top's was
 built with the flow of commit ad976e1, judged in run 32, given its ECO with the flow of this
-commit and judged again in run 33. The project's checks ran with the scripts of commit 60a8a92
-on the channel's final database and on the top's database of run 27, before its ECO.
+commit and judged again in run 33. `make checks` then ran on both final databases (the top's
+after its ECO) with the scripts of commit 60a8a92.
 
 Closed:
 
