@@ -21,3 +21,8 @@ name = "core_clk"
 modes = ["func", "scan_capture", "mbist"]
 period_ns = 7.1428
 uncertainty_ns = [0.05, 0.2143]
+
+# Outline frozen at RTL freeze: 954.24 x 1,428.84 um, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1363457
