@@ -65,10 +65,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_ch0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains stitched by placement, so scan_out is driven only in the layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched by placement, so scan_out is driven only in the layout, and the first channel's scan_in takes the top segment's last bit through a lockup latch"
 
 # Lockup latches
 [[allow]]
@@ -77,6 +77,13 @@ names = ["scan_lockup_*"]
 reason = "lockup latches hold each chain's last bit for half a shift cycle where it leaves a clock tree"
 
 # Crossings
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_ch0/core_rst_n", "u_ch1/core_rst_n", "u_ch2/core_rst_n", "u_ch3/core_rst_n"]
+modes = ["func", "mbist"]
+reason = "each channel releases core_rst_n through its own two-flop synchronizer, which the channel's sign-off judges"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn", "trst_n"]
@@ -113,6 +120,12 @@ from = ["u_apb_slave/hold_write_q*", "u_apb_slave/hold_addr_q*", "u_apb_slave/ho
 reason = "request fields held from the request until its acknowledge, loaded by the core after the synchronized request"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb_slave/hold_rdata_q*"]
+modes = ["scan_shift", "scan_capture"]
+reason = "test_mode holds prdata's load enable low, so the held read data never loads into prdata in the test modes"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave/hold_rdata_q*"]
 reason = "read data held from the acknowledge until the next request, loaded into prdata after the synchronized acknowledge"
@@ -128,9 +141,3 @@ scheme = "synchroniser"
 from = ["u_mbist/done*", "u_mbist/fail*"]
 gated_by = ["test_mode"]
 reason = "MBIST status into tck, bit by bit. Software reads it once done is 1, when every bit has long been stable. The running bit crosses the same way but is held by case analysis in func and mbist"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-modes = ["scan_shift"]
-reason = "in shift the tester drives all three clocks from one source, and a lockup latch holds each bit for half a cycle where a chain changes clock tree"

@@ -119,28 +119,36 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Test controls
 # scan_en and test_mode drive the channels' pins directly. Outside shift they get a tenth of the period, so that
-# they reach every channel within its 30% input budget.
-if {$timing_mode eq "scan_shift"} {
-  set test_control_outside [expr {0.4 * $core_period}]
-} else {
-  set test_control_outside [expr {0.1 * $core_period}]
-}
-set_input_delay {*}$core_outside -max $test_control_outside [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
-if {$timing_mode eq "flow"} {
-  # Flow mode: a chain crosses between clocks only through the top segment's lockup latches, and only while
-  # shifting, when one source drives all three clocks. scan_shift times those paths, so the flow leaves them out
-  # rather than repair them against clocks that are asynchronous in every other mode.
-  set crossing_latches [get_cells -quiet scan_lockup_top_*]
-  if {[llength $crossing_latches]} {
-    set_false_path -from $crossing_latches -to [get_clocks {pclk core_clk}]
+# they reach every channel within its 30% input budget. In shift the tester drives them in step with the one
+# source of all three clocks, so each capturing clock counts them from its own mean arrival.
+set test_controls [get_ports {scan_en test_mode}]
+foreach port {scan_en test_mode} {
+  if {$timing_mode eq "scan_shift"} {
+    set delays [list core_outside [expr {0.4 * $core_period}] apb_outside [expr {0.4 * $apb_period}] \
+      tap_outside [expr {0.4 * $tap_period}]]
+  } elseif {$timing_mode eq "flow" && $port eq "scan_en"} {
+    # Flow mode: the TAP's falling-edge flops keep the 4 ns that shift leaves them after scan_en's 40% budget, so
+    # that the flow repairs scan_en into them as shift times it
+    set delays [list core_outside [expr {0.1 * $core_period}] apb_outside [expr {0.1 * $apb_period}] \
+      tap_outside [expr {0.5 * $tap_period - 0.1 * 40.0}]]
+  } else {
+    set delays [list core_outside [expr {0.1 * $core_period}] apb_outside [expr {0.1 * $apb_period}] \
+      tap_outside [expr {0.1 * $tap_period}]]
+  }
+  set add_delay {}
+  foreach {outside delay} $delays {
+    set_input_delay {*}[set $outside] -max $delay {*}$add_delay [get_ports $port]
+    set_input_delay {*}[set $outside] -min 0.0 -add_delay [get_ports $port]
+    set add_delay -add_delay
   }
 }
-if {$timing_mode eq "flow"} {
-  # Flow mode: scan_en changes only while shifting, when one source drives all three clocks, and test_mode
-  # only while every clock is stopped, so their setup and recovery into the pclk and tck registers are timed
-  # in scan_shift alone. Their input delays are on core_clk, whose edges meet pclk's and tck's at 50 ns.
-  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks {pclk tck}]
+if {$timing_mode in {flow scan_shift}} {
+  # Each clock's registers take the test controls from that clock's own input delay, see above
+  set_false_path -from [get_clocks core_clk] -through $test_controls -to [get_clocks {pclk tck}]
+  # Each clock's registers take the test controls from that clock's own input delay, see above
+  set_false_path -from [get_clocks pclk] -through $test_controls -to [get_clocks {core_clk tck}]
+  # Each clock's registers take the test controls from that clock's own input delay, see above
+  set_false_path -from [get_clocks tck] -through $test_controls -to [get_clocks {core_clk pclk}]
 }
 
 # Resets
@@ -152,10 +160,6 @@ if {$timing_mode in {func mbist}} {
   set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/stage*/RESET_B]
   # Asynchronous reset assertion, see above
   set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/stage*/RESET_B]
-  # Asynchronous reset assertion into the channels, within their 30% input budget
-  set_max_delay -ignore_clock_latency [expr {0.3 * $core_period}] -to [get_pins {u_ch0/core_rst_n u_ch1/core_rst_n u_ch2/core_rst_n u_ch3/core_rst_n}]
-  # Asynchronous reset assertion into the channels, see above
-  set_false_path -hold -to [get_pins {u_ch0/core_rst_n u_ch1/core_rst_n u_ch2/core_rst_n u_ch3/core_rst_n}]
   # Asynchronous reset assertion into the APB side
   set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_pins u_apb_reset_sync/stage*/RESET_B]
   # Asynchronous reset assertion into the APB side, see above
@@ -171,6 +175,19 @@ if {$timing_mode in {func mbist}} {
     set_input_delay {*}[set $outside] -max [expr {0.1 * $period}] [get_ports $port]
     set_input_delay {*}[set $outside] -min 0.0 [get_ports $port]
   }
+}
+if {$timing_mode in {flow func mbist}} {
+  # Asynchronous reset assertion into the channels, within their 30% input budget at the pins. With test_mode at
+  # 0 a channel's reset reaches only its own synchronizer, which its own constraints bound within the other 70%.
+  # The channels' models carry the test modes' reset arcs to every flop, so those checks are left out here and
+  # the bound ends at the pins. Flow mode takes this bound too, as the tighter of the two.
+  set channel_resets [get_pins {u_ch0/core_rst_n u_ch1/core_rst_n u_ch2/core_rst_n u_ch3/core_rst_n}]
+  # Test-mode reset arcs of the channels' models, see above
+  set_disable_timing -from core_clk -to core_rst_n [get_cells {u_ch0 u_ch1 u_ch2 u_ch3}]
+  # Asynchronous reset assertion into the channels, bounded at their pins
+  set_max_delay -ignore_clock_latency [expr {0.3 * $core_period}] -from [get_ports core_rst_n] -to $channel_resets
+  # Asynchronous reset assertion into the channels, see above
+  set_false_path -hold -from [get_ports core_rst_n] -to $channel_resets
 }
 
 # Clock domain crossings
@@ -207,4 +224,14 @@ if {$timing_mode ne "scan_shift"} {
   set_max_delay -ignore_clock_latency $crossing -from [get_clocks core_clk] -to [get_pins u_tap/u_status_sync/stage1_q*/D]
   # MBIST status and core reset state, no hold check across the clocks
   set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_tap/u_status_sync/stage1_q*/D]
+
+  # Scan lockup latches where the top segment changes clock. They pass data only while shifting, when one source
+  # drives all three clocks and scan_shift times them together; with scan_en low their paths carry nothing.
+  set lockup_latches [get_cells -quiet scan_lockup_top_*]
+  if {[llength $lockup_latches]} {
+    # Scan lockup latches, bounded like the other crossings
+    set_max_delay -ignore_clock_latency $crossing -from $lockup_latches
+    # Scan lockup latches, no hold check across the clocks outside shift
+    set_false_path -hold -from $lockup_latches
+  }
 }

@@ -68,6 +68,69 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 dict set domains [list $::env(SCAN_FINAL_CLOCK) 0] $core_flops
 
+# Find the scan flop that a synchronizer's first stage feeds
+proc second_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" \
+        && [string match sg13g2_sdf* [[$load getMaster] getName]]} {
+      return $load
+    }
+  }
+  error "scan: no second stage after [$inst getName]"
+}
+
+# Cut an ordered list into units, each synchronizer's first stage joined to its second
+proc synchronizer_units {order} {
+  set seconds [dict create]
+  foreach inst $order {
+    if {[string match *stage1_q* [$inst getName]]} {
+      dict set seconds [second_stage $inst] $inst
+    }
+  }
+  set firsts [dict create]
+  dict for {second first} $seconds {
+    dict set firsts $first $second
+  }
+  set units {}
+  foreach inst $order {
+    if {[dict exists $seconds $inst]} {
+      continue
+    }
+    if {[dict exists $firsts $inst]} {
+      set second [dict get $firsts $inst]
+      if {[lsearch -exact $order $second] < 0} {
+        error "scan: [$inst getName] and its second stage are on different clocks"
+      }
+      lappend units [list $inst $second]
+    } else {
+      lappend units [list $inst]
+    }
+  }
+  return $units
+}
+
+# Take units in order until a segment is full, leaving a pair for the next segment where it would not fit
+proc fill_segment {units_name length} {
+  upvar 1 $units_name units
+  set segment {}
+  while {[llength $segment] < $length} {
+    set taken -1
+    for {set index 0} {$index < [llength $units]} {incr index} {
+      if {[llength $segment] + [llength [lindex $units $index]] <= $length} {
+        set taken $index
+        break
+      }
+    }
+    if {$taken < 0} {
+      error "scan: no unit fits the rest of a segment"
+    }
+    set segment [concat $segment [lindex $units $taken]]
+    set units [lreplace $units $taken $taken]
+  }
+  return $segment
+}
+
 # Share each clock tree's flops out over the segments in placement order, the
 # negative-edge TAP flops first, keeping the segments equal within one flop
 set segments [lrepeat $chain_count {}]
@@ -83,12 +146,13 @@ foreach domain $::env(SCAN_DOMAIN_ORDER) {
   dict unset domains $key
   set count [llength $order]
   incr flop_count $count
-  set start 0
+
+  # Keep each synchronizer's first stage straight before its second, in one segment
+  set units [synchronizer_units $order]
   for {set step 0} {$step < $chain_count} {incr step} {
     set chain [expr {($turn + $step) % $chain_count}]
     set length [expr {$count / $chain_count + ($step < $count % $chain_count ? 1 : 0)}]
-    lset segments $chain [concat [lindex $segments $chain] [lrange $order $start [expr {$start + $length - 1}]]]
-    incr start $length
+    lset segments $chain [concat [lindex $segments $chain] [fill_segment units $length]]
   }
   set turn [expr {($turn + $count) % $chain_count}]
 }
