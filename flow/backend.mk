@@ -49,6 +49,8 @@ export GRT_REPAIR_TNS ?= 100
 export GRT_DIODE_CELL ?= sg13g2_antennanp
 export GRT_ANTENNA_ITERATIONS ?= 5
 export GRT_ANTENNA_MARGIN ?= 20
+# Slew margin of the routed repair, in percent of each pin's limit
+export GRT_SLEW_MARGIN ?= 0
 
 .PHONY: groute
 
@@ -98,6 +100,7 @@ export ECO_SETUP_MARGIN ?= 0.08
 export ECO_HOLD_MARGIN ?= 0.02
 export ECO_BUFFER_CELL ?= sg13g2_buf_4
 export ECO_MAX_SLEW ?= 1.0
+export ECO_SLEW_MARGIN ?= 0
 
 .PHONY: eco
 

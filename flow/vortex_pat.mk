@@ -21,12 +21,18 @@ $(CHANNEL)/views/%.lef $(CHANNEL)/%.gds: .channel
 	  PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp \
 	  $(MAKE) --no-print-directory LEVEL=pat_channel views gds
 
+# The back end repeats exactly at a fixed thread count
+BACKEND_THREADS ?= 8
+
 # synth
 export SYNTH_TOP := vortex_pat
 export SYNTH_BLACKBOXES := pat_channel
 export SYNTH_BLACKBOX_PARAMETERS := LAGS
 export SYNTH_ABC_SCRIPT := flow/scripts/abc.script
-export SYNTH_ABC_PERIOD_PS := 7142
+# ABC maps for a shorter period than the core clock's, since it counts no wire, clock skew or
+# setup time: at 7,142 ps it left the code generators' 32-bit phase sum as a ripple of 30 gates,
+# 6.4 ns long after routing (run 33)
+export SYNTH_ABC_PERIOD_PS := 5000
 export SYNTH_ABC_DRIVER := sg13g2_buf_4
 export SYNTH_ABC_LOAD_FF := 6.0
 
@@ -119,15 +125,17 @@ export CTS_MAX_UTILIZATION := 99
 
 # groute
 export GRT_MAX_UTILIZATION := 99
+# The routed wires along the SRAMs' pin edges came out longer than the repair's estimate, and seven
+# BIST data pins of the spine's buffer SRAM ended 2.5% over their 0.595 ns slew limit (run 33)
+export GRT_SLEW_MARGIN := 20
 
 # droute
-# The code generators' 32-bit phase sums miss setup by 0.61 ns at global route, the only misses left
-# (run 27). The top is routed with this lower limit until they close, and the miss stays listed.
-export DRT_SETUP_LIMIT := -1.30
+export DRT_SETUP_LIMIT := -0.40
 
 # eco: the routed top gets one scripted repair round on its extracted parasitics
 ECO_STAGE := eco
 export ECO_MAX_UTILIZATION := 99
+export ECO_SLEW_MARGIN := 20
 
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1

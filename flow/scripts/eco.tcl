@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 
 # Repair what the routed timing still misses
 global_route -start_incremental
-repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+repair_design -max_utilization $::env(ECO_MAX_UTILIZATION) -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Upsize the driver of every net that still breaks a capacitance or slew limit on the extracted
 # parasitics. repair_design judges wires by the global route, and routes that detour round the

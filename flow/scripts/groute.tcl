@@ -24,7 +24,7 @@ if {[file exists $congestion_file]} {
 }
 
 # Repair slew, capacitance and fanout on the routed wires
-repair_design -max_utilization $::env(GRT_MAX_UTILIZATION)
+repair_design -max_utilization $::env(GRT_MAX_UTILIZATION) -slew_margin $::env(GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 file delete -force $congestion_file
