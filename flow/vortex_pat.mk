@@ -19,7 +19,7 @@ BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_GDS)
 $(CHANNEL)/views/%.lef $(CHANNEL)/%.gds: .channel
 	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	  PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp \
-	  $(MAKE) --no-print-directory LEVEL=pat_channel views gds
+	  $(MAKE) --no-print-directory $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) LEVEL=pat_channel views gds
 
 # The back end repeats exactly at a fixed thread count
 BACKEND_THREADS ?= 8

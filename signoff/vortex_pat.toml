@@ -78,17 +78,10 @@ reason = "lockup latches hold each chain's last bit for half a shift cycle where
 
 # Crossings
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_ch0/core_rst_n", "u_ch1/core_rst_n", "u_ch2/core_rst_n", "u_ch3/core_rst_n"]
-modes = ["func", "mbist"]
-reason = "each channel releases core_rst_n through its own two-flop synchronizer, which the channel's sign-off judges"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn", "trst_n"]
 modes = ["func", "mbist"]
-reason = "each reset pin is released through the two-flop synchronizer of its own domain, and core_rst_n through each channel's own"
+reason = "each reset pin is released through the two-flop synchronizer of its own domain, and core_rst_n also through one beside each channel, which the channel synchronizes again"
 
 [[crossing]]
 scheme = "other"

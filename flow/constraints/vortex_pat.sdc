@@ -154,12 +154,14 @@ if {$timing_mode in {flow scan_shift}} {
 # Resets
 set reset_ports [list core_rst_n $core_period core_outside presetn $apb_period apb_outside trst_n $tap_period tap_outside]
 if {$timing_mode in {func mbist}} {
-  # The reset pins are asynchronous here. With test_mode at 0 each reaches only the synchronizer of its
-  # domain, and core_rst_n also each channel's own, so bound the spread within a period of the domain's
-  # clock and drop the removal check, which the synchronizers make unnecessary.
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/stage*/RESET_B]
+  # The reset pins are asynchronous here. With test_mode at 0 each reaches only the synchronizers of its
+  # domain, core_rst_n the top's own and the one beside each channel, so bound the spread within a period of
+  # the domain's clock and drop the removal check, which the synchronizers make unnecessary.
+  set core_reset_syncs [get_pins {u_core_reset_sync/stage*/RESET_B u_ch*_reset_sync/stage*/RESET_B}]
+  # Asynchronous reset assertion into the core's synchronizers, see above
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to $core_reset_syncs
   # Asynchronous reset assertion, see above
-  set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_core_reset_sync/stage*/RESET_B]
+  set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_syncs
   # Asynchronous reset assertion into the APB side
   set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn] -to [get_pins u_apb_reset_sync/stage*/RESET_B]
   # Asynchronous reset assertion into the APB side, see above
@@ -175,19 +177,6 @@ if {$timing_mode in {func mbist}} {
     set_input_delay {*}[set $outside] -max [expr {0.1 * $period}] [get_ports $port]
     set_input_delay {*}[set $outside] -min 0.0 [get_ports $port]
   }
-}
-if {$timing_mode in {flow func mbist}} {
-  # Asynchronous reset assertion into the channels, within their 30% input budget at the pins. With test_mode at
-  # 0 a channel's reset reaches only its own synchronizer, which its own constraints bound within the other 70%.
-  # The channels' models carry the test modes' reset arcs to every flop, so those checks are left out here and
-  # the bound ends at the pins. Flow mode takes this bound too, as the tighter of the two.
-  set channel_resets [get_pins {u_ch0/core_rst_n u_ch1/core_rst_n u_ch2/core_rst_n u_ch3/core_rst_n}]
-  # Test-mode reset arcs of the channels' models, see above
-  set_disable_timing -from core_clk -to core_rst_n [get_cells {u_ch0 u_ch1 u_ch2 u_ch3}]
-  # Asynchronous reset assertion into the channels, bounded at their pins
-  set_max_delay -ignore_clock_latency [expr {0.3 * $core_period}] -from [get_ports core_rst_n] -to $channel_resets
-  # Asynchronous reset assertion into the channels, see above
-  set_false_path -hold -from [get_ports core_rst_n] -to $channel_resets
 }
 
 # Clock domain crossings

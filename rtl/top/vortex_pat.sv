@@ -43,6 +43,7 @@ module vortex_pat (
   logic core_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
   logic apb_rst_sync_n;
+  logic [3:0] ch_rst_n;
   logic tap_rst_sync_n;
 
   // Sample fan-out
@@ -141,6 +142,36 @@ module vortex_pat (
     .rst_n_in  (trst_n),
     .test_mode (test_mode),
     .rst_n_out (tap_rst_sync_n)
+  );
+
+  // Release the core reset to each channel from a synchronizer of its own, so that every channel
+  // input leaves a register of the top within the channel's input budget
+  pat_reset_sync u_ch0_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_n[0])
+  );
+
+  pat_reset_sync u_ch1_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_n[1])
+  );
+
+  pat_reset_sync u_ch2_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_n[2])
+  );
+
+  pat_reset_sync u_ch3_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_n[3])
   );
 
   // Take and fan out the samples
@@ -345,7 +376,7 @@ module vortex_pat (
 
   pat_channel u_ch0 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (ch_rst_n[0]),
     .smp_data     (ch_smp_data[0]),
     .smp_valid    (ch_smp_valid[0]),
     .smp_epoch    (ch_smp_epoch[0]),
@@ -378,7 +409,7 @@ module vortex_pat (
 
   pat_channel u_ch1 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (ch_rst_n[1]),
     .smp_data     (ch_smp_data[1]),
     .smp_valid    (ch_smp_valid[1]),
     .smp_epoch    (ch_smp_epoch[1]),
@@ -411,7 +442,7 @@ module vortex_pat (
 
   pat_channel u_ch2 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (ch_rst_n[2]),
     .smp_data     (ch_smp_data[2]),
     .smp_valid    (ch_smp_valid[2]),
     .smp_epoch    (ch_smp_epoch[2]),
@@ -444,7 +475,7 @@ module vortex_pat (
 
   pat_channel u_ch3 (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (ch_rst_n[3]),
     .smp_data     (ch_smp_data[3]),
     .smp_valid    (ch_smp_valid[3]),
     .smp_epoch    (ch_smp_epoch[3]),

@@ -44,8 +44,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tell whether a flop has a reset, rather than a tied reset pin
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Keep one core flop beside each scan output to end its chain, never one of a
-# synchronizer
+# synchronizer, and one with a reset, so that scan_out is known after reset
 set final_flops {}
 set core_flops [dict get $domains [list $::env(SCAN_FINAL_CLOCK) 0]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -56,12 +70,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach item $core_flops {
     lassign $item inst x y
     set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
-    if {![string match *sync* [$inst getName]] && ![string match *stage1_q* [$inst getName]] \
+    if {![string match *sync* [$inst getName]] && ![string match *stage1_q* [$inst getName]] && [has_reset $inst] \
         && ($best_distance eq {} || $distance < $best_distance)} {
       set best $index
       set best_distance $distance
     }
     incr index
+  }
+  if {$best < 0} {
+    error "scan: no core flop with a reset is left to end chain $chain"
   }
   lappend final_flops [lindex $core_flops $best 0]
   set core_flops [lreplace $core_flops $best $best]
