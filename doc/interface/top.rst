@@ -244,7 +244,7 @@ APB3 slave
 The slave follows APB3 (AMBA 3 APB) with 32-bit data. Every register is in the core domain, so
 each transfer crosses to ``core_clk`` through a four-phase request and acknowledge handshake, and
 the transfer is extended with wait states until the answer returns. Errors that need no core
-register are answered at once in ``pclk``.
+register are answered in ``pclk``.
 
 Address map
 ~~~~~~~~~~~
@@ -275,26 +275,27 @@ map states.
 Transfer timing
 ~~~~~~~~~~~~~~~
 
-The slave registers ``pready``, ``pslverr`` and ``prdata``. It decides on a transfer at the first
-rising edge of ``pclk`` at which ``psel`` is high and the bridge is idle, which is normally the edge
-that ends the setup phase. The bridge is busy while a transfer is in the core and afterwards until
-the core has withdrawn its acknowledge, two to four ``pclk`` cycles after the transfer completed. A
-transfer set up in that time gets extra wait states.
+The slave registers ``pready``, ``pslverr`` and ``prdata``. It decides on a transfer in its access
+phase, at the first rising edge of ``pclk`` at which ``psel`` and ``penable`` are both high and the
+bridge is idle. That is normally the edge that ends the first access cycle, and the setup phase
+alone starts nothing. The bridge is busy while a transfer is in the core and afterwards until the
+core has withdrawn its acknowledge, two to four ``pclk`` cycles after the transfer completed. A
+transfer whose access phase starts in that time gets extra wait states.
 
-* An error completes in the cycle after the decision: decided at the end of the setup phase, it
-  has no wait state. ``pready`` and ``pslverr`` are high, ``prdata`` is 0 and the transfer has no
-  effect.
+* An error completes in the cycle after the decision, so with the bridge idle it has exactly one
+  wait state. ``pready`` and ``pslverr`` are high, ``prdata`` is 0 and the transfer has no effect.
 * Any other transfer raises the request at the decision edge. ``pready`` stays low until the core
   has performed the access and the acknowledge has crossed back, and is then high for exactly one
   cycle with ``pslverr`` low. For a read ``prdata`` carries the register value in that cycle. For a
   write ``prdata`` is 0.
 
 ``prdata`` is held until the next transfer completes. ``pready`` is low in every other cycle. With
-the clocks at 50 MHz and 140 MHz, an access to a top register completes after 4 to 6 wait states
-and an access to a channel register after 6 to 8, when the bridge is idle at the setup phase. Writes to a channel take as long as writes to a
-top register, since the core acknowledges a channel write once it has been sent.
+the clocks at 50 MHz and 140 MHz and the bridge idle when the access phase starts, an access to a
+top register completes after 5 to 7 wait states and an access to a channel register after 7 to 9.
+Writes to a channel take as long as writes to a top register, since the core acknowledges a channel
+write once it has been sent.
 
-A transfer is answered with PSLVERR, at once and without effect, when:
+A transfer is answered with PSLVERR from the pclk side, without effect, when:
 
 * ``paddr[1:0]`` is not 0,
 * ``paddr`` is in 0x500 to 0xFFF,
@@ -721,8 +722,9 @@ which must be running.
      - Keeps running
      - Minimum length
    * - ``core_rst_n``
-     - Every ``core_clk`` flop of the top and of the four channels (each through its own
-       synchronizer): sample input, ``EPOCH_COUNT``, generators and their pending sets, top
+     - Every ``core_clk`` flop of the top and of the four channels (each channel through a
+       synchronizer of the top's and one of its own, so its flops are released two edges after
+       the top's): sample input, ``EPOCH_COUNT``, generators and their pending sets, top
        registers, the bus to the channels, the packer with every buffered record, the MBIST
        controller (a run ends) and the core side of the bridge. ``smp_ready`` and
        ``m_axis_tvalid`` are low. SRAM contents are kept but no longer valid.
@@ -766,7 +768,7 @@ first ``tck`` cycle.
    * - Case
      - Outcome
    * - Transfer set up while the pclk side sees the core in reset
-     - PSLVERR at once, no effect, ``prdata`` 0.
+     - PSLVERR from the pclk side, no effect, ``prdata`` 0.
    * - Transfer waiting for the core when the core reset reaches the pclk side
      - PSLVERR, ``prdata`` 0. A write performed just before the reset is cleared by it.
    * - Core leaves reset while the pclk side still holds the request of an abandoned transfer
