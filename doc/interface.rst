@@ -82,7 +82,7 @@ section "Resets" above, and the channel's part in the channel's section "Reset".
      - Unaffected
      - Unaffected
    * - APB
-     - PSLVERR at once, without effect, while the APB side sees the core in reset. A transfer
+     - PSLVERR from the pclk side, without effect, while it sees the core in reset. A transfer
        waiting for the core ends with PSLVERR.
      - ``pready``, ``pslverr`` and ``prdata`` low. A transfer that the core has taken is still
        carried out whole. Transfers set up after the release get wait states until the bridge
@@ -168,8 +168,8 @@ outcome is given once, in the part named in the last column, and is summarized h
        that cycle. A matching strobe during the search applies nothing.
      - Top level, section "Queued update"
    * - APB access during a core reset
-     - PSLVERR at once, no effect, ``prdata`` 0. A stale request is never performed after the
-       reset.
+     - PSLVERR from the pclk side, no effect, ``prdata`` 0. A stale request is never performed
+       after the reset.
      - Top level, sections "Transfer timing" and "Resets"
    * - APB access in the first cycles after ``presetn`` rises
      - Wait states until the bridge is ready, then served normally.

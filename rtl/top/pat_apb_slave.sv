@@ -4,10 +4,7 @@ module pat_apb_slave (
   input  logic        pclk,
   input  logic        prst_n,
   input  logic        psel,
-  // The transfer is decoded from psel alone, at the end of its setup phase
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        penable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pwrite,
   input  logic [11:0] paddr,
   input  logic [31:0] pwdata,
@@ -78,8 +75,8 @@ module pat_apb_slave (
                         || (paddr[11:8] >= FIRST_UNMAPPED_PAGE)
                         || !ready_sync;
 
-  // Take a transfer only with the acknowledge of the last one withdrawn
-  assign start = (apb_state_q == APB_IDLE) && psel && !ack_sync;
+  // Take a transfer in its access phase, once the last acknowledge is withdrawn
+  assign start = (apb_state_q == APB_IDLE) && psel && penable && !ack_sync;
 
   // Run the pclk side of the handshake
   always_ff @(posedge pclk or negedge prst_n) begin
