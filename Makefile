@@ -99,4 +99,6 @@ include flow/signoff.mk
 
 include flow/backend.mk
 
+include flow/handoff.mk
+
 include flow/ci.mk

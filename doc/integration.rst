@@ -2,154 +2,341 @@
 Vortex-PAT integration notes
 =============================
 
-Vortex-PAT is delivered as one hard block, ``vortex_pat``, which contains four placed copies of
-the hard partition ``pat_channel``. You place ``vortex_pat`` in the chip as a macro, connect its
-pins, feed its supply taps and drive its three clocks. This note lists what the block expects
-from the chip and which views describe it.
+Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,341.44 x 2,948.40 µm, which holds
+four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
+``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
+clocks. The block is not signed off: the channel passes every sign-off check (run 30), and the
+top's open items stand in the README's status (run 33).
+
+Figures marked run 30 come from the channel's final database and its sign-off, and those marked
+run 33 from the top's. Both databases will be rebuilt before release, and the figures with them.
 
 Views
 =====
 
-Each level has its own set of views. You need only those of ``vortex_pat`` for the chip. The
-views of ``pat_channel`` are for flat timing across the two levels and for checks of the block
-itself.
+``make handoff`` packs the views of both levels into ``build/handoff/<level>/``, and
+*Vortex-PAT hand-off* lists every file with the target that makes it. You need only the views of
+``vortex_pat`` for the chip. Those of ``pat_channel`` serve flat timing across the two levels and
+checks of the block itself.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 22 78
 
    * - View
      - Content
-     - State
    * - GDS
-     - Final layout, with the SRAM macros and the four channels merged in
-     - not built yet
+     - Final layout with the kit's cells and SRAM macros. The top's stream has the four channel
+       streams merged in.
    * - LEF
-     - Abstract with pins, supply pins and obstructions
-     - ``make abstract LEVEL=<level>`` writes ``build/<level>/<level>.lef`` from the placed
-       database. The abstract of the routed block is not built yet.
+     - Abstract with signal pins, supply pins and one obstruction per layer over the whole block.
+       The channel's supply pins are its 13 TopMetal1 straps per rail, and the top's are its six
+       TopMetal2 taps per rail.
    * - Liberty
-     - Timing models at the slow, typical and fast corners, each written in a session of its own
-     - ``make abstract LEVEL=<level>`` writes ``build/<level>/<level>_slow.lib``, ``_typ.lib``
-       and ``_fast.lib`` from the placed database, with parasitics estimated from placement.
-       Models of the routed block with extracted parasitics are not built yet.
+     - Timing model at the slow (1.08 V, 125 °C), typical (1.2 V, 25 °C) and fast (1.32 V,
+       -40 °C) corner, each written in an OpenROAD session of its own. The kit's SRAM macros
+       have their fast view at -55 °C, and that view is used at the fast corner. The model is
+       written without case analysis, so it carries the scan and MBIST arcs as well.
    * - Netlist
-     - Final Verilog netlist, with scan chains stitched
-     - not built yet
+     - Final Verilog netlist with the scan chains stitched, without fill cells, and a second one
+       with every fill cell, antenna diode and supply connection for LVS
    * - SPEF
-     - Parasitics extracted from the final layout, one file per corner
-     - not built yet
+     - Parasitics of the final layout at each corner, with the flow's extraction rules scaled to
+       maximum RC (1.11) at the slow corner and minimum RC (0.89) at the fast one
    * - SDC
-     - Constraints for the modes ``func``, ``scan_shift``, ``scan_capture`` and ``mbist``
-     - ``flow/constraints/vortex_pat.sdc`` and ``flow/constraints/pat_channel.sdc``, with the
-       mode chosen by ``TIMING_MODE``
+     - Constraints of the modes ``func``, ``scan_shift``, ``scan_capture`` and ``mbist``, as the
+       tool reads them, with the port delays tied to reference pins inside the block
 
-The corners are those of the kit: slow (1.08 V, 125 °C, maximum RC), typical (1.2 V, 25 °C) and
-fast (1.32 V, -40 °C, minimum RC). The kit's SRAM macros have their fast view at -55 °C, and that
-view is used at the fast corner.
+Read-back checks
+----------------
+
+``make handoff-check`` reads the packed views back, and ``make handoff-check-selftest`` shows each
+check failing on a spoiled copy of its input and on a missing one.
+
+- The top's netlist links against the channel's abstract and Liberty at each corner in OpenROAD.
+  The 190 signal pins of the abstract and of the model agree, every pin of the four instances is
+  connected, and in ``func`` 752 of their 760 pins are timed and the other 8 are held by case
+  analysis (``scan_en`` and ``test_mode``).
+- Every pin shape of each abstract is a pin shape of its stream on the same layer, with the pin's
+  label on it, and every label of the stream names a pin: 265 shapes for the channel and 198 for
+  the top.
+- The channel's ports are timed from its Liberty under the sign-off's own port constraints and
+  compared with the port slacks of its sign-off (run 30). The model is optimistic by the 5% OCV
+  and the port drivers that it leaves out, so the check allows 5% of a core period and the
+  model's clock latency, plus 0.08 ns.
+
+.. list-table:: Channel Liberty against its sign-off, ``func``, run 30 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Worst port slack, Liberty
+     - Worst port slack, sign-off
+     - Mean difference
+     - Largest difference
+     - Allowed
+   * - slow
+     - setup
+     - 0.123
+     - 0.080
+     - +0.153
+     - +0.346
+     - 0.599
+   * - slow
+     - hold
+     - 0.351
+     - 0.278
+     - +0.145
+     - +0.326
+     - 0.599
+   * - typical
+     - setup
+     - 0.514
+     - 0.478
+     - +0.097
+     - +0.211
+     - 0.538
+   * - typical
+     - hold
+     - 0.202
+     - 0.145
+     - +0.091
+     - +0.209
+     - 0.538
+   * - fast
+     - setup
+     - 0.767
+     - 0.726
+     - +0.068
+     - +0.129
+     - 0.505
+   * - fast
+     - hold
+     - 0.112
+     - 0.056
+     - +0.059
+     - +0.156
+     - 0.505
+
+The other three modes agree as closely, apart from ``core_rst_n``, whose recovery check in
+``scan_shift`` and ``scan_capture`` differs by +0.504 ns slow, +0.299 ns typical and +0.181 ns
+fast. A top timed from the channel's models therefore sees about 0.15 ns more slack at each
+channel port at the slow corner than the channel's own sign-off, and flat timing across both
+levels (``make check-flat-timing``) remains the reference.
 
 Supply
 ======
 
-The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. The pins are six TopMetal2 taps per rail,
-each 20 µm long, three on the ring's north side and three on its south side, at a quarter, half
-and three quarters of the side's length, so the middle ones lie over the spine. Feed every tap. The block's own grid (TopMetal2 straps east to west, the
-ring, and TopMetal1 in the spine) takes the current from the taps to the channels.
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are six TopMetal2 taps per rail,
+each 20 x 10 µm on the ring, three on the north side and three on the south side, near a quarter,
+a half and three quarters of the width. The middle taps lie over the spine.
 
-The specification allows a static drop of 2% at 1.25 times the workload's power, that is 1.6% at
-the workload, and splits it equally between ``vortex_pat`` and ``pat_channel``, counted from the
-taps inward. Nothing is left for the chip's grid, so the chip must bring the taps to the supply
-voltage with a drop of its own that you add to the block's. The workload's power is estimated at
-101 mW (84 mA at 1.2 V). The estimate is replaced by the power measured on the final netlist.
+.. list-table:: Supply taps and their currents at the workload, run 33
+   :header-rows: 1
+   :widths: 10 30 30 15 15
 
-Inside the block, each channel's supply pins are its TopMetal1 straps, joined to the top's
-TopMetal2 where they cross. The SRAM macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to
-``VDD``, and ``VSS!`` to ``VSS``, inside each level.
+   * - Rail
+     - Tap (x, µm)
+     - Ring rail (y, µm)
+     - South (mA)
+     - North (mA)
+   * - ``VDD``
+     - 575.98, 1,160.72, 1,745.46
+     - outer, 1.24 to 11.24 and 2,937.16 to 2,947.16
+     - 9.2, 55.6, 9.8
+     - 9.7, 60.0, 10.3
+   * - ``VSS``
+     - 583.48, 1,160.72, 1,737.96
+     - inner, 16.24 to 26.24 and 2,922.16 to 2,932.16
+     - 10.0, 56.8, 9.6
+     - 10.2, 58.3, 9.8
+
+The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
+(run 33), summed over the grid's branches out of each tap, and add up to 154.5 mA per rail,
+185.4 mW at 1.2 V. That is the workload (all four channels tracking one sample per cycle), of
+which the four channels draw 36.9 mW each. The middle taps carry three quarters of the current,
+so feed them from the strongest part of the chip's grid.
+
+The specification allows a static drop of 2% at 1.25 times the workload's power, which is 1.6% at
+the workload, and gives each level 0.8% counted from its own supply pins.
+
+.. list-table:: Static IR drop at the workload
+   :header-rows: 1
+
+   * - Level
+     - Sources
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``vortex_pat``
+     - the six taps per rail
+     - 8.80 mV (0.73%)
+     - 8.60 mV (0.72%)
+     - 33
+   * - ``pat_channel``
+     - where the top's TopMetal2 straps cross its TopMetal1 pins
+     - 1.55 mV (0.13%)
+     - 1.60 mV (0.13%)
+     - 30
+   * - Both levels
+     -
+     - 10.35 mV (0.86%)
+     - 10.20 mV (0.85%)
+     -
+
+The drops of the two levels add, and the sum leaves 0.74% of the 1.6% unused. The specification
+assigns none of it to the chip, so bring the taps to 1.2 V and add the drop of your own grid to
+the block's when you check the whole chip.
+
+The ``VDD`` taps lie on the ring's outer rail, 1.24 µm inside the die edge, so you can reach them
+on TopMetal2 from outside. The ``VSS`` taps lie on the inner rail, behind the ``VDD`` rail on the
+same layer. In the layout TopMetal1 is free under the ``VDD`` rail at the four outer ``VSS`` taps
+and partly free at the two middle ones, but the abstract obstructs TopMetal1 over the whole block,
+so it offers no legal path to a ``VSS`` tap. This stands open until the top's ring or taps change.
+
+Inside the block each channel's supply pins are its TopMetal1 straps (2.2 µm wide at a pitch of
+75.6 µm), joined to the top's TopMetal2 straps (4.8 µm wide, one per rail every 40 µm, east to
+west) where they cross. The SRAM macros' ``VDD!`` and ``VDDARRAY!`` pins are joined to ``VDD``,
+and ``VSS!`` to ``VSS``, inside each level.
 
 Pins
 ====
 
-Signals use Metal1 to TopMetal1 in the block, and TopMetal2 carries only power, so the chip cannot
-route over the block.
+Signals use Metal1 to TopMetal1 inside the block, and TopMetal2 carries only power.
 
 .. list-table:: Pin sides of vortex_pat
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 12 48 40
 
    * - Edge
      - Pins
      - Placement
    * - West
-     - ``smp_data[7:0]``, ``smp_valid``, ``smp_epoch``, ``smp_ready``
-     - Metal3 at a pitch of 1.92 µm, in the west routing channel at the die's mid-line
+     - ``smp_data[7:0]``, ``smp_epoch``, ``smp_ready``, ``smp_valid``
+     - Metal3 and Metal5 in turn, y 1,463.28 to 1,482.60 µm, in the west routing channel at the
+       die's mid-line
    * - East
-     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
-     - Metal3 at a pitch of 0.84 µm, in the east routing channel at the die's mid-line
+     - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``
+     - Metal3 and Metal5 in turn at a pitch of 0.42 µm, y 1,459.92 to 1,487.64 µm, in the east
+       routing channel
    * - South
-     - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``, ``tck``, ``trst_n``, the APB3 pins,
-       ``tms``, ``tdi``, ``tdo``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Metal2 at a pitch of 1.92 µm, in groups from west to east over the spine, beside the
-       APB slave, the TAP and the scan chains' tail flops
+     - APB3, then ``pclk`` and ``presetn``, then ``tck``, ``tdi``, ``tdo``, ``tms``, ``trst_n``,
+       then ``core_clk`` and ``core_rst_n``, then ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]`` and ``test_mode``
+     - Metal2 at a pitch of 1.92 µm in groups 9.6 µm apart, x 1,004.64 to 1,248.48 µm, under the
+       spine beside the APB slave, the TAP and the chains' tail flops
    * - North
      - supply taps only
      -
 
-The pins assume the budgets below outside the block, counted from the mean clock arrival at the
-block's port registers, with an ``sg13g2_buf_4`` driving every input and 20 fF on every output.
-The chip must keep its part of each path within them.
+Port budgets
+------------
 
-.. list-table:: Delays outside the block
+Each budget is the time outside the block, counted from the mean clock arrival at the block's
+port registers, with an ``sg13g2_buf_4`` driving every input and 20 fF on every output. The chip
+must keep its part of each path within it. The outside hold budget is 0 ns at every pin, so the
+chip's paths must not arrive before the clock's mean arrival at the port registers.
+
+.. list-table::
    :header-rows: 1
 
    * - Pins
      - Clock
      - Outside (max)
-   * - ``smp_*``
+   * - ``smp_data``, ``smp_valid``, ``smp_epoch`` in, ``smp_ready`` out
      - ``core_clk``
      - 2.9 ns
-   * - ``m_axis_*``
+   * - ``m_axis_tready`` in, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` out
      - ``core_clk``
      - 3.2 ns
-   * - APB3
+   * - APB3, in and out
      - ``pclk``
      - 9 ns
    * - ``tms``, ``tdi``, ``tdo``
      - ``tck``
      - 20 ns (40% of the period)
-   * - ``scan_in``, ``scan_out`` in scan shift
+   * - ``scan_in``, ``scan_out``, and ``scan_en`` and ``test_mode`` in shift
      - the 25 MHz shift clock
      - 16 ns (40% of the period)
+   * - ``scan_en`` and ``test_mode`` outside shift
+     - each clock
+     - 10% of its period
+   * - ``core_rst_n``, ``presetn``, ``trst_n`` in the test modes
+     - each reset's own clock
+     - 10% of its period
 
-The outside hold budget is 0 ns at every pin, so the chip's paths must not arrive before the
-clock's mean arrival at the port registers.
+In ``func`` and ``mbist`` the reset pins are asynchronous. Each is bounded to reach its
+synchronizers within one period of its clock, and ``core_rst_n`` reaches the channels' pins
+within 30% of the core period.
 
 Clocks
 ======
 
-``core_clk`` (140 MHz), ``pclk`` (50 MHz) and ``tck`` (20 MHz) are asynchronous to one another
-in every mode but scan shift, where the tester drives all three from one 25 MHz source and they
-are timed together. The block generates no clock and has no clock output. Each clock pin drives
-its own tree inside the block, and the channels' trees are built inside each channel. Take the
-insertion delay of each clock pin from the block's Liberty.
-
-Every crossing between the clocks is synchronized inside the block, and the block's constraints
-bound each one with a maximum delay and no hold check. The chip needs no constraint of its own
+``core_clk`` (140 MHz), ``pclk`` (50 MHz) and ``tck`` (20 MHz) are asynchronous to one another in
+every mode but scan shift, where the tester drives all three from one 25 MHz source and they are
+timed together. The block generates no clock and has no clock output. Every crossing is
+synchronized inside the block and bounded by its own constraints, so the chip needs no constraint
 between the three clocks.
 
-Macro clock advance
--------------------
+.. list-table:: Insertion delay from the clock pin to the registers, from the Liberty (ns)
+   :header-rows: 1
 
-Every SRAM macro inside the block is clocked ahead of the registers that drive it, because the
-macros' input hold times (up to 1.08 ns at the slow corner) would otherwise need hold buffers on
-every data pin. The advance is at least 0.86 ns at the slow corner and 0.35 ns at the fast corner,
-and its derivation stands in *Vortex-PAT specification*, section "Macro clock advance". It is
-built in the block's own clock trees, so the chip does not see it at the pins and needs to do
-nothing for it. It does mean that the block's trees are deliberately unbalanced at the macros, and
-the block's Liberty already includes the result. Do not rebuild or re-balance the block's trees in
-a flat chip run.
+   * - Clock
+     - Slow, min to max
+     - Typical, min to max
+     - Fast, min to max
+     - Run
+   * - ``vortex_pat`` ``core_clk``
+     - 2.374 to 4.403
+     - 1.531 to 2.837
+     - 1.048 to 1.924
+     - 33
+   * - ``vortex_pat`` ``pclk``
+     - 0.566 to 0.586
+     - 0.354 to 0.371
+     - 0.237 to 0.248
+     - 33
+   * - ``vortex_pat`` ``tck``
+     - 0.916 to 0.957
+     - 0.563 to 0.598
+     - 0.372 to 0.389
+     - 33
+   * - ``pat_channel`` ``core_clk``
+     - 0.956 to 3.231
+     - 0.633 to 2.014
+     - 0.441 to 1.365
+     - 30
 
-The read data of every SRAM is registered next to its macro, so no SRAM output reaches a pin of
-the block.
+The spread of ``core_clk`` is deliberate. Every SRAM macro is clocked ahead of the registers that
+drive it, by at least 0.86 ns at the slow corner and 0.35 ns at the fast one, because the macros'
+input hold times (up to 1.08 ns) would otherwise need hold buffers on every data pin (*Vortex-PAT
+specification*, section "Macro clock advance"). The top's tree is balanced to the channels'
+latency. Do not rebuild or balance the block's trees in a flat chip run.
+
+Keep-outs and layers
+====================
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole block, so place no
+cell and route no wire over it. The top's obstructions stop 1.24 µm short of the north edge,
+where the abstract writer took the bounding box of the shapes. Treat that strip as blocked too.
+Connect to the signal pins from outside the die edge on their own layers. The channel's
+abstract obstructs Metal1 to TopMetal1 and is used only inside the top.
+
+TopMetal2 inside the block follows the kit's rule TM2.bR: lines wider than 5 µm that run side by
+side for more than 50 µm are at least 5 µm apart. The straps are 4.8 µm wide, so the rule binds
+only at the ring, whose two 10 µm rails are exactly 5 µm apart, and between a ring side and the
+nearest strap. ``make check-tm2`` measures it on both streams and finds no violation (run 33).
+The ring's outer rail is 10 µm wide, so any TopMetal2 of your own that runs along the north or
+south edge for more than 50 µm must stay 5 µm from it, that is at least 3.76 µm outside the die
+edge.
+
+Fill
+====
+
+The free sites of both levels are filled with filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``). The streams carry no metal or active fill, and the block's DRC (clean in runs 30 and 33) was run on
+them as they are. Run the kit's fill over the block's area with the rest of the chip, and check
+density on the filled chip.
 
 Resets and test pins
 ====================
@@ -161,7 +348,20 @@ AXI4-Stream must be reset together with the core, because a core reset cuts a re
 ``m_axis_tlast``.
 
 In functional use, tie ``test_mode`` and ``scan_en`` low. ``test_mode`` bypasses every reset
-synchronizer and replaces every SRAM read with its scan bypass, so it must never rise in operation.
-If the TAP is not used, hold ``trst_n`` low, which keeps the TAP in Test-Logic-Reset so that MBIST
-cannot start. The scan chains, the TAP instructions and the MBIST sequence are given in *Vortex-PAT
-test description*.
+synchronizer and replaces every SRAM read with its scan bypass, so it must never rise in
+operation. If the TAP is not used, hold ``trst_n`` low, which keeps the TAP in Test-Logic-Reset so
+that MBIST cannot start. The scan chains, the TAP instructions and the MBIST sequence are given in
+*Vortex-PAT test description*.
+
+What the chip supplies
+======================
+
+- 1.2 V on all six taps of each rail, 154.5 mA per rail at the workload, with the middle taps
+  carrying about 58 mA each
+- a connection to the ``VSS`` taps, which the abstract does not yet allow (see "Supply")
+- ``core_clk``, ``pclk`` and ``tck`` at their functional rates, and one 25 MHz source for all
+  three in scan shift
+- the port budgets above, with no path arriving before the clock's mean arrival
+- the three resets at their minimum lengths, and the AXI4-Stream receiver reset with the core
+- ``test_mode`` and ``scan_en`` tied low in operation, and ``trst_n`` low when the TAP is unused
+- metal and active fill over the block, and no cell or wire of its own over it
