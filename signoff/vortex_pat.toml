@@ -134,3 +134,8 @@ scheme = "synchroniser"
 from = ["u_mbist/done*", "u_mbist/fail*"]
 gated_by = ["test_mode"]
 reason = "MBIST status into tck, bit by bit. Software reads it once done is 1, when every bit has long been stable. The running bit crosses the same way but is held by case analysis in func and mbist"
+
+# Registers that synthesis merges
+[[retimed]]
+registers = ["u_packer.buf_ren*", "u_packer.buf_wen*", "u_packer.read_buffer_q*", "u_sample_input.ch_smp_*"]
+reason = "synthesis merges registers that load the same value: the packer's buffer selects, and the sample input's four per-channel copies of each sample"
