@@ -14,11 +14,14 @@ fi
 
 threads=${SIGNOFF_THREADS:-6}
 check_threads=${CHECK_THREADS:-3}
-out=${SIGNOFF_OUT:-build/signoff}
 logs=build/checks/signoff
-mkdir -p "$logs"
 results=()
 failed=0
+
+# Create the build folder, which may be a link to a folder that does not exist yet
+mkdir -p "$(readlink -m build)" "$logs"
+rm -f "$logs"/*.log "$logs/summary.txt"
+touch "$logs/started"
 
 # Run one item with its log, and note its result
 item() {
@@ -59,10 +62,27 @@ signoff_run() {
   [ "$status" -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-# Build the channel to its stream and views, ECO included, then the top from the channel
+# List the project checks from the checks target of flow/checks.mk, each group by its members
+database=$(make -pq --no-print-directory checks 2>/dev/null)
+checks=()
+for group in $(sed -n 's/^checks: //p' <<< "$database" | head -n 1); do
+  members=$(sed -n "s/^$group: //p" <<< "$database" | head -n 1)
+  if [ -n "$members" ] && ! tr ' ' '\n' <<< "$members" | grep -qv "^$group-"; then
+    checks+=($members)
+  else
+    checks+=("$group")
+  fi
+done
+if [ ${#checks[@]} -eq 0 ]; then
+  not_run checks "no check found under the checks target of flow/checks.mk"
+fi
+echo "signoff: project checks: ${checks[*]}"
+
+# Build the channel to its stream and views, ECO included, at the thread count of the top's own
+# sub-make, and then the top, whose make finds the channel up to date
 channel_built=0
 top_built=0
-if item build/pat_channel make --no-print-directory LEVEL=pat_channel THREADS="$threads" \
+if item build/pat_channel make --no-print-directory LEVEL=pat_channel \
     FLOW_SDC=flow/constraints/pat_channel.sdc gds views; then
   channel_built=1
   if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat THREADS="$threads" \
@@ -73,24 +93,22 @@ else
   not_run build/vortex_pat "the channel did not build"
 fi
 
-# Run sign-off on each level, the channel first, since the top's run reads the channel's verdict
+# Run sign-off on each level, the channel first. The top's levels check reads the channel's
+# verdict from the default folder, so both runs write there.
 if [ $channel_built = 1 ]; then
   item signoff/pat_channel signoff_run signoff/pat_channel.toml -D build=build/pat_channel -j "$threads" \
-    --out "$out/pat_channel"
+    --out build/signoff/pat_channel
 else
   not_run signoff/pat_channel "the channel did not build"
 fi
 if [ $top_built = 1 ]; then
   item signoff/vortex_pat signoff_run signoff/vortex_pat.toml -D build=build/vortex_pat -D channel=build/pat_channel \
-    -j "$threads" --out "$out/vortex_pat"
+    -j "$threads" --out build/signoff/vortex_pat
 else
   not_run signoff/vortex_pat "the top did not build"
 fi
 
-# Run every project check on the final databases
-checks=(check-scan-channel check-xprop-channel check-layout-channel check-tm2-channel check-clock-slew-channel
-  check-scan-top check-xprop-top check-layout-top check-tm2-top check-clock-slew-top
-  check-flat-timing check-mbist check-power)
+# Run every project check on the final databases, then each once on a bad input
 for check in "${checks[@]}"; do
   if [ $channel_built = 0 ] || { [ $top_built = 0 ] && [[ $check != *-channel ]]; }; then
     not_run "$check" "a level did not build"
@@ -98,9 +116,36 @@ for check in "${checks[@]}"; do
   fi
   item "$check" make --no-print-directory CHECK_REQUIRE_FINAL=1 CHECK_THREADS="$check_threads" "$check"
 done
+if [ $top_built = 1 ]; then
+  item check-selftest make --no-print-directory CHECK_REQUIRE_FINAL=1 CHECK_THREADS="$check_threads" check-selftest
+else
+  not_run check-selftest "a level did not build"
+fi
+
+# Renew the recorded figures of each level that passed, and compare the others with theirs
+item record python3 scripts/signoff_record.py --csv runs/signoff.csv --newer-than "$logs/started" \
+  --summary "$logs/levels.txt" \
+  --report pat_channel=build/signoff/pat_channel/report.json \
+  --report vortex_pat=build/signoff/vortex_pat/report.json
+
+# Write the draft of the run record
+if commit=$(git rev-parse --short HEAD 2>/dev/null); then
+  git diff --quiet HEAD || commit="$commit with local changes"
+else
+  commit=unknown
+fi
+{
+  echo "make signoff on commit $commit"
+  echo
+  printf '%s\n' "${results[@]}"
+  echo
+  echo "$(( ${#results[@]} - failed )) of ${#results[@]} items passed"
+  echo
+  cat "$logs/levels.txt" 2>/dev/null
+} > "$logs/summary.txt"
 
 # Print one line per item
-echo "signoff: summary"
+echo "signoff: summary, also in $logs/summary.txt"
 printf '    %s\n' "${results[@]}"
 echo "signoff: $(( ${#results[@]} - failed )) of ${#results[@]} items passed"
 [ $failed -eq 0 ]

@@ -90,10 +90,19 @@ flow_job=$!
 # Compare the locked limits
 step lock signoff lock
 
-# Check the design and bench of each level, then the mutants
+# Say whether the bench check of a sign-off run passed
+bench_passed() {
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \
+    "$1/report.json" 2> /dev/null
+}
+
+# Check the design, bench and coverage of each level, then the mutants. Coverage runs beside the
+# bench in the same sign-off run, so it adds little time.
 for level in pat_channel vortex_pat; do
-  if step "function/$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$check_threads" \
-       --out "$logs/signoff/$level-function"; then
+  function_out=$logs/signoff/$level-function
+  step "function/$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage -j "$check_threads" \
+    --out "$function_out"
+  if bench_passed "$function_out"; then
     step "mutants/$level" signoff run "signoff/$level.toml" --only mutants -j "$check_threads" \
       --out "$logs/signoff/$level-mutants"
   else

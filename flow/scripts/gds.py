@@ -89,5 +89,9 @@ if not ports or pins < len(ports) or missing:
 
 if errors:
     sys.exit(f"gds: {errors} errors, {args.out} not written")
-stream.write(args.out)
+# Write no dates into the library and cell headers, so that the same DEF always gives the same bytes
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+stream.write(args.out, options)
 print(f"gds: wrote {args.out}")

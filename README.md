@@ -74,8 +74,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It compares the locked limits, checks the design and the testbench of both levels with
-`signoff`, draws the mutants, takes the channel through global placement, runs `signoff --early`
+It compares the locked limits, checks the design, the testbench and its coverage of both levels
+with `signoff`, draws the mutants, takes the channel through global placement, runs `signoff --early`
 on both levels and holds the placed channel to its floorplan and scan targets
 (`scripts/check_floorplan.tcl`, with a bad case that must fail). It ends with a line
 `N passed, N failed`.
@@ -84,12 +84,17 @@ on both levels and holds the placed channel to its floorplan and scan targets
 macros and pins, power grid, global placement with scan stitching, placement) into
 `build/pat_channel/`; each stage is redone only when the content of its inputs changes.
 `make LEVEL=pat_channel gds views` goes on through the clock tree, global and detailed routing,
-finishing, the scripted ECO, the stream and the hand-off views (`flow/backend.mk`).
+finishing, the scripted ECO, the stream and the hand-off views (`flow/backend.mk`). The stream
+carries no dates, so the same DEF always gives the same GDS.
 `make LEVEL=vortex_pat gds views` builds the channel's views and stream first and then the top.
 The project's own checks are `make checks` and `make check-selftest` (`flow/checks.mk`).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each and
-then every project check, and ends non-zero on any miss. It takes hours and runs outside CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
+into `build/signoff/NAME` (the top's run reads the channel's verdict there) and then every check
+of `make checks` and `make check-selftest`. It renews the rows of `runs/signoff.csv` for each
+level that passed (`scripts/signoff_record.py`), drafts a run record in
+`build/checks/signoff/summary.txt` and ends non-zero on any miss. It takes hours and runs outside
+CI. A level without a row gets its first one from `signoff run signoff/NAME.toml --record`.
 `build/` may be a link to a folder elsewhere; nothing in it is kept in the repository.
 
 ## Tools
