@@ -56,7 +56,7 @@ pdn: macros
 
 global_place: pdn
 	@$(STAGE) $(LEVEL)/global_place $(BUILD)/5_global_place.odb "$(call settings,GPL SCAN)" \
-	  $(BUILD)/4_pdn.odb $(call script,global_place) $(SCAN_STITCH_SCRIPT) flow/scripts/scan_common.tcl $(COMMON_TCL) -- \
+	  $(BUILD)/4_pdn.odb $(call script,global_place) $(SCAN_STITCH_SCRIPT) $(SCAN_HELPERS) flow/scripts/scan_common.tcl $(COMMON_TCL) -- \
 	  $(OPENROAD) -log $(BUILD)/5_global_place.log $(call script,global_place)
 
 place: global_place

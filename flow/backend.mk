@@ -100,6 +100,8 @@ export ECO_SETUP_MARGIN ?= 0.08
 export ECO_HOLD_MARGIN ?= 0.02
 export ECO_BUFFER_CELL ?= sg13g2_buf_4
 export ECO_MAX_SLEW ?= 1.0
+# One repair round in each mode, in this order, each timed with the previous round's parasitics
+export ECO_MODES ?= flow
 export ECO_SLEW_MARGIN ?= 0
 
 .PHONY: eco
@@ -107,7 +109,11 @@ export ECO_SLEW_MARGIN ?= 0
 eco: finish
 	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE RCX)" \
 	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef flow/scripts/eco.tcl $(BACKEND_TCL) -- \
-	  $(BACKEND_OPENROAD) -log $(BUILD)/11_eco.log flow/scripts/eco.tcl
+	  sh -c 'from=10_final; for mode in $(ECO_MODES); do \
+	      ECO_ROUND_MODE=$$mode ECO_ROUND_FROM=$$from \
+	      $(BACKEND_OPENROAD) -log $(BUILD)/11_eco_$$mode.log flow/scripts/eco.tcl || exit 1; \
+	      from=11_eco; \
+	    done
 
 # The database that the views and the stream are taken from, under one name whether or not
 # the ECO ran

@@ -72,11 +72,15 @@ export GPL_WRAPPER_FANOUT := 8
 # scan stitching after global placement
 export SCAN_STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS := 8
-export SCAN_PASS_HEIGHT := 30.0
 export SCAN_LOCKUP_CELL := sg13g2_dllrq_1
 export SCAN_ENABLE_PORT := scan_en
 export SCAN_IN_PORT := scan_in[%d]
 export SCAN_OUT_PORT := scan_out[%d]
+# The enable tree's buffers by level from the sinks up, each driving at most the Liberty's default fanout
+export SCAN_ENABLE_FANOUT := 8
+export SCAN_ENABLE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# The stitcher's order helper and enable tree, inputs of the global placement stage
+SCAN_HELPERS := scripts/scan_order.py scripts/scan_enable_clusters.py flow/scripts/pat_channel/scan_enable.tcl
 
 # place
 export PLACE_MAX_UTILIZATION := 70

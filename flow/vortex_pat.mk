@@ -136,6 +136,9 @@ export DRT_SETUP_LIMIT := -0.40
 ECO_STAGE := eco
 export ECO_MAX_UTILIZATION := 99
 export ECO_SLEW_MARGIN := 20
+# After the flow mode, one round in each sign-off mode, since each holds other test controls and
+# the crossings outside shift are bounded rather than timed
+export ECO_MODES := flow func scan_shift scan_capture mbist
 
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1

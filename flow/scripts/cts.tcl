@@ -24,6 +24,7 @@ foreach iterm [$port_net getITerms] {
 [$input_buffer findITerm A] connect $port_net
 [$input_buffer findITerm X] connect $clock_net
 detailed_placement
+optimize_mirroring
 
 # Find the early sinks, the macro clock pins. The read data registers stay on the register
 # tree, where the read path gains the advance.

@@ -96,6 +96,7 @@ set hold_cells [added_insts $before_hold]
 
 # Legalise
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -2,15 +2,19 @@
 source flow/scripts/load.tcl
 source flow/scripts/backend.tcl
 set ::clock_tree_built 1
-load_stage $build/10_final.odb
+set mode $::env(ECO_ROUND_MODE)
+set ::TIMING_MODE $mode
+set source_db $::env(ECO_ROUND_FROM)
+puts "eco: round in mode $mode from $source_db"
+load_stage $build/$source_db.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Time with the finishing stage's parasitics, or with those of a given folder. A sign-off run's
-# folder may hold another database's parasitics, so it is never taken unasked.
+# Time with the previous stage's or round's parasitics, or with those of a given folder. A sign-off
+# run's folder may hold another database's parasitics, so it is never taken unasked.
 foreach corner {slow fast} {
-  set spef $build/10_final_$corner.spef
-  if {$::env(ECO_SPEF_DIR) ne ""} {
+  set spef $build/${source_db}_$corner.spef
+  if {$::env(ECO_SPEF_DIR) ne "" && $source_db eq "10_final"} {
     set found [glob -nocomplain $::env(ECO_SPEF_DIR)/$corner*.spef]
     if {[llength $found] != 1} {
       error "eco: no single $corner SPEF in $::env(ECO_SPEF_DIR)"
@@ -180,6 +184,14 @@ foreach net [$block getNets] {
 global_route -end_incremental
 puts "eco: [llength $changed_cells] cells added or resized, $rerouted nets routed again"
 
+# Keep the previous round where this mode found nothing to change
+if {[llength $changed_cells] == 0 && $source_db eq "11_eco"} {
+  puts "eco: nothing to change in mode $mode"
+  set lines [list "round in mode $mode: nothing changed" {*}[corner_figures]]
+  write_report $build/11_eco_$mode.rpt $lines
+  exit
+}
+
 # Route the changed nets, mend antennas and fill again
 source flow/scripts/route_layers.tcl
 set route_args [list -output_drc $build/11_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
@@ -206,4 +218,5 @@ set lines [concat [stage_figures] [list "before the ECO:"] $before_figures \
     [format "%-22s %d" route_markers [drt::detailed_route_num_drvs]] \
     [format "%-22s %d" antenna_nets [check_antennas]] \
     [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]]]]
-write_report $build/11_eco.rpt $lines
+write_report $build/11_eco_$mode.rpt $lines
+file copy -force $build/11_eco_$mode.rpt $build/11_eco.rpt

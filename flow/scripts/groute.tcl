@@ -27,6 +27,7 @@ if {[file exists $congestion_file]} {
 repair_design -max_utilization $::env(GRT_MAX_UTILIZATION) -slew_margin $::env(GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
+optimize_mirroring
 file delete -force $congestion_file
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
@@ -39,6 +40,7 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env
 set hold_cells [added_insts $before_hold]
 global_route -start_incremental
 detailed_placement
+optimize_mirroring
 file delete -force $congestion_file
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 
