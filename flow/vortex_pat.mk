@@ -125,9 +125,6 @@ export CTS_MAX_UTILIZATION := 99
 
 # groute
 export GRT_MAX_UTILIZATION := 99
-# The routed wires along the SRAMs' pin edges came out longer than the repair's estimate, and seven
-# BIST data pins of the spine's buffer SRAM ended 2.5% over their 0.595 ns slew limit (run 33)
-export GRT_SLEW_MARGIN := 20
 
 # droute
 export DRT_SETUP_LIMIT := -0.40
@@ -135,6 +132,9 @@ export DRT_SETUP_LIMIT := -0.40
 # eco: the routed top gets one scripted repair round on its extracted parasitics
 ECO_STAGE := eco
 export ECO_MAX_UTILIZATION := 99
+# The routed wires along the SRAMs' pin edges came out longer than the repair's estimate, and seven
+# BIST data pins of the spine's buffer SRAM ended 2.5% over their 0.595 ns slew limit (run 33). A
+# margin at global route put repeaters into the gap between the channels and overflowed it (run 34).
 export ECO_SLEW_MARGIN := 20
 # After the flow mode, one round in each sign-off mode, since each holds other test controls and
 # the crossings outside shift are bounded rather than timed
