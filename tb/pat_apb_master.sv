@@ -40,6 +40,9 @@ module pat_apb_master (
   int unsigned timeouts;
   realtime     drive_delay;
 
+  // Protocol fault for the first transfer, to see the assertions fire: none, setup, hold or idle
+  string       fault;
+
   initial begin
     psel = 1'b0;
     penable = 1'b0;
@@ -51,6 +54,67 @@ module pat_apb_master (
     timeouts = 0;
     sent = 0;
     completed = 0;
+    if (!$value$plusargs("apb_fault=%s", fault)) begin
+      fault = "none";
+    end
+  end
+
+  // Check the APB3 operating states at every edge out of reset
+  // A transfer cut by presetn is not judged, since the master drops the bus with the reset.
+  logic        last_select;
+  logic        last_enable;
+  logic        last_ready;
+  logic        last_write;
+  logic [11:0] last_address;
+  logic [31:0] last_wdata;
+
+  initial begin
+    last_select = 1'b0;
+    last_enable = 1'b0;
+    last_ready = 1'b0;
+  end
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      last_select <= 1'b0;
+      last_enable <= 1'b0;
+      last_ready <= 1'b0;
+    end else begin
+      apb_known: assert (!$isunknown({psel, penable}))
+        else $error("APB: psel %b penable %b", psel, penable);
+      apb_enable_with_select: assert (!penable || psel)
+        else $error("APB: penable high without psel");
+
+      // SETUP lasts one cycle, ACCESS lasts until pready
+      if (last_select && !last_enable) begin
+        apb_setup_to_access: assert (psel && penable)
+          else $error("APB: SETUP not followed by ACCESS (psel %b penable %b)", psel, penable);
+      end
+      if (last_select && last_enable && last_ready !== 1'b1) begin
+        apb_access_held: assert (psel && penable)
+          else $error("APB: ACCESS left before pready (psel %b penable %b)", psel, penable);
+      end
+
+      // Hold the transfer's fields from SETUP to the end of ACCESS
+      if (last_select && !(last_enable && last_ready === 1'b1)) begin
+        apb_fields_stable: assert (pwrite === last_write && paddr === last_address && pwdata === last_wdata)
+          else $error("APB: fields changed within a transfer: pwrite %b paddr %03h pwdata %08h, were %b %03h %08h",
+                      pwrite, paddr, pwdata, last_write, last_address, last_wdata);
+      end
+
+      // IDLE and the cycle after a completed transfer have penable low
+      if (!last_select || (last_enable && last_ready === 1'b1)) begin
+        apb_enable_low: assert (!penable)
+          else $error("APB: penable high in IDLE or straight after a transfer");
+      end
+
+      last_select <= psel;
+      last_enable <= penable;
+      last_ready <= pready;
+      last_write <= pwrite;
+      last_address <= paddr;
+      last_wdata <= pwdata;
+    end
   end
 
   // Drop the bus at once while presetn is low, as a master in the same reset would
@@ -84,7 +148,7 @@ module pat_apb_master (
       // Setup phase, driven clear of the clock edge
       #(drive_delay);
       psel = 1'b1;
-      penable = 1'b0;
+      penable = (fault == "setup");
       pwrite = request.write;
       paddr = request.address;
       pwdata = request.write ? request.wdata : 32'h0;
@@ -112,11 +176,16 @@ module pat_apb_master (
             timeouts++;
             break;
           end
+          if (fault == "hold") begin
+            #(drive_delay);
+            paddr[2] = ~paddr[2];
+          end
         end
         #(drive_delay);
       end
       psel = 1'b0;
-      penable = 1'b0;
+      penable = (fault == "idle");
+      fault = "none";
       result.status = status;
       result.cycles = count;
       results[completed + 1] = result;

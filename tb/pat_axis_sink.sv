@@ -8,10 +8,20 @@ module pat_axis_sink (
   input  logic        tlast
 );
 
-  // Ready policy: 0 always ready, 1 random with ready_percent, 2 held low
+  // Ready policy: 0 always ready, 1 random with ready_percent, 2 held low, 3 periodic
   int          policy;
   int unsigned ready_percent;
   int unsigned random_state;
+
+  // Periodic policy: low for hold_cycles, then high for pass_cycles
+  int unsigned hold_cycles;
+  int unsigned pass_cycles;
+  int unsigned pattern_position;
+
+  // Ready windows of the periodic policy, and those with a word taken in every cycle
+  int unsigned windows;
+  int unsigned full_windows;
+  int unsigned window_beats;
 
   // Received words, with tlast in bit 64, in arrival order
   logic [64:0] words[$];
@@ -37,6 +47,12 @@ module pat_axis_sink (
     held_last = 1'b0;
     tready_q = 1'b0;
     tready = 1'b0;
+    hold_cycles = 8;
+    pass_cycles = 4;
+    pattern_position = 0;
+    windows = 0;
+    full_windows = 0;
+    window_beats = 0;
   end
 
   function automatic int unsigned next_random();
@@ -76,6 +92,19 @@ module pat_axis_sink (
         protocol_error("tvalid unknown out of reset");
       end
     end
+    // Count the words taken in each window of the periodic policy
+    if (policy == 3 && tready === 1'b1) begin
+      if (tvalid === 1'b1 && rst_n === 1'b1) begin
+        window_beats++;
+      end
+      if (pattern_position == 0) begin
+        windows++;
+        if (window_beats == pass_cycles) begin
+          full_windows++;
+        end
+        window_beats = 0;
+      end
+    end
     held_valid <= (rst_n === 1'b1) && (tvalid === 1'b1);
     held_data <= tdata;
     held_last <= tlast;
@@ -85,6 +114,10 @@ module pat_axis_sink (
     case (policy)
       0: tready <= 1'b1;
       1: tready <= (next_random() % 100) < ready_percent;
+      3: begin
+        tready <= (pattern_position >= hold_cycles);
+        pattern_position <= (pattern_position + 1 >= hold_cycles + pass_cycles) ? 0 : pattern_position + 1;
+      end
       default: tready <= 1'b0;
     endcase
   end

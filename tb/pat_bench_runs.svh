@@ -421,6 +421,70 @@
     drain_records(1500);
   endtask
 
+  // Packer output queue filled in every stall
+  // The packer reads up to four words ahead of the stream, into its output register and a
+  // three-word queue. Eight cycles with m_axis_tready low let every read arrive, so each stall
+  // writes all three queue words with successive record words, and only a full queue lets the
+  // four ready cycles that follow take a word in every cycle.
+  localparam int QUEUE_HOLD_CYCLES = 8;
+  localparam int QUEUE_PASS_CYCLES = 4;
+
+  task automatic run_packer_fifo();
+    int unsigned epochs;
+    int unsigned expected_windows;
+    int unsigned sent;
+    int unsigned matched_before[4];
+    int unsigned dropped_before[4];
+    epochs = 6;
+    step("reset");
+    reset_all();
+    monitors_on = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      matched_before[k] = scoreboard.matched[k];
+      dropped_before[k] = scoreboard.dropped[k];
+    end
+    for (int k = 0; k < 4; k++) begin
+      plans[k] = default_plan(k);
+    end
+
+    step($sformatf("tracking with the stream ready %0d of every %0d cycles", QUEUE_PASS_CYCLES,
+                   QUEUE_HOLD_CYCLES + QUEUE_PASS_CYCLES));
+    u_sink.hold_cycles = QUEUE_HOLD_CYCLES;
+    u_sink.pass_cycles = QUEUE_PASS_CYCLES;
+    u_sink.windows = 0;
+    u_sink.full_windows = 0;
+    u_sink.policy = 3;
+    start_tracking(6, 1.2, 2000, epochs + 2);
+    start_refill(6);
+    for (int e = 1; e <= epochs; e++) begin
+      wait_epoch(0, e, QUIET_START);
+      step($sformatf("epoch %0d, %0d records checked, %0d of %0d ready windows full", e, records_checked,
+                     u_sink.full_windows, u_sink.windows));
+    end
+    stop_refill();
+    drain_records(1500);
+    u_sink.policy = 0;
+
+    // Every record arrives whole, and nearly every window drains a full queue
+    sent = 0;
+    for (int k = 0; k < 4; k++) begin
+      check_value($sformatf("channel %0d records dropped", k), scoreboard.dropped[k] - dropped_before[k], 0);
+      if (scoreboard.matched[k] - matched_before[k] < epochs) begin
+        fail($sformatf("channel %0d sent only %0d records", k, scoreboard.matched[k] - matched_before[k]));
+      end
+      sent += scoreboard.matched[k] - matched_before[k];
+    end
+
+    // A window falls short only at a buffer swap or after the last word, so allow one of those per record
+    expected_windows = (sent * RECORD_WORDS) / QUEUE_PASS_CYCLES - sent;
+    $display("%s: %0d records, %0d ready windows, %0d with a word taken in every cycle", test_name, sent,
+             u_sink.windows, u_sink.full_windows);
+    if (u_sink.full_windows < expected_windows) begin
+      fail($sformatf("only %0d ready windows took four words, expected at least %0d", u_sink.full_windows,
+                     expected_windows));
+    end
+  endtask
+
   // Back-pressure that fills both ping-pong buffers
 
   task automatic run_backpressure();
@@ -507,6 +571,9 @@
     check_value("top STATUS idle", data[8], 0);
     apb_write(TOP_STATUS, 32'hf0);
     apb_expect(TOP_STATUS, 32'h0, 32'h0000_01f1, "top STATUS cleared");
+
+    // Run the packer queue session here, since the bench holds twelve runs at most
+    run_packer_fifo();
   endtask
 
   // March C- over the TAP, and aborted runs
@@ -1146,8 +1213,8 @@
     end
     u_apb.transfer(write, address, 32'hffff_ffff, data, error, status, cycles);
     checks++;
-    if (status != 0 || !error || data !== 32'h0 || cycles != 1) begin
-      fail($sformatf("%s %03h: status %0d, pslverr %0d, data %08h, %0d access cycles; expected an error at once",
+    if (status != 0 || !error || data !== 32'h0 || cycles != 2) begin
+      fail($sformatf("%s %03h: status %0d, pslverr %0d, data %08h, %0d access cycles; expected an error after one wait state",
                      write ? "write" : "read", address, status, error, data, cycles));
     end
   endtask

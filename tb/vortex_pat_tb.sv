@@ -1259,7 +1259,8 @@ module vortex_pat_tb;
   initial begin
     wait (run_selected);
     if (!(test_name inside {"workload", "resets", "reset_apb", "underrun", "backpressure", "mbist", "dataflip",
-                            "strobe_missing", "weak_epoch", "offset_change", "bridge_reset", "registers"})) begin
+                            "strobe_missing", "weak_epoch", "offset_change", "bridge_reset", "registers",
+                            "packer_fifo"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1349,6 +1350,14 @@ module vortex_pat_tb;
     wait (run_selected);
     if (test_name == "bridge_reset") begin
       run_bridge_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_selected);
+    if (test_name == "packer_fifo") begin
+      run_packer_fifo();
       finish_run();
     end
   end
