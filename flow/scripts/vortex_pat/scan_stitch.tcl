@@ -127,20 +127,18 @@ proc synchronizer_units {order} {
   return $units
 }
 
-# Take units in order until a segment is full, leaving a pair for the next segment where it would not fit
+# Take units in order until a segment holds its length, or one more where only a
+# pair is left to end it
 proc fill_segment {units_name length} {
   upvar 1 $units_name units
   set segment {}
-  while {[llength $segment] < $length} {
-    set taken -1
+  while {[llength $segment] < $length && [llength $units] > 0} {
+    set taken 0
     for {set index 0} {$index < [llength $units]} {incr index} {
       if {[llength $segment] + [llength [lindex $units $index]] <= $length} {
         set taken $index
         break
       }
-    }
-    if {$taken < 0} {
-      error "scan: no unit fits the rest of a segment"
     }
     set segment [concat $segment [lindex $units $taken]]
     set units [lreplace $units $taken $taken]
@@ -164,17 +162,34 @@ foreach domain $::env(SCAN_DOMAIN_ORDER) {
   set count [llength $order]
   incr flop_count $count
 
-  # Keep each synchronizer's first stage straight before its second, in one segment
+  # Keep each synchronizer's first stage straight before its second, in one segment. A segment
+  # that ends on a pair takes one flop more, and the next one less.
   set units [synchronizer_units $order]
+  set debt 0
   for {set step 0} {$step < $chain_count} {incr step} {
     set chain [expr {($turn + $step) % $chain_count}]
-    set length [expr {$count / $chain_count + ($step < $count % $chain_count ? 1 : 0)}]
-    lset segments $chain [concat [lindex $segments $chain] [fill_segment units $length]]
+    set length [expr {$count / $chain_count + ($step < $count % $chain_count ? 1 : 0) - $debt}]
+    if {$step == $chain_count - 1} {
+      set length [expr {$length + 2}]
+    }
+    set piece [fill_segment units $length]
+    set debt [expr {[llength $piece] - $length}]
+    if {$step == $chain_count - 1} {
+      set debt 0
+    }
+    lset segments $chain [concat [lindex $segments $chain] $piece]
+  }
+  if {[llength $units] > 0} {
+    error "scan: [llength $units] units of $domain left over"
   }
   set turn [expr {($turn + $count) % $chain_count}]
 }
 if {[dict size $domains] > 0} {
   error "scan flops on clocks outside the domain order: [dict keys $domains]"
+}
+set lengths [lmap segment $segments {llength $segment}]
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+  error "scan: top segments of $lengths flops differ by more than two"
 }
 
 # Connect the segments
