@@ -86,6 +86,12 @@ set gap_north [expr {$gap_south + $gap}]
 create_blockage -region [list [expr {$spine_llx - $mouth}] $gap_south $spine_llx $gap_north]
 create_blockage -region [list $spine_urx $gap_south [expr {$spine_urx + $mouth}] $gap_north]
 
+# Keep the spine's logic out of the rest of each routing channel too. Repair may still put repeaters
+# there, but the placer had drawn MBIST logic just past the east mouth, and the stream's routes then
+# overflowed the channel (run 34).
+create_blockage -soft -region [list $core_llx $gap_south [expr {$spine_llx - $mouth}] $gap_north]
+create_blockage -soft -region [list [expr {$spine_urx + $mouth}] $gap_south $core_urx $gap_north]
+
 # Place a list of ports along an edge from a start, at a pitch
 proc place_ports {patterns edge layer start pitch} {
   set block [ord::get_db_block]
