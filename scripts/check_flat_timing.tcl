@@ -53,16 +53,9 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 }
 source $::env(SDC)
 
-# Add the channels' own exceptions, which the top's constraints leave to each channel
-set core_period [get_property [get_clocks core_clk] period]
+# Add the channels' own exceptions, which the top's constraints leave to each channel. The channels'
+# reset pins are driven from the top's synchronizers, so flat their reset paths are timed as any other.
 foreach block $blocks {
-  if {$mode in {func mbist}} {
-    # The top gives the channel's reset pin 30% of the period and the channel keeps the rest for its own
-    # synchronizer, so flat the bound from the pin to that synchronizer is one period.
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_pins $block/u_reset_sync/stage*/RESET_B]
-    # Asynchronous reset assertion into the channel's synchronizer, see above
-    set_false_path -hold -from [get_ports core_rst_n] -to [get_pins $block/u_reset_sync/stage*/RESET_B]
-  }
   if {$mode eq "func"} {
     # The top holds its MBIST controller idle in func, so no channel's registered MBIST enable can rise
     set_case_analysis 0 [get_pins "$block/mbist_en_q*/Q $block/u_mbist_collar/bist_en*/Q"]
