@@ -29,10 +29,7 @@ export SYNTH_TOP := vortex_pat
 export SYNTH_BLACKBOXES := pat_channel
 export SYNTH_BLACKBOX_PARAMETERS := LAGS
 export SYNTH_ABC_SCRIPT := flow/scripts/abc.script
-# ABC maps for a shorter period than the core clock's, since it counts no wire, clock skew or
-# setup time: at 7,142 ps it left the code generators' 32-bit phase sum as a ripple of 30 gates,
-# 6.4 ns long after routing (run 33)
-export SYNTH_ABC_PERIOD_PS := 5000
+export SYNTH_ABC_PERIOD_PS := 7142
 export SYNTH_ABC_DRIVER := sg13g2_buf_4
 export SYNTH_ABC_LOAD_FF := 6.0
 
