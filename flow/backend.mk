@@ -113,7 +113,7 @@ eco: finish
 	      ECO_ROUND_MODE=$$mode ECO_ROUND_FROM=$$from \
 	      $(BACKEND_OPENROAD) -log $(BUILD)/11_eco_$$mode.log flow/scripts/eco.tcl || exit 1; \
 	      from=11_eco; \
-	    done
+	    done'
 
 # The database that the views and the stream are taken from, under one name whether or not
 # the ECO ran
