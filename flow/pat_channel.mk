@@ -98,8 +98,11 @@ export ROUTE_SIGNAL_LAYERS := Metal2-Metal5
 export ROUTE_CLOCK_LAYERS := Metal2-Metal5
 export ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.05
 
-# eco: the routed channel gets one scripted repair round on its extracted parasitics
+# eco: the routed channel gets a scripted repair round in each sign-off mode on its extracted
+# parasitics. A round in the flow mode also repaired the test_mode paths that every sign-off mode
+# holds constant, and took the routed utilization to 56.51% (run 35).
 ECO_STAGE := eco
+export ECO_MODES := func scan_shift scan_capture mbist
 
 # droute
 # The global route leaves 38 units of overflow over the inner SRAM column, on gcells that the
