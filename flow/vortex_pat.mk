@@ -135,9 +135,9 @@ export ECO_MAX_UTILIZATION := 99
 # BIST data pins of the spine's buffer SRAM ended 2.5% over their 0.595 ns slew limit (run 33). A
 # margin at global route put repeaters into the gap between the channels and overflowed it (run 34).
 export ECO_SLEW_MARGIN := 20
-# After the flow mode, one round in each sign-off mode, since each holds other test controls and
-# the crossings outside shift are bounded rather than timed
-export ECO_MODES := flow func scan_shift scan_capture mbist
+# One round in each sign-off mode, since each holds other test controls and the crossings outside
+# shift are bounded rather than timed
+export ECO_MODES := func scan_shift scan_capture mbist
 
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1
