@@ -119,5 +119,47 @@ The same changes were then built at the flow's 8 threads to the end (``build/ch_
 ``build/pat_channel``), with ``optimize_mirroring`` after every detailed placement of the clock
 tree and global route stages, so that the flops keep the orientation that placement chose.
 
-ROUTED_TABLE
+.. list-table:: Routed channel, run 30 against run 35 (``make check-layout-channel``, ``11_eco_*.rpt``)
+   :header-rows: 1
+
+   * - Figure
+     - run 30
+     - run 35
+   * - scan data (mm)
+     - 101.5
+     - 66.3
+   * - scan_en (mm)
+     - 87.3
+     - 77.0
+   * - routed wire (mm)
+     - 1,892.7
+     - 1,836.7
+   * - scan share (under 8%)
+     - 9.98%
+     - **7.80%**
+   * - utilization (56% within 0.5)
+     - 56.25%
+     - 56.50%
+   * - setup WNS slow, func / scan_capture (ns)
+     - +0.080 (sign-off)
+     - +0.134 / +0.074 (flow's extraction)
+   * - hold WNS fast (ns)
+     - +0.025 (sign-off)
+     - +0.019 to +0.023 (flow's extraction)
+
+At global route the worst paths of this build were test_mode paths into the SRAMs' enables
+(-1.105 ns), which only the flow mode times, since every sign-off mode holds test_mode constant.
+The routing gate was set to -1.20 ns for them (``flow/pat_channel.mk``). The ECO first ran one
+round in the flow mode, as in run 30: it repaired those paths to -0.293 ns and left the routed
+utilization at 56.51%, over its tolerance. It now runs one round in each sign-off mode instead
+(func, scan_shift, scan_capture, mbist; 402, 2, 3 and 0 cells changed), which leaves the
+test_mode paths alone and the utilization at 56.50%, with 0.01 point to spare. The channel's
+sign-off of this database is recorded in ``runs/signoff.csv``.
+
+Not run
+-------
+
+The hop length from each Q pin to the next SCD pin grew from 117.1 to 127.1 mm at global route,
+since the order now follows the nearest pin of each Q net; the check counts the wire that scan
+adds, which fell.
 
