@@ -793,7 +793,9 @@ and since each of its five segments is within one flop of its peers, two chains 
 5 flops, 0.2% of a chain, against the target of 2%. One load then takes 2,675 x 40 ns = 107 µs.
 
 Chains are ordered by placement to keep the scan nets under 8% of each partition's routed
-wirelength. Clock gates take ``scan_en`` on their test enable. The TAP is
+wirelength. In each channel a segment is a tour over its sector's scan pins, and ``scan_en`` is
+buffered by placement clusters of at most eight flops, with a buffer tree over the clusters up to
+the pin. Clock gates take ``scan_en`` on their test enable. The TAP is
 scanned, so ``test_mode`` and ``scan_en`` come from pins and never from the TAP. SRAM outputs,
 crossing flops and lockup latches feed no unknown into a scan cell in capture, because read data
 comes from the bypass registers and the synchronizer inputs and qualified load enables are held.

@@ -57,14 +57,17 @@ In the top, eight flops on ``core_clk`` are first set aside as the tail flops. T
 flops are taken by clock tree (the TAP's falling-edge flops, then its rising-edge flops, the
 ``pclk`` flops and the ``core_clk`` flops) and dealt out over the eight segments, so every top
 segment holds flops of all three clocks in that order. Each tree is walked by placement in passes
-about 30 µm high. A lockup latch sits where a segment passes from ``tck`` to ``pclk``, from
+about 30 µm high, with each synchronizer's first stage right before its second stage in the same
+segment. The tail flops all have a reset, so ``scan_out`` is known after reset. A lockup latch sits where a segment passes from ``tck`` to ``pclk``, from
 ``pclk`` to ``core_clk``, and at its exit to ``u_ch0``. The TAP's falling-edge and rising-edge
 flops share one tree and need no latch between them.
 
-In each channel the scan flops are cut into eight bands by height, from the south edge of the
-block to the north edge, equal within one flop. Band c is the segment of chain c. The chain walks
-each band east and back west in an even number of passes about 30 µm high, so it ends near where
-it started, and a segment never ends on the first stage of a synchronizer. Its last flop drives a
+In each channel the scan flops are cut into eight sectors by their bearing from the scan pins on
+the west edge, from south to north, equal within one flop. Sector c is the segment of chain c. Its
+order runs from the ``scan_in[c]`` pin to the ``scan_out[c]`` pin as a nearest-neighbour tour
+improved by 2-opt and Or-opt moves, each hop costed as the distance from the next flop's ``SCD`` pin
+to the nearest pin of the previous flop's ``Q`` net. A synchronizer's first stage always sits right
+before its second stage, so a segment never ends on a first stage. Its last flop drives a
 lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high, ``GATE_N`` on the last flop's clock) that
 drives the channel's ``scan_out[c]``.
 
