@@ -78,14 +78,15 @@ if [ ${#checks[@]} -eq 0 ]; then
 fi
 echo "signoff: project checks: ${checks[*]}"
 
-# Build the channel to its stream and views, ECO included, at the thread count of the top's own
-# sub-make, and then the top, whose make finds the channel up to date
+# Build the channel to its stream and views, ECO included, and then the top, whose make finds the
+# channel up to date. Both take the flow's own thread counts, since a run repeats exactly only at
+# the count that it was built with.
 channel_built=0
 top_built=0
 if item build/pat_channel make --no-print-directory LEVEL=pat_channel \
     FLOW_SDC=flow/constraints/pat_channel.sdc gds views; then
   channel_built=1
-  if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat THREADS="$threads" \
+  if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat \
       FLOW_SDC=flow/constraints/vortex_pat.sdc gds views; then
     top_built=1
   fi
