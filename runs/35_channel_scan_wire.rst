@@ -153,8 +153,19 @@ The routing gate was set to -1.20 ns for them (``flow/pat_channel.mk``). The ECO
 round in the flow mode, as in run 30: it repaired those paths to -0.293 ns and left the routed
 utilization at 56.51%, over its tolerance. It now runs one round in each sign-off mode instead
 (func, scan_shift, scan_capture, mbist; 402, 2, 3 and 0 cells changed), which leaves the
-test_mode paths alone and the utilization at 56.50%, with 0.01 point to spare. The channel's
-sign-off of this database is recorded in ``runs/signoff.csv``.
+test_mode paths alone and the utilization at 56.50%, with 0.01 point to spare.
+
+Sign-off of the result (``signoff run signoff/pat_channel.toml -j 6 --record``)::
+
+   PASS  slack        84 of 84 items passed  (setup +0.157 ns, hold +0.027 ns)
+   PASS  drc, lvs, antenna, crossings, equiv, rtl, gatesim, electrical
+   PASS  ir           0.117% VSS, 0.131% VDD (at most 0.8%)
+   PASS  mutants      28 of 30 and 19 of 20; coverage 99.51% lines, 99.45% branches
+   SIGNOFF PASS pat_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A first run without ``--record`` failed only on the record check, since the bench's workload now
+starts later (the APB slave's extra wait state, 49,639 to 52,439 ns) and the routed wire is
+shorter (1.866 to 1.819 m); the run with ``--record`` wrote the new figures to ``runs/signoff.csv``.
 
 Not run
 -------
