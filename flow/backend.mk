@@ -108,10 +108,10 @@ export ECO_SLEW_MARGIN ?= 0
 
 eco: finish
 	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE RCX)" \
-	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef flow/scripts/eco.tcl $(BACKEND_TCL) -- \
+	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef $(call script,eco) $(BACKEND_TCL) -- \
 	  sh -c 'from=10_final; for mode in $(ECO_MODES); do \
 	      ECO_ROUND_MODE=$$mode ECO_ROUND_FROM=$$from \
-	      $(BACKEND_OPENROAD) -log $(BUILD)/11_eco_$$mode.log flow/scripts/eco.tcl || exit 1; \
+	      $(BACKEND_OPENROAD) -log $(BUILD)/11_eco_$$mode.log $(call script,eco) || exit 1; \
 	      from=11_eco; \
 	    done'
 
