@@ -353,11 +353,13 @@ Resets
 Each domain has its own active-low reset pin: ``core_rst_n`` for ``core_clk``, ``presetn`` for
 ``pclk`` and ``trst_n`` for ``tck``. A reset asserts asynchronously and is released through a
 two-flop synchronizer (``pat_reset_sync``) in its own domain. The top synchronizes ``core_rst_n``
-for its own logic and once more for each channel (``u_ch0_reset_sync`` to ``u_ch3_reset_sync``),
-so that the channel's reset pin, like every other channel input, leaves a register of the top.
-Every channel synchronizes its reset again for itself, so the release reaches each channel's flops
-from a local synchronizer, two core clock edges after the top's own logic. In ``test_mode`` every
-reset synchronizer is bypassed and the reset pin drives the flops directly.
+once for each channel (``u_ch0_reset_sync`` to ``u_ch3_reset_sync``), so that the channel's reset
+pin, like every other channel input, leaves a register of the top, and every channel synchronizes
+its reset again for itself. The top's own core logic is released through two synchronizers in
+series (``u_core_reset_sync``, ``u_core_reset_align``), so that it leaves reset in the same cycle as
+the channels, four core clock edges after the pin. A channel that left reset later would miss the
+first code chips and correlate its first epoch against stale words of its delay line. In
+``test_mode`` every reset synchronizer is bypassed and the reset pin drives the flops directly.
 
 While the core is in reset, ``smp_ready`` and ``m_axis_tvalid`` are low, and an APB access
 completes at once with PSLVERR and has no effect. What each reset does alone, with the other

@@ -131,8 +131,10 @@ Sample input and code generators
 --------------------------------
 
 A sample is accepted at a rising edge of ``core_clk`` where ``smp_valid`` and ``smp_ready`` are
-both high. ``smp_ready`` rises at the third rising edge of ``core_clk`` after ``core_rst_n`` rises
-(one edge after the reset synchronizer releases) and stays high until the next core reset, so the sample stream is never stalled outside reset. An accepted sample
+both high. ``smp_ready`` rises at the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises
+(one edge after the top's core logic is released, four edges after the pin, in the same cycle as
+the channels) and stays high until the next core reset, so the sample stream is never stalled
+outside reset. An accepted sample
 with ``smp_epoch`` high is a strobe. The top counts the accepted strobes in the 16-bit
 ``EPOCH_COUNT``, which wraps and is cleared by the core reset.
 

@@ -121,7 +121,6 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # scan_en and test_mode drive the channels' pins directly. Outside shift they get a tenth of the period, so that
 # they reach every channel within its 30% input budget. In shift the tester drives them in step with the one
 # source of all three clocks, so each capturing clock counts them from its own mean arrival.
-set test_controls [get_ports {scan_en test_mode}]
 foreach port {scan_en test_mode} {
   if {$timing_mode eq "scan_shift"} {
     set delays [list core_outside [expr {0.4 * $core_period}] apb_outside [expr {0.4 * $apb_period}] \
@@ -143,12 +142,26 @@ foreach port {scan_en test_mode} {
   }
 }
 if {$timing_mode in {flow scan_shift}} {
-  # Each clock's registers take the test controls from that clock's own input delay, see above
-  set_false_path -from [get_clocks core_clk] -through $test_controls -to [get_clocks {pclk tck}]
-  # Each clock's registers take the test controls from that clock's own input delay, see above
-  set_false_path -from [get_clocks pclk] -through $test_controls -to [get_clocks {core_clk tck}]
-  # Each clock's registers take the test controls from that clock's own input delay, see above
-  set_false_path -from [get_clocks tck] -through $test_controls -to [get_clocks {core_clk pclk}]
+  # scan_en reaches a register only at its SCE pin, and a channel at its scan_en pin. Each clock's
+  # registers take it from that clock's own input delay, see above, and a launch on another clock is only
+  # bounded, within the longest period of the mode, with no hold check.
+  foreach {capture launches} {core_clk {pclk tck} pclk {core_clk tck} tck {core_clk pclk}} {
+    set enables {}
+    foreach pin [all_registers -clock [get_clocks $capture] -data_pins] {
+      if {[get_property $pin lib_pin_name] eq "SCE"} {
+        lappend enables $pin
+      }
+    }
+    if {$capture eq "core_clk"} {
+      lappend enables {*}[get_pins {u_ch0/scan_en u_ch1/scan_en u_ch2/scan_en u_ch3/scan_en}]
+    }
+    if {[llength $enables]} {
+      # scan_en into another clock's registers, bounded, see above
+      set_max_delay -ignore_clock_latency $tap_period -from [get_clocks $launches] -to $enables
+      # scan_en into another clock's registers, no hold check across the clocks
+      set_false_path -hold -from [get_clocks $launches] -to $enables
+    }
+  }
 }
 
 # Resets

@@ -40,6 +40,7 @@ module vortex_pat (
   // Reset synchronizers
   // The MBIST controller also samples the core reset, to lower the buffers' bist_en one edge late.
   /* verilator lint_off SYNCASYNCNET */
+  logic core_rst_early_n;
   logic core_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
   logic apb_rst_sync_n;
@@ -126,6 +127,16 @@ module vortex_pat (
   pat_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_early_n)
+  );
+
+  // Release the top's core logic two edges later, in the same cycle as the channels, whose reset
+  // passes a synchronizer of the top's and then their own. A channel still in reset would miss the
+  // first code chips, and its delay line would keep stale words for its first epoch.
+  pat_reset_sync u_core_reset_align (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_early_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_sync_n)
   );

@@ -151,6 +151,11 @@ proc fill_segment {units_name length} {
 set segments [lrepeat $chain_count {}]
 set turn 0
 set flop_count 0
+set last_domain [lindex $::env(SCAN_DOMAIN_ORDER) end]
+set total 0
+dict for {key items} $domains {
+  incr total [llength $items]
+}
 foreach domain $::env(SCAN_DOMAIN_ORDER) {
   lassign [split $domain :] clock edge
   set key [list $clock [expr {$edge eq "fall"}]]
@@ -162,25 +167,41 @@ foreach domain $::env(SCAN_DOMAIN_ORDER) {
   set count [llength $order]
   incr flop_count $count
 
+  # Share the tree's flops out equally, or in the last tree make up each segment to its share of
+  # every flop, so that the segments end equal within one flop
+  set lengths {}
+  if {$domain eq $last_domain} {
+    set chains_by_length [lsort -integer -decreasing -index 1 \
+      [lmap chain [lsearch -all [lrepeat $chain_count x] x] {list $chain [llength [lindex $segments $chain]]}]]
+    set shares [lrepeat $chain_count [expr {$total / $chain_count}]]
+    foreach item [lrange $chains_by_length 0 [expr {$total % $chain_count - 1}]] {
+      lset shares [lindex $item 0] [expr {$total / $chain_count + 1}]
+    }
+  }
+  for {set step 0} {$step < $chain_count} {incr step} {
+    set chain [expr {($turn + $step) % $chain_count}]
+    if {$domain eq $last_domain} {
+      dict set lengths $chain [expr {[lindex $shares $chain] - [llength [lindex $segments $chain]]}]
+    } else {
+      dict set lengths $chain [expr {$count / $chain_count + ($step < $count % $chain_count ? 1 : 0)}]
+    }
+  }
+
   # Keep each synchronizer's first stage straight before its second, in one segment. A segment
-  # that ends on a pair takes one flop more, and the next one less.
+  # that would end between them takes one flop more and the next one less, and the last takes the rest.
   set units [synchronizer_units $order]
   set debt 0
   for {set step 0} {$step < $chain_count} {incr step} {
     set chain [expr {($turn + $step) % $chain_count}]
-    set length [expr {$count / $chain_count + ($step < $count % $chain_count ? 1 : 0) - $debt}]
+    set length [expr {[dict get $lengths $chain] - $debt}]
     if {$step == $chain_count - 1} {
-      set length [expr {$length + 2}]
+      set piece [concat {*}$units]
+      set units {}
+    } else {
+      set piece [fill_segment units $length]
     }
-    set piece [fill_segment units $length]
     set debt [expr {[llength $piece] - $length}]
-    if {$step == $chain_count - 1} {
-      set debt 0
-    }
     lset segments $chain [concat [lindex $segments $chain] $piece]
-  }
-  if {[llength $units] > 0} {
-    error "scan: [llength $units] units of $domain left over"
   }
   set turn [expr {($turn + $count) % $chain_count}]
 }
@@ -188,8 +209,8 @@ if {[dict size $domains] > 0} {
   error "scan flops on clocks outside the domain order: [dict keys $domains]"
 }
 set lengths [lmap segment $segments {llength $segment}]
-if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
-  error "scan: top segments of $lengths flops differ by more than two"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "scan: top segments of $lengths flops differ by more than one"
 }
 
 # Connect the segments
