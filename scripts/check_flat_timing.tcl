@@ -56,6 +56,14 @@ source $::env(SDC)
 # Add the channels' own exceptions, which the top's constraints leave to each channel. The channels'
 # reset pins are driven from the top's synchronizers, so flat their reset paths are timed as any other.
 foreach block $blocks {
+  if {$mode eq "scan_shift"} {
+    # The top bounds scan_en from another clock at the channel's scan_en pin, with no hold check; flat the
+    # endpoints lie inside the channel, so the same bound goes through the pin
+    set_max_delay -ignore_clock_latency [get_property [get_clocks core_clk] period] -from [get_clocks {pclk tck}] \
+      -through [get_pins $block/scan_en]
+    # scan_en from another clock into the channel, no hold check across the clocks, see above
+    set_false_path -hold -from [get_clocks {pclk tck}] -through [get_pins $block/scan_en]
+  }
   if {$mode eq "func"} {
     # The top holds its MBIST controller idle in func, so no channel's registered MBIST enable can rise
     set_case_analysis 0 [get_pins "$block/mbist_en_q*/Q $block/u_mbist_collar/bist_en*/Q"]
