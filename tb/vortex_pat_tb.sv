@@ -13,6 +13,9 @@ module vortex_pat_tb;
   localparam int APB_RESET_CYCLES = 8;
   localparam int TAP_RESET_CYCLES = 2;
 
+  // Rising core_clk edge after core_rst_n rises at which smp_ready rises
+  localparam int READY_EDGE = 5;
+
   // Epoch position rules for writes and reads that depend on the epoch
   localparam int QUIET_START = 900;
   localparam int QUIET_END = 150;
@@ -334,7 +337,8 @@ module vortex_pat_tb;
 
   // Port monitors
 
-  // Count core cycles since the reset pin rose
+  // Count core_clk edges since the reset pin rose
+  // A monitor at an edge reads the count and smp_ready as they were after the edge before it.
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_out_of_reset <= 0;
@@ -356,10 +360,18 @@ module vortex_pat_tb;
           fail("smp_ready high during core reset");
         end
       end
-      if (core_rst_n === 1'b1 && core_out_of_reset >= 3 && smp_ready !== 1'b1) begin
+      if (core_rst_n === 1'b1 && core_out_of_reset >= READY_EDGE && smp_ready !== 1'b1) begin
         ready_errors++;
         if (ready_errors < 4) begin
-          fail($sformatf("smp_ready low %0d cycles after the core reset ended", core_out_of_reset));
+          fail($sformatf("smp_ready low %0d edges after core_rst_n rose, expected high from edge %0d",
+                         core_out_of_reset, READY_EDGE));
+        end
+      end
+      if (core_rst_n === 1'b1 && core_out_of_reset < READY_EDGE && smp_ready !== 1'b0) begin
+        ready_errors++;
+        if (ready_errors < 4) begin
+          fail($sformatf("smp_ready high %0d edges after core_rst_n rose, expected low until edge %0d",
+                         core_out_of_reset, READY_EDGE));
         end
       end
       if (core_rst_n === 1'b0 && m_axis_tvalid !== 1'b0) begin

@@ -301,10 +301,10 @@ A transfer is answered with PSLVERR from the pclk side, without effect, when:
 
 * ``paddr[1:0]`` is not 0,
 * ``paddr`` is in 0x500 to 0xFFF,
-* the core is in reset as seen in ``pclk``. The core reports itself ready 10 ``core_clk`` edges
-  after ``core_rst_n`` rises (two in its synchronizer and eight more), and the pclk side sees the
-  change two ``pclk`` edges later, so PSLVERR is answered from at most two ``pclk`` edges after
-  ``core_rst_n`` falls until about 112 ns after it rises.
+* the core is in reset as seen in ``pclk``. The core reports itself ready 12 ``core_clk`` edges
+  after ``core_rst_n`` rises (four in its two synchronizers and eight more), and the pclk side sees
+  the change two ``pclk`` edges later, so PSLVERR is answered from at most two ``pclk`` edges after
+  ``core_rst_n`` falls until about 126 ns after it rises.
 
 A transfer that is waiting for the core when the core enters reset completes with PSLVERR within
 three ``pclk`` cycles of the reset reaching the pclk side, and ``prdata`` is 0. A write that the core
@@ -746,10 +746,10 @@ which must be running.
 
 The lengths cover every handshake that a reset must clear:
 
-* ``core_rst_n`` keeps the core's reset state low for at least 26 core cycles (186 ns), longer
+* ``core_rst_n`` keeps the core's reset state low for at least 28 core cycles (200 ns), longer
   than two ``pclk`` periods and two ``tck`` periods, so the pclk side always sees the reset,
   abandons a waiting transfer and withdraws its request, and the TAP status shows it. Because the
-  core reports itself ready only 8 cycles after its synchronizer releases, even a reset of a single
+  core reports itself ready only 8 cycles after its synchronizers release, even a reset of a single
   cycle lasts four ``pclk`` periods as seen by the bridge, which therefore never waits for a request
   that a reset has lost.
 * ``presetn`` holds the request low for 160 ns. A request that the core has already taken needs at
