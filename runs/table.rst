@@ -255,3 +255,30 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 402,421
      - vortex_pat after its ECO; sign-off open (run 33)
+   * - top 34
+     - global route (third attempt)
+     - -0.450
+     - -3.519
+     - +0.049 slow, +0.020 fast
+     - 0 / 0
+     - not run
+     - 396,292
+     - vortex_pat with its constraints by mode; two attempts overflowed by 102 and 105 until soft blockages kept logic out of the routing channels; refused by the -0.40 ns gate (run 34)
+   * - 35
+     - eco (routed, streamed)
+     - +0.157
+     - 0.000
+     - +0.027 fast
+     - 40 / 0
+     - 0
+     - 546,573
+     - chains by pin distance and clustered scan_en, scan share 7.80%, ECO a round per sign-off mode; SIGNOFF PASS (run 35, sign-off figures)
+   * - top 37
+     - eco (routed, streamed)
+     - +0.034
+     - 0.000
+     - +0.229 slow, +0.058 fast
+     - 0 / 0
+     - 0
+     - 393,814
+     - vortex_pat on the run 35 channel, ECO a round per sign-off mode; sign-off failed on gate-level runs, scan_en bounds and the levels check (run 37)
