@@ -169,3 +169,11 @@ picture_final: final
 .PHONY: backend
 
 backend: gds views
+
+.PHONY: picture_stream
+
+# Picture of the stream with every merged block, for the README
+picture_stream: gds
+	@$(STAGE) $(LEVEL)/picture_stream $(BUILD)/$(LEVEL)_stream.png "" \
+	  $(BUILD)/$(LEVEL).gds scripts/gds_picture.py -- \
+	  $(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/$(LEVEL).gds $(BUILD)/$(LEVEL)_stream.png
