@@ -119,27 +119,38 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Test controls
 # scan_en and test_mode drive the channels' pins directly. Outside shift they get a tenth of the period, so that
-# they reach every channel within its 30% input budget. In shift the tester drives them in step with the one
-# source of all three clocks, so each capturing clock counts them from its own mean arrival.
-foreach port {scan_en test_mode} {
-  if {$timing_mode eq "scan_shift"} {
-    set delays [list core_outside [expr {0.4 * $core_period}] apb_outside [expr {0.4 * $apb_period}] \
-      tap_outside [expr {0.4 * $tap_period}]]
-  } elseif {$timing_mode eq "flow" && $port eq "scan_en"} {
-    # Flow mode: the TAP's falling-edge flops keep the 4 ns that shift leaves them after scan_en's 40% budget, so
-    # that the flow repairs scan_en into them as shift times it
-    set delays [list core_outside [expr {0.1 * $core_period}] apb_outside [expr {0.1 * $apb_period}] \
-      tap_outside [expr {0.5 * $tap_period - 0.1 * 40.0}]]
-  } else {
-    set delays [list core_outside [expr {0.1 * $core_period}] apb_outside [expr {0.1 * $apb_period}] \
-      tap_outside [expr {0.1 * $tap_period}]]
-  }
-  set add_delay {}
-  foreach {outside delay} $delays {
-    set_input_delay {*}[set $outside] -max $delay {*}$add_delay [get_ports $port]
-    set_input_delay {*}[set $outside] -min 0.0 -add_delay [get_ports $port]
-    set add_delay -add_delay
-  }
+# they reach every channel within its 30% input budget. In shift the tester drives scan_en in step with the one
+# source of all three clocks, so each capturing clock counts it from its own mean arrival.
+if {$timing_mode eq "scan_shift"} {
+  set scan_en_delays [list core_outside [expr {0.4 * $core_period}] apb_outside [expr {0.4 * $apb_period}] \
+    tap_outside [expr {0.4 * $tap_period}]]
+} elseif {$timing_mode eq "flow"} {
+  # Flow mode: the TAP's falling-edge flops keep the 4 ns that shift leaves them after scan_en's 40% budget, so
+  # that the flow repairs scan_en into them as shift times it
+  set scan_en_delays [list core_outside [expr {0.1 * $core_period}] apb_outside [expr {0.1 * $apb_period}] \
+    tap_outside [expr {0.5 * $tap_period - 0.1 * 40.0}]]
+} else {
+  set scan_en_delays [list core_outside [expr {0.1 * $core_period}] apb_outside [expr {0.1 * $apb_period}] \
+    tap_outside [expr {0.1 * $tap_period}]]
+}
+set add_delay {}
+foreach {outside delay} $scan_en_delays {
+  set_input_delay {*}[set $outside] -max $delay {*}$add_delay [get_ports scan_en]
+  set_input_delay {*}[set $outside] -min 0.0 -add_delay [get_ports scan_en]
+  set add_delay -add_delay
+}
+if {$timing_mode eq "scan_shift"} {
+  set test_mode_outside [expr {0.4 * $core_period}]
+} else {
+  set test_mode_outside [expr {0.1 * $core_period}]
+}
+set_input_delay {*}$core_outside -max $test_mode_outside [get_ports test_mode]
+set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+if {$timing_mode eq "flow"} {
+  # Flow mode: test_mode changes only while every clock is stopped, and every sign-off mode holds it constant,
+  # so its setup into the pclk and tck registers is left out here. Its input delay is on core_clk, whose
+  # edges meet pclk's and tck's only at 50 ns.
+  set_false_path -setup -from [get_ports test_mode] -to [get_clocks {pclk tck}]
 }
 if {$timing_mode in {flow scan_shift}} {
   # scan_en reaches a register only at its SCE pin, and a channel at its scan_en pin. Each clock's
