@@ -70,7 +70,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach item $core_flops {
     lassign $item inst x y
     set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
-    if {![string match *sync* [$inst getName]] && ![string match *stage1_q* [$inst getName]] && [has_reset $inst] \
+    if {![string match *sync* [$inst getName]] && ![string match *stage?_q* [$inst getName]] && [has_reset $inst] \
         && ($best_distance eq {} || $distance < $best_distance)} {
       set best $index
       set best_distance $distance
