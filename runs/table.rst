@@ -282,3 +282,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 393,814
      - vortex_pat on the run 35 channel, ECO a round per sign-off mode; sign-off failed on gate-level runs, scan_en bounds and the levels check (run 37)
+   * - top 38
+     - eco (routed, streamed)
+     - +0.034
+     - 0.000
+     - +0.032 (sign-off)
+     - 0 / 0
+     - 0
+     - 393,493
+     - vortex_pat on the run 35 channel; sign-off 29 of 30, gate-level runs open (run 38, sign-off figures)

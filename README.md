@@ -10,45 +10,50 @@ around a spine with the sample input, four Gold-code generators, an APB3 registe
 observable packer with two ping-pong buffers and a 64-bit AXI4-Stream output, the MBIST
 controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
-![pat_channel routed](runs/pat_channel_routed.png)
+![vortex_pat routed, channels merged](runs/vortex_pat_stream.png)
 
-The picture is the routed channel of run 30 (ports on the west edge, the three SRAM strips on the
-east edge). `runs/vortex_pat_routed.png` shows the routed top, with the four channels around
-the spine.
+The picture is the stream of the routed top of run 38 with the four channels merged (Metal3,
+Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its three SRAM strips on
+its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
+shows the routed channel of run 35.
 
-The design is **not signed off**. The channel passes every check of `signoff run` (run 30). The
-top is routed and streamed, and its whole sign-off run is open (see Status).
+The design is **not signed off**. The channel passes every check of `signoff run` (run 35).
+The top passes 29 of its 30 checks (run 38): setup, hold, crossings, equivalence with the RTL,
+DRC, LVS, IR drop and the rest pass, and the gate-level runs fail from random start states on one
+channel's first epoch, with the cause not found yet (see Status).
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test. One change has been made since: the code
-generators' chip-step carry, for the top's setup (run 26).
+from a report, a review finding or a failing test. Four changes have been made since, all in the
+top: the code generators' chip-step carry (run 26), the APB slave's decode with PENABLE (the
+structure check of run 33), a reset synchronizer of the top's for each channel (the channels'
+reset bound of run 33) and a second synchronizer for the top's own core logic, so that it leaves
+reset with the channels (the gate-level runs of run 37).
 
 ## Targets
 
-Channel figures come from the sign-off run of run 30 and top figures from run 33 (see Status for
-the commits).
-Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty, in every
-mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
+Channel figures come from its sign-off of run 35 and top figures from run 38 (see Status for the
+commits). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
+in every mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run; channel 99.67% / 99.63%, mutants 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/30_channel_signoff.rst, runs/31_mutant_survivors.rst |
-| Channel setup and hold | closed in every mode at both corners | setup +0.080 ns, hold +0.025 ns (sign-off, extracted) | runs/30_channel_signoff.rst |
-| Top setup and hold | closed in every mode at both corners | **missed**. After the ECO, flow mode -0.235 ns setup slow, +0.022 ns hold fast. Sign-off: setup -0.838 ns (func, core_rst_n into `u_ch2`), -3.443 ns (scan_shift, scan_en into the TAP), hold -3.094 ns (pclk lockup latch into core_clk scan inputs) | runs/32_top_signoff.rst, runs/33_top_eco.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels; channel 99.51% / 99.45%, mutants 28 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | runs/35_channel_scan_wire.rst, runs/36_bench_apb_fifo.rst |
+| Channel setup and hold | closed in every mode at both corners | setup +0.157 ns, hold +0.027 ns (sign-off, extracted) | runs/35_channel_scan_wire.rst |
+| Top setup and hold | closed in every mode at both corners | setup +0.034 ns (scan_capture, the code generators' phase accumulator), hold +0.032 ns (sign-off, extracted, every mode) | runs/38_top_signoff.rst |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
-| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.41 to 1.55 ns slow, 0.54 to 0.62 ns fast, routed | runs/30_channel_signoff.rst (`10_final.rpt`) |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,833 at LAGS = 12 (nearest in 12 to 24); top 17,529 with the channels as black boxes | runs/01_lags.rst |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.25% routed, in the frozen outline | runs/30_channel_signoff.rst |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.48 to 1.56 ns slow, 0.59 to 0.62 ns fast, routed | `build/pat_channel/10_final.rpt` (run 35) |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,833 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.50% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 35) |
 | Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
-| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment (0.19%), 2,479 to 2,484 through the die (0.20%); every chain shifts in simulation of both final netlists | `make check-scan` |
-| Scan nets | under 8% of each partition's routed wirelength | **missed**: 9.98% on the routed channel (scan enable 87.3 mm, chains 101.5 mm of 1,892.7 mm) | `make check-layout` |
-| Hold buffers | under 10% of cell area | 0.64% (channel), 0.90% (top), routed | `make check-layout` |
-| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.133% (1.60 mV) at 36.9 mW; top 0.734% (8.8 mV) at 185.4 mW from the six taps per rail | runs/30_channel_signoff.rst, runs/32_top_signoff.rst |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, with no access against the macros' rules; the MBIST run draws 178.96 mW against the workload's 189.91 mW (0.942, finding R5) on both final netlists | `make check-mbist` |
-| Four-state capture and unload | no unknown bit | no unknown bit in the capture and unload of either final netlist (4,236 and 19,849 bits); **missed** at the top after reset: scan_out[3] and [7] unknown | `make check-xprop` |
-| DRC and LVS | clean | 0 and clean at both levels | runs/30_channel_signoff.rst, runs/32_top_signoff.rst |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 365 to 366 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` |
+| Scan nets | under 8% of each partition's routed wirelength | 7.80% on the routed channel (scan enable 77.0 mm, chains 66.3 mm of 1,836.7 mm) | runs/35_channel_scan_wire.rst |
+| Hold buffers | under 10% of cell area | 1.29% (channel), 0.68% (top), routed | `make check-layout` |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.131% at 36.7 mW; top 0.689% (8.3 mV) at 183.2 mW from the six taps per rail | runs/35_channel_scan_wire.rst, runs/38_top_signoff.rst |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists (run 38) | `make check-mbist` |
+| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits), scan_out known after reset (run 38) | `make check-xprop` |
+| DRC and LVS | clean | 0 and clean at both levels | runs/35_channel_scan_wire.rst, runs/38_top_signoff.rst |
 
 ## Documents
 
@@ -114,40 +119,45 @@ The project needs these installed tools:
 
 ## Status
 
-Every open item of both levels stands in `signoff/pending` with its figure or cause. The
-channel's database was built with the flow of commit 7fa3c60 and judged in run 30; the top's was
-built with the flow of commit ad976e1, judged in run 32, given its ECO with the flow of this
-commit and judged again in run 33. `make checks` then ran on both final databases (the top's
-after its ECO) with the scripts of commit 60a8a92.
+Every open item of both levels stands in `signoff/pending` with its figure or cause. The channel's
+database was built with the flow of commit 53e8c6d and judged in
+run 35; the top's was built with the flow of commit 74598ed and judged in run 38. `make checks`
+ran on both final databases with the scripts of the same commit. `make signoff`, which does all of
+this in one run from a clean checkout, was not run end to end; its steps were run one by one.
 
 Closed:
 
-- the specification, interface, design review, integration notes and test description
+- the specification, interface, design review, integration notes and test description, with the
+  hand-off views and their read-back checks (`make handoff`, `make handoff-check`)
 - the RTL of both levels at full size, with `LAGS` set to 12 from the cell count, frozen with the
   channel's outline
-- the reference model and the bench: every run passes, with coverage and both mutant bars met at
-  both levels
-- `pat_channel`: routed, filled and streamed in its frozen outline, with its hand-off views, and
-  **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 30)
-- the top's floorplan, power grid with six TopMetal2 taps per rail, clock tree balanced to the
-  channels' latency, routing (0 DRC markers), stream and views (runs 24 to 27 and 33)
-- the project's checks on the final netlists: chain lengths and shift, four-state capture and
-  unload of the channel, March C- on all 14 macros, MBIST power against the workload, TopMetal2
-  spacing on both streams, clock-tree slew, utilization, channel widths and hold buffers
+- the reference model and the bench: every run passes at both levels, with coverage and both
+  mutant bars met, and CI measures coverage at both levels
+- `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.80% of
+  its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 35)
+- `vortex_pat`: rebuilt on the run 35 channel with its constraints by sign-off mode, routed with
+  0 markers and 0 antenna nets, streamed and viewed; 29 of the 30 checks of `signoff run
+  signoff/vortex_pat.toml` pass (run 38), setup +0.034 ns and hold +0.032 ns in every mode,
+  crossings, equivalence with the synthesized netlist and with the RTL, DRC, LVS and IR 0.689%
+- the project's checks on both final netlists: chain lengths and shift, four-state capture and
+  unload with scan_out known after reset, utilization, channel widths, scan wire and hold buffers
+  (run 38)
 
 Open:
 
-- `vortex_pat` sign-off: slack, crossings, electrical, structure, equiv and rtl stand open with
-  their figures in `signoff/pending` (run 33). Its scan stitcher lets two synchronizers' first stages feed lockup latches, the pclk lockup latches
-  miss hold into core_clk scan inputs in the functional modes, and scan_en misses setup into the
-  TAP's falling-edge flops in shift
-- the channel's scan nets are 9.98% of its routed wire, against under 8%
-- flat timing across both levels misses in every mode (`check_flat_timing` rows)
-- scan_out[3] and [7] of the top are unknown after reset in the four-state check. On the
-  global-routed netlist the chains ended in flops without reset; the final netlist's tails were
-  not traced yet
-- mutants 21, 29 and 106 of the channel's draw survive (run 31); 21 and 106 change nothing at the
-  top's ports, and 29 needs 65,279 dropped records
+- `vortex_pat` sign-off: the gate-level runs fail from random start states on one channel's first
+  epoch, on the synthesized and final netlists of run 38. The run 33 netlists pass the same runs and
+  the run 38 top fails with either channel netlist, so the cause lies in the top's RTL changes
+  since run 33; it is not found yet (runs 37 and 38). The top's figures are not recorded in
+  `runs/signoff.csv` until a run passes
+- flat timing misses only on the top's own ports (-0.732 ns setup, -0.176 ns hold), because the
+  flat session counts port budgets from a mean arrival that includes the channels' registers; the
+  top's sign-off passes the same ports (run 38)
+- the aligned core release (`u_core_reset_align`) was made for run 37's gate-level failures and did
+  not change them; it moved `smp_ready` to the fifth core edge after `core_rst_n`
+- `make signoff` was not run end to end; its steps were run one by one (runs 35 and 38)
+- mutants 29 of the channel's draw (65,279 dropped records, no short test) and 21 and 106 (logic no
+  port of the top can observe) survive (run 36)
 - the channel is 46% over its cell estimate even at the smallest accepted `LAGS` (run 01), and
-  the top's own logic synthesizes to 17,529 cells against its estimate of 11,000, so both levels
-  hold 109,194 placed cells against the plan's 79,000 or so (run 32)
+  the top's own logic synthesizes to 17,583 cells against its estimate of 11,000, so both levels
+  hold about 109,000 placed cells against the plan's 79,000 or so
