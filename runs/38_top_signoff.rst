@@ -82,7 +82,12 @@ Project checks (``make -k checks``) on both final databases::
    PASS  check_xprop      no unknown bit after reset or in 4,236 and 19,859 unloaded bits
    PASS  check_layout     channel 7.80% scan wire, 56.50%; top 29.40 um channels, 0.68% hold buffers
    FAIL  check_flat_timing  -0.732 ns setup (m_axis_tready into u_packer), -0.176 ns hold (scan_out)
-CHECKS_TAIL
+   PASS  check_mbist      March C- on every macro of both netlists
+   PASS  check_power      MBIST draws 0.944 times the workload's power (177.2 against 187.7 mW)
+   PASS  check_tm2        no TM2.bR violation in either stream or the top's grid
+   PASS  check_clock_slew no mode limits the clock-path slew
+
+``make check-selftest`` was not run on this database.
 
 The flat misses are all on the top's own ports. The flat session counts port budgets from the mean
 clock arrival over every register, the channels' included, which arrive up to 1.2 ns after the
