@@ -91,7 +91,8 @@ macros and pins, power grid, global placement with scan stitching, placement) in
 `make LEVEL=pat_channel gds views` goes on through the clock tree, global and detailed routing,
 finishing, the scripted ECO, the stream and the hand-off views (`flow/backend.mk`). The stream
 carries no dates, so the same DEF always gives the same GDS.
-`make LEVEL=vortex_pat gds views` builds the channel's views and stream first and then the top.
+`make LEVEL=vortex_pat gds views` builds the channel's views and stream first and then the top,
+and `make LEVEL=vortex_pat picture_stream` draws the top's stream with the channels merged.
 The project's own checks are `make checks` and `make check-selftest` (`flow/checks.mk`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
