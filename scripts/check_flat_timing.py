@@ -37,6 +37,23 @@ def run_session(args, mode, corner):
                        ANNOTATION_LIMIT_PCT=str(args.annotation_limit_pct))
     if os.path.exists(report):
         os.remove(report)
+    # First the top's reference register for each clock's port budgets, then the timing itself
+    reference = os.path.join(args.out, f"{mode}_{corner}.reference")
+    reference_log = os.path.join(args.out, f"{mode}_{corner}.reference.log")
+    if os.path.exists(reference):
+        os.remove(reference)
+    with open(reference_log, "w") as handle:
+        try:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/check_flat_timing.tcl"],
+                                    stdout=handle, stderr=subprocess.STDOUT,
+                                    env=dict(environment, REFERENCE_OUT=reference), timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return mode, corner, None, f"sta did not finish in {args.timeout} s, see {reference_log}"
+    if result.returncode != 0 or not os.path.exists(reference):
+        reasons = [line.strip() for line in open(reference_log) if "FAIL" in line]
+        return mode, corner, None, (reasons[0] if reasons else
+                                    f"sta exited with {result.returncode} and no reference, see {reference_log}")
+    environment["REFERENCE_IN"] = reference
     with open(log, "w") as handle:
         try:
             result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/check_flat_timing.tcl"],

@@ -51,7 +51,84 @@ set ::env(TIMING_MODE) $mode
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
+# Port budgets count from the mean clock arrival at the top's registers, as at the top, where the channels
+# are abstracts. A first session (REFERENCE_OUT) finds, for each clock, the top's register nearest that
+# mean and writes it; the timing session (REFERENCE_IN) hands it to the constraints.
+if {[info exists ::env(REFERENCE_IN)] && $::env(REFERENCE_IN) ne ""} {
+  set handle [open $::env(REFERENCE_IN)]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 2} {
+      puts "check_flat_timing: FAIL: unparsed reference line '$line'"
+      exit 1
+    }
+    set ::flat_port_reference([lindex $line 0]) [lindex $line 1]
+  }
+  close $handle
+  if {[array size ::flat_port_reference] == 0} {
+    puts "check_flat_timing: FAIL: no reference register in $::env(REFERENCE_IN)"
+    exit 1
+  }
+}
 source $::env(SDC)
+
+if {[info exists ::env(REFERENCE_OUT)] && $::env(REFERENCE_OUT) ne ""} {
+  set lines {}
+  set all [::clock_arrival::latencies]
+  foreach clock [lsort [dict keys $all]] {
+    # The top's own registers and their mean arrival at this corner
+    set own {}
+    dict for {pin corners} [dict get $all $clock] {
+      set name [sta::get_full_name $pin]
+      set inside 0
+      foreach block $blocks {
+        if {[string match "$block/*" $name]} {
+          set inside 1
+        }
+      }
+      if {!$inside && [dict size $corners] == 1} {
+        dict set own $name [list $pin [lindex [dict values $corners] 0]]
+      }
+    }
+    if {[dict size $own] == 0} {
+      continue
+    }
+    set sum 0.0
+    dict for {name entry} $own {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [dict size $own]}]
+    # The register whose rising-edge arrival lies nearest the mean
+    set best ""
+    set best_off 0.0
+    foreach name [lsort [dict keys $own]] {
+      set pin [lindex [dict get $own $name] 0]
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $clock]} continue
+      set time [lindex [dict values [dict get $rising $clock]] 0]
+      set off [expr {abs($time - $mean)}]
+      if {$best eq "" || $off < $best_off} {
+        set best $name
+        set best_off $off
+      }
+    }
+    if {$best eq ""} {
+      puts "check_flat_timing: FAIL: no rising-edge register of the top on $clock"
+      exit 1
+    }
+    puts [format "check_flat_timing: %s: %d registers of the top, mean arrival %.3f ns, reference %s" \
+      $clock [dict size $own] [expr {1e9 * $mean}] $best]
+    lappend lines "$clock $best"
+  }
+  if {[llength $lines] == 0} {
+    puts "check_flat_timing: FAIL: no clock reaches a register of the top"
+    exit 1
+  }
+  set handle [open $::env(REFERENCE_OUT) w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  exit 0
+}
 
 # Add the channels' own exceptions, which the top's constraints leave to each channel. The channels'
 # reset pins are driven from the top's synchronizers, so flat their reset paths are timed as any other.

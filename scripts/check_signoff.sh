@@ -80,27 +80,43 @@ echo "signoff: project checks: ${checks[*]}"
 
 # Build the channel to its stream and views, ECO included, and then the top, whose make finds the
 # channel up to date. Both take the flow's own thread counts, since a run repeats exactly only at
-# the count that it was built with.
+# the count that it was built with. The channel's sign-off runs beside the top's build, and the
+# top's levels check reads the channel's verdict from the default folder, so both runs write there.
 channel_built=0
 top_built=0
+channel_signoff=
 if item build/pat_channel make --no-print-directory LEVEL=pat_channel \
     FLOW_SDC=flow/constraints/pat_channel.sdc gds views; then
   channel_built=1
+  channel_result=$logs/signoff_pat_channel.result
+  rm -f "$channel_result"
+  (
+    results=()
+    failed=0
+    item signoff/pat_channel signoff_run signoff/pat_channel.toml -D build=build/pat_channel -j "$threads" \
+      --out build/signoff/pat_channel
+    printf '%s\n' "${results[@]}" > "$channel_result"
+  ) &
+  channel_signoff=$!
   if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat \
       FLOW_SDC=flow/constraints/vortex_pat.sdc gds views; then
     top_built=1
   fi
 else
+  not_run signoff/pat_channel "the channel did not build"
   not_run build/vortex_pat "the channel did not build"
 fi
 
-# Run sign-off on each level, the channel first. The top's levels check reads the channel's
-# verdict from the default folder, so both runs write there.
-if [ $channel_built = 1 ]; then
-  item signoff/pat_channel signoff_run signoff/pat_channel.toml -D build=build/pat_channel -j "$threads" \
-    --out build/signoff/pat_channel
-else
-  not_run signoff/pat_channel "the channel did not build"
+# Take the channel's sign-off result, then run the top's
+if [ -n "$channel_signoff" ]; then
+  wait "$channel_signoff"
+  if [ -s "$channel_result" ]; then
+    line=$(head -n 1 "$channel_result")
+    results+=("$line")
+    [[ $line == PASS* ]] || failed=$((failed + 1))
+  else
+    not_run signoff/pat_channel "its run left no result"
+  fi
 fi
 if [ $top_built = 1 ]; then
   item signoff/vortex_pat signoff_run signoff/vortex_pat.toml -D build=build/vortex_pat -D channel=build/pat_channel \

@@ -76,11 +76,19 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Count port delays from the mean clock arrival
+# Count port delays from the mean clock arrival at the top's registers. A session that times both levels
+# flat names that register for each clock in flat_port_reference, since there the channels' registers
+# would join the mean, while at the top they are the channels' abstracts.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set apb_outside [at_mean_arrival pclk]
-set tap_outside [at_mean_arrival tck]
+proc port_reference {clock} {
+  if {[info exists ::flat_port_reference($clock)]} {
+    return [list -clock $clock -reference_pin [get_pins $::flat_port_reference($clock)]]
+  }
+  return [at_mean_arrival $clock]
+}
+set core_outside [port_reference core_clk]
+set apb_outside [port_reference pclk]
+set tap_outside [port_reference tck]
 
 # Sample stream
 set sample_inputs [get_ports {smp_data[*] smp_valid smp_epoch}]

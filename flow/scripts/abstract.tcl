@@ -16,7 +16,13 @@ foreach lib [dict get $libraries $corner] {
   read_liberty $lib
 }
 read_db $build/6_place.odb
+# Read the constraints without their port drivers, which write_timing_model would count into
+# every arc, the clock port's too
+rename set_driving_cell ::abstract_set_driving_cell
+proc ::set_driving_cell {args} {}
 read_sdc $::env(FLOW_SDC)
+rename ::set_driving_cell {}
+rename ::abstract_set_driving_cell ::set_driving_cell
 source $::env(KIT_RC_TCL)
 estimate_parasitics -placement
 

@@ -24,7 +24,18 @@ foreach lib [dict get $libraries $corner] {
 read_db $build/$::env(VIEWS_DB)
 set ::clock_tree_built 1
 set ::TIMING_MODE $mode
+# A timing model is written from the constraints without their port drivers: write_timing_model
+# would count the clock port's driving cell into every arc, which shows the top a hold margin
+# that the block does not have, and the top drives the ports itself. The mode's SDC keeps them.
+if {$::env(VIEWS_WHAT) eq "model"} {
+  rename set_driving_cell ::views_set_driving_cell
+  proc ::set_driving_cell {args} {}
+}
 read_sdc $::env(FLOW_SDC)
+if {$::env(VIEWS_WHAT) eq "model"} {
+  rename ::set_driving_cell {}
+  rename ::views_set_driving_cell ::set_driving_cell
+}
 
 # Write the mode's constraints as the tool reads them, with the tree's latencies resolved
 if {$::env(VIEWS_WHAT) eq "sdc"} {

@@ -85,10 +85,11 @@ module pat_code_delay #(
 
   // Shift the replica delay line
   // Both lines shift on accepted samples only, so they run on gated clocks instead of carrying
-  // a hold multiplexer in every flop.
+  // a hold multiplexer in every flop. As every gated register of the channel, they also take
+  // the clock while in reset, so that they clear at its edges and not only at its assertion.
   pat_clock_gate u_delay_line_gate (
     .clk         (clk),
-    .enable      (sample_valid),
+    .enable      (sample_valid || !rst_n),
     .test_enable (scan_en),
     .gclk        (delay_line_clk)
   );
@@ -107,7 +108,7 @@ module pat_code_delay #(
   // Shift the lag line
   pat_clock_gate u_lag_line_gate (
     .clk         (clk),
-    .enable      (shift_lag_line),
+    .enable      (shift_lag_line || !rst_n),
     .test_enable (scan_en),
     .gclk        (lag_line_clk)
   );

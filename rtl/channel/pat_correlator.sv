@@ -60,12 +60,12 @@ module pat_correlator #(
     end
   end
 
-  // Gate the dump registers
+  // Gate the dump registers, open in reset too so that they clear at its edges
   assign dump_load = wiped_start & wiped_close;
 
   pat_clock_gate u_dump_gate (
     .clk         (clk),
-    .enable      (dump_load),
+    .enable      (dump_load || !rst_n),
     .test_enable (scan_en),
     .gclk        (dump_clk)
   );

@@ -133,7 +133,7 @@ module vortex_pat (
 
   // Release the top's core logic two edges later, in the same cycle as the channels, whose reset
   // passes a synchronizer of the top's and then their own. A channel still in reset would miss the
-  // first code chips, and its delay line would keep stale words for its first epoch.
+  // first code chips.
   pat_reset_sync u_core_reset_align (
     .clk       (core_clk),
     .rst_n_in  (core_rst_early_n),
