@@ -2,16 +2,16 @@ name,figure,value
 pat_channel,bench_samples_per_cycle,1
 pat_channel,bench_workload_end_ns,461709
 pat_channel,bench_workload_start_ns,52439
-pat_channel,cell_area_um2,546573
+pat_channel,cell_area_um2,545639
 pat_channel,core_area_um2,1.34533e+06
 pat_channel,die_area_um2,1.36346e+06
 pat_channel,excepted_endpoints,8
 pat_channel,exceptions,11
-pat_channel,hold_slack_ns,0.02678
+pat_channel,hold_slack_ns,0.027426
 pat_channel,max_delays_ns,4.99996
 pat_channel,period_ns,7.1428
-pat_channel,power_mw,36.7431
-pat_channel,setup_slack_ns,0.156922
-pat_channel,synth_cells,24833
+pat_channel,power_mw,36.7292
+pat_channel,setup_slack_ns,0.099826
+pat_channel,synth_cells,24780
 pat_channel,timed_endpoints,56375
-pat_channel,wire_length_um,1.81864e+06
+pat_channel,wire_length_um,1.783e+06

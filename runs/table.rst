@@ -291,3 +291,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 393,493
      - vortex_pat on the run 35 channel; sign-off 29 of 30, gate-level runs open (run 38, sign-off figures)
+   * - 39
+     - eco (routed, streamed)
+     - +0.100
+     - 0.000
+     - +0.027 (sign-off)
+     - 24 / 0
+     - 0
+     - 545,639
+     - the replica lines and dump registers clocked in reset too; scan share 7.94%; SIGNOFF PASS (run 39, sign-off figures)
