@@ -116,4 +116,4 @@ The channel's sign-off, with ``--record``, since its figures moved by more than 
 
 The RTL change redrew the mutants. Survivor 32 is new: ``u_kalman.u_engine.state_q[0]`` stuck at 0
 in the enable of ``negative_q``, the sign that the MAC engine's saturation takes after an
-overflow. No run of the bench drives the engine into overflow, so no test catches it yet.
+overflow. No run of the bench catches it yet.
