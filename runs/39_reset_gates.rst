@@ -116,4 +116,14 @@ The channel's sign-off, with ``--record``, since its figures moved by more than 
 
 The RTL change redrew the mutants. Survivor 32 is new: ``u_kalman.u_engine.state_q[0]`` stuck at 0
 in the enable of ``negative_q``, the sign that the MAC engine's saturation takes after an
-overflow. No run of the bench catches it yet.
+overflow. With bit 0 forced low the enable also holds in NEGATE, the first step of a divide,
+which starts from an accumulator of 0 and so loads a 0. The engine's ``result`` then differs only
+after a negative saturation, from that cycle until the next ACCUMULATE, and within that window the
+only ``done`` is the divide's own, whose quotient the filter leaves in the engine: the filter's
+word file is written only on a non-divide step, which passes ACCUMULATE first and loads the same
+sign in both versions. No port of the channel can show the mutant. A copy of the bench with a
+shadow of the mutant's flop, run over the 12 runs of the sign-off list, agrees: ``weak_epoch``
+(seed 9) overflows 31 times (1 positive, 30 negative) and ``result`` differs in 385 cycles, 7 of
+them at a divide's end, while none of the 394 writes of the word file differ, and every other run
+never overflows. All 12 runs pass with the mutant in. Sign-off's proofs stopped at 8 time frames,
+where a divide takes about 36 cycles. The mutant stays a listed survivor with this reason.
