@@ -138,6 +138,13 @@ export ECO_SLEW_MARGIN := 20
 # One round in each sign-off mode, since each holds other test controls and the crossings outside
 # shift are bounded rather than timed
 export ECO_MODES := func scan_shift scan_capture mbist
+# The code generators' pending-sum adder, a 33-bit ripple chain from static registers, missed by
+# 0.041 ns after every round's repair, which found no larger cell for its nand3 stages (run 40).
+# Its register then takes its clock up to three buffers later, where the paths that it launches
+# keep the room.
+export ECO_SKEW_STEPS := 3
+export ECO_SKEW_STEP_NS := 0.10
+export ECO_SKEW_CELL := sg13g2_buf_2
 
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1

@@ -150,6 +150,51 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_uti
     -skip_buffer_removal} message]} {
   puts "eco: setup repair in mode $mode stopped: $message"
 }
+
+# Delay the clock of a register whose setup the repair could not close, where the paths that it
+# launches have the room (useful skew). Its own leaf keeps the tree's balance for every other sink.
+proc launch_slack {inst} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? 1e9 : $worst}]
+}
+
+set skewed 0
+if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0} {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
+  foreach end $ends {
+    set pin [$end pin]
+    if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] != 1} {
+      continue
+    }
+    # Only a register of the kit's cells, never an SRAM or a channel
+    set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"]
+    if {[llength $clock_pin] != 1 || ![string match sg13g2_* [get_property $inst ref_name]]} {
+      continue
+    }
+    set name [get_full_name $inst]
+    for {set step 0} {$step < $::env(ECO_SKEW_STEPS)} {incr step} {
+      set capture [get_property $pin slack_max]
+      set launch [launch_slack $inst]
+      if {$capture >= $margin || $launch < $margin + 2.0 * $::env(ECO_SKEW_STEP_NS)} {
+        break
+      }
+      set net [get_nets -of_objects $clock_pin]
+      insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -net $net -load_pins $clock_pin \
+        -buffer_name eco_skew_${mode}_$skewed -net_name eco_skew_net_${mode}_$skewed
+      incr skewed
+      puts [format "eco: %s clocked later by one %s, setup slack %.3f ns, launch slack %.3f ns before" \
+        $name $::env(ECO_SKEW_CELL) $capture $launch]
+    }
+  }
+}
+puts "eco: $skewed skew buffers inserted"
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)} message]} {
   puts "eco: hold repair in mode $mode stopped: $message"
 }
