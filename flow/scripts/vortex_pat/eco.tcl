@@ -167,9 +167,13 @@ proc launch_slack {inst} {
 set skewed 0
 if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0} {
   set margin $::env(ECO_SETUP_MARGIN)
-  set ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin]
-  foreach end $ends {
-    set pin [$end pin]
+  set skew_master [[ord::get_db] findMaster $::env(ECO_SKEW_CELL)]
+  # Take the endpoint pins first, since a change to the netlist ends the paths found
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [$end pin]
+  }
+  foreach pin $endpoints {
     if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] != 1} {
       continue
     }
@@ -185,9 +189,19 @@ if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0} {
       if {$capture >= $margin || $launch < $margin + 2.0 * $::env(ECO_SKEW_STEP_NS)} {
         break
       }
-      set net [get_nets -of_objects $clock_pin]
-      insert_buffer -buffer_cell $::env(ECO_SKEW_CELL) -net $net -load_pins $clock_pin \
-        -buffer_name eco_skew_${mode}_$skewed -net_name eco_skew_net_${mode}_$skewed
+      # Insert the buffer in odb, since insert_buffer on a clock net crashed the timer
+      set flop [sta::sta_to_db_inst $inst]
+      set clock_iterm [$flop findITerm [lindex [split [get_full_name $clock_pin] /] end]]
+      set tree_net [$clock_iterm getNet]
+      set buffer [odb::dbInst_create $block $skew_master eco_skew_${mode}_$skewed]
+      set leaf_net [odb::dbNet_create $block eco_skew_net_${mode}_$skewed]
+      $leaf_net setSigType CLOCK
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+      [$buffer findITerm A] connect $tree_net
+      [$buffer findITerm X] connect $leaf_net
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
       incr skewed
       puts [format "eco: %s clocked later by one %s, setup slack %.3f ns, launch slack %.3f ns before" \
         $name $::env(ECO_SKEW_CELL) $capture $launch]
