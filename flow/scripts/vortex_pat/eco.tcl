@@ -145,14 +145,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "eco: $upsized drivers upsized and $buffered nets buffered for capacitance and slew"
-# Keep buffers in place: removing one on extracted parasitics crashed the resizer (stitchTrees)
-if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
-    -skip_buffer_removal} message]} {
-  puts "eco: setup repair in mode $mode stopped: $message"
-}
-
-# Delay the clock of a register whose setup the repair could not close, where the paths that it
-# launches have the room (useful skew). Its own leaf keeps the tree's balance for every other sink.
+# Delay the clock of a register whose setup an earlier round left short on the extracted wires,
+# where the paths that it launches have the room (useful skew). Registers on port paths keep the
+# tree's arrival, which the port budgets count from.
 proc launch_slack {inst} {
   set worst ""
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
@@ -165,13 +160,33 @@ proc launch_slack {inst} {
 }
 
 set skewed 0
-if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0} {
+proc on_port_path {inst} {
+  set ends {}
+  # Functional data only: scan_en, test_mode and the resets reach every register
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    lappend ends {*}[get_fanout -from $pin -endpoints_only -flat]
+  }
+  foreach pin [get_pins -quiet -of_objects $inst -filter "name == D"] {
+    lappend ends {*}[get_fanin -to $pin -startpoints_only -flat]
+  }
+  # A top-level port has no hierarchy in its name
+  foreach end $ends {
+    if {[string first / [get_full_name $end]] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0 && $source_db ne "10_final"} {
   set margin $::env(ECO_SETUP_MARGIN)
   set skew_master [[ord::get_db] findMaster $::env(ECO_SKEW_CELL)]
-  # Take the endpoint pins first, since a change to the netlist ends the paths found
+  # Take the data endpoints first, since a change to the netlist ends the paths found
   set endpoints {}
   foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
-    lappend endpoints [$end pin]
+    if {[string match */D [get_full_name [$end pin]]]} {
+      lappend endpoints [$end pin]
+    }
   }
   foreach pin $endpoints {
     if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] != 1} {
@@ -179,7 +194,7 @@ if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0} {
     }
     # Only a register of the kit's cells, never an SRAM or a channel
     set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock==1"]
-    if {[llength $clock_pin] != 1 || ![string match sg13g2_* [get_property $inst ref_name]]} {
+    if {[llength $clock_pin] != 1 || ![string match sg13g2_* [get_property $inst ref_name]] || [on_port_path $inst]} {
       continue
     }
     set name [get_full_name $inst]
@@ -209,6 +224,13 @@ if {[info exists ::env(ECO_SKEW_STEPS)] && $::env(ECO_SKEW_STEPS) > 0} {
   }
 }
 puts "eco: $skewed skew buffers inserted"
+
+# Keep buffers in place: removing one on extracted parasitics crashed the resizer (stitchTrees)
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+    -skip_buffer_removal} message]} {
+  puts "eco: setup repair in mode $mode stopped: $message"
+}
+
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)} message]} {
   puts "eco: hold repair in mode $mode stopped: $message"
 }
