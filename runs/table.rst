@@ -300,3 +300,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 545,639
      - the replica lines and dump registers clocked in reset too; scan share 7.94%; SIGNOFF PASS (run 39, sign-off figures)
+   * - top 40
+     - eco (routed, streamed)
+     - +0.019
+     - 0.000
+     - +0.042 (sign-off)
+     - 0 / 0
+     - 0
+     - 391,562
+     - vortex_pat on the run 39 channel; the first ECO left -0.041 ns on a code generator's pending sum, closed by skew in the scan_capture round; SIGNOFF PASS (run 40, sign-off figures)

@@ -1,0 +1,79 @@
+==============================================================================
+Run 40: the top rebuilt on the run 39 channel, its last setup miss closed by skew
+==============================================================================
+
+Commands::
+
+   make signoff                                   (clean checkout of 73b6ebf, stopped after the
+                                                   top's build and sign-off, see below)
+   make LEVEL=vortex_pat gds views picture_final picture_stream   (ECO stage again, commit 5c1b0e1)
+   signoff run signoff/vortex_pat.toml -j 8 --record
+
+The top was built from synthesis on the channel of run 39, whose timing views are now written
+without the constraints' port drivers. The first build ran inside ``make signoff`` from a clean
+checkout, and its channel came out byte for byte the same as the one built beside it (stream and
+fast Liberty of equal SHA-256). That run was stopped after the top's sign-off: its channel
+sign-off had been stopped to rerun with ``--record`` in the working tree, so the top's levels and
+record checks could not pass there.
+
+Sign-off of the first build::
+
+   FAIL  slack        81 of 84 items passed
+         setup/func, scan_capture, mbist: -0.041 ns, gen_code[0].u_code_gen/pending_double_sum[0]
+         to gen_code[0].u_code_gen/pending_sum_q[32]; 1 endpoint misses
+   PASS  gatesim      24 of 24 runs (the pending row for it had to go)
+   PASS  equiv, rtl, crossings, constrained, exceptions, sdc, clocks, electrical, ir, bench, ...
+
+The gate-level runs that failed in runs 37 and 38 now pass from every start state.
+
+The one miss is the code generator's pending sum, a 33-bit ripple chain of ``nand3_1`` and
+``o21ai_1`` stages from the phase and rate registers that software writes. Every ECO round's
+repair found no larger cell for those stages and ended short on the routed wires:
+
+.. list-table:: vortex_pat, flow's extraction, slow setup (ns)
+   :header-rows: 1
+
+   * - Stage
+     - first build
+     - with skew
+   * - global route (overflow 0)
+     - -0.351
+     - same
+   * - finish (0 markers)
+     - -0.728
+     - same
+   * - ECO round func (107 cells)
+     - -0.046
+     - same
+   * - ECO round scan_shift (13 cells)
+     - +0.216
+     - same
+   * - ECO round scan_capture
+     - -0.019 (5 cells)
+     - +0.033 (10 cells, 5 of them skew buffers)
+   * - ECO round mbist
+     - +0.070
+     - +0.082
+
+An extra repair round in scan_capture on the first build made it worse (-0.068 ns). The ECO
+now delays the clock of a register whose data endpoint stays under the repair's margin on the
+previous round's extracted wires, by up to three ``sg13g2_buf_2`` on its own leaf, where the
+paths that it launches keep the margin and twice the buffer's delay. Registers on port paths are
+left alone, since the port budgets count from the tree's arrival. The scan_capture round clocked
+``pending_sum_q[32]`` two buffers later and ``pending_carry_q``, ``phase_q[28]`` and
+``phase_q[30]`` of the same generator one buffer later. ``insert_buffer`` on a clock leaf crashed
+the timer, so the buffers are made in odb.
+
+Sign-off of the rebuilt ECO stage, with ``--record`` since the top had no recorded figures yet::
+
+   PASS  slack        84 of 84 items passed  (setup +0.019 ns scan_capture, +0.058 ns func and
+                      mbist, +0.216 ns scan_shift; hold +0.042 ns, every mode)
+   PASS  gatesim      24 of 24 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  mutants      27 of 30 and 19 of 20 (survivors 12, 25, 27 and 94, as in run 31)
+   PASS  ir           0.676% (8.1 mV) VDD, 0.641% VSS;  power 182.9 mW
+   PASS  drc, lvs, equiv, rtl, crossings, constrained, exceptions, coverage and the rest
+   SIGNOFF PASS vortex_pat: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst setup is again the code generator, now ``gen_code[0]``'s phase accumulator in
+scan_capture. The skewed registers' launched paths kept their slack.
