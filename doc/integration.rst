@@ -2,14 +2,14 @@
 Vortex-PAT integration notes
 =============================
 
-Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,341.44 x 2,948.40 µm, which holds
+Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,342.40 x 2,948.40 µm, which holds
 four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
 ``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
 clocks. The block is not signed off: the channel passes every sign-off check (run 30), and the
 top's open items stand in the README's status (run 33).
 
-Figures marked run 30 come from the channel's final database and its sign-off, and those marked
-run 33 from the top's. Both databases will be rebuilt before release, and the figures with them.
+Figures marked run 39 come from the channel's final database and its sign-off, and those marked
+run 40 from the top's.
 
 Views
 =====
@@ -30,8 +30,8 @@ checks of the block itself.
        streams merged in.
    * - LEF
      - Abstract with signal pins, supply pins and one obstruction per layer over the whole block.
-       The channel's supply pins are its 13 TopMetal1 straps per rail, and the top's are its six
-       TopMetal2 taps per rail.
+       The channel's supply pins are its TopMetal1 straps (12 for ``VDD`` and 13 for ``VSS``), and
+       the top's are its six TopMetal2 taps per rail.
    * - Liberty
      - Timing model at the slow (1.08 V, 125 °C), typical (1.2 V, 25 °C) and fast (1.32 V,
        -40 °C) corner, each written in an OpenROAD session of its own. The kit's SRAM macros
@@ -61,11 +61,11 @@ check failing on a spoiled copy of its input and on a missing one.
   label on it, and every label of the stream names a pin: 265 shapes for the channel and 198 for
   the top.
 - The channel's ports are timed from its Liberty under the sign-off's own port constraints and
-  compared with the port slacks of its sign-off (run 30). The model is optimistic by the 5% OCV
+  compared with the port slacks of its sign-off (run 39). The model is optimistic by the 5% OCV
   and the port drivers that it leaves out, so the check allows 5% of a core period and the
   model's clock latency, plus 0.08 ns.
 
-.. list-table:: Channel Liberty against its sign-off, ``func``, run 30 (ns)
+.. list-table:: Channel Liberty against its sign-off, ``func``, run 39 (ns)
    :header-rows: 1
 
    * - Corner
@@ -77,52 +77,52 @@ check failing on a spoiled copy of its input and on a missing one.
      - Allowed
    * - slow
      - setup
-     - 0.123
-     - 0.080
-     - +0.153
-     - +0.346
-     - 0.599
+     - 0.597
+     - 0.521
+     - +0.164
+     - +0.299
+     - 0.578
    * - slow
      - hold
-     - 0.351
-     - 0.278
-     - +0.145
-     - +0.326
-     - 0.599
+     - 0.395
+     - 0.220
+     - +0.120
+     - +0.340
+     - 0.578
    * - typical
      - setup
-     - 0.514
-     - 0.478
-     - +0.097
-     - +0.211
-     - 0.538
+     - 0.829
+     - 0.781
+     - +0.104
+     - +0.181
+     - 0.528
    * - typical
      - hold
-     - 0.202
-     - 0.145
-     - +0.091
-     - +0.209
-     - 0.538
+     - 0.232
+     - 0.105
+     - +0.075
+     - +0.219
+     - 0.528
    * - fast
      - setup
-     - 0.767
-     - 0.726
-     - +0.068
-     - +0.129
-     - 0.505
+     - 0.968
+     - 0.924
+     - +0.072
+     - +0.111
+     - 0.499
    * - fast
      - hold
-     - 0.112
-     - 0.056
-     - +0.059
-     - +0.156
-     - 0.505
+     - 0.137
+     - 0.030
+     - +0.050
+     - +0.159
+     - 0.499
 
 The other three modes agree as closely, apart from ``core_rst_n``, whose recovery check in
-``scan_shift`` and ``scan_capture`` differs by +0.504 ns slow, +0.299 ns typical and +0.181 ns
-fast. A top timed from the channel's models therefore sees about 0.15 ns more slack at each
-channel port at the slow corner than the channel's own sign-off, and flat timing across both
-levels (``make check-flat-timing``) remains the reference.
+``scan_shift`` and ``scan_capture`` differs by +0.486 ns slow, +0.281 ns typical and +0.163 ns
+fast. A top timed from the channel's models therefore sees on average 0.12 to 0.16 ns more slack
+at each channel port at the slow corner than the channel's own sign-off, and flat timing across
+both levels (``make check-flat-timing``) remains the reference.
 
 Supply
 ======
@@ -131,7 +131,7 @@ The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are six TopMeta
 each 20 x 10 µm on the ring, three on the north side and three on the south side, near a quarter,
 a half and three quarters of the width. The middle taps lie over the spine.
 
-.. list-table:: Supply taps and their currents at the workload, run 33
+.. list-table:: Supply taps and their currents at the workload, run 40
    :header-rows: 1
    :widths: 10 30 30 15 15
 
@@ -141,20 +141,20 @@ a half and three quarters of the width. The middle taps lie over the spine.
      - South (mA)
      - North (mA)
    * - ``VDD``
-     - 575.98, 1,160.72, 1,745.46
+     - 576.22, 1,161.20, 1,746.18
      - outer, 1.24 to 11.24 and 2,937.16 to 2,947.16
-     - 9.2, 55.6, 9.8
-     - 9.7, 60.0, 10.3
+     - 9.1, 55.0, 9.7
+     - 9.6, 58.9, 10.1
    * - ``VSS``
-     - 583.48, 1,160.72, 1,737.96
+     - 583.72, 1,161.20, 1,738.68
      - inner, 16.24 to 26.24 and 2,922.16 to 2,932.16
-     - 10.0, 56.8, 9.6
-     - 10.2, 58.3, 9.8
+     - 9.9, 56.2, 9.5
+     - 10.0, 57.2, 9.6
 
 The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
-(run 33), summed over the grid's branches out of each tap, and add up to 154.5 mA per rail,
-185.4 mW at 1.2 V. That is the workload (all four channels tracking one sample per cycle), of
-which the four channels draw 36.9 mW each. The middle taps carry three quarters of the current,
+(run 40), summed over the grid's branches out of each tap, and add up to 152.4 mA per rail,
+182.9 mW at 1.2 V. That is the workload (all four channels tracking one sample per cycle). The
+channel's own sign-off gives 36.7 mW for one channel at the same workload (run 39). The middle taps carry three quarters of the current,
 so feed them from the strongest part of the chip's grid.
 
 The specification allows a static drop of 2% at 1.25 times the workload's power, which is 1.6% at
@@ -170,21 +170,21 @@ the workload, and gives each level 0.8% counted from its own supply pins.
      - Run
    * - ``vortex_pat``
      - the six taps per rail
-     - 8.80 mV (0.73%)
-     - 8.60 mV (0.72%)
-     - 33
+     - 8.11 mV (0.68%)
+     - 7.69 mV (0.64%)
+     - 40
    * - ``pat_channel``
      - where the top's TopMetal2 straps cross its TopMetal1 pins
-     - 1.55 mV (0.13%)
-     - 1.60 mV (0.13%)
-     - 30
+     - 1.78 mV (0.15%)
+     - 1.31 mV (0.11%)
+     - 39
    * - Both levels
      -
-     - 10.35 mV (0.86%)
-     - 10.20 mV (0.85%)
+     - 9.89 mV (0.82%)
+     - 9.00 mV (0.75%)
      -
 
-The drops of the two levels add, and the sum leaves 0.74% of the 1.6% unused. The specification
+The drops of the two levels add, and the sum leaves 0.78% of the 1.6% unused. The specification
 assigns none of it to the chip, so bring the taps to 1.2 V and add the drop of your own grid to
 the block's when you check the whole chip.
 
@@ -287,25 +287,25 @@ between the three clocks.
      - Fast, min to max
      - Run
    * - ``vortex_pat`` ``core_clk``
-     - 2.374 to 4.403
-     - 1.531 to 2.837
-     - 1.048 to 1.924
-     - 33
+     - 1.744 to 3.854
+     - 1.124 to 2.481
+     - 0.772 to 1.681
+     - 40
    * - ``vortex_pat`` ``pclk``
-     - 0.566 to 0.586
-     - 0.354 to 0.371
-     - 0.237 to 0.248
-     - 33
+     - 0.362 to 0.386
+     - 0.234 to 0.252
+     - 0.161 to 0.174
+     - 40
    * - ``vortex_pat`` ``tck``
-     - 0.916 to 0.957
-     - 0.563 to 0.598
-     - 0.372 to 0.389
-     - 33
+     - 0.722 to 0.771
+     - 0.457 to 0.494
+     - 0.312 to 0.329
+     - 40
    * - ``pat_channel`` ``core_clk``
-     - 0.956 to 3.231
-     - 0.633 to 2.014
-     - 0.441 to 1.365
-     - 30
+     - 0.873 to 2.826
+     - 0.584 to 1.826
+     - 0.411 to 1.238
+     - 39
 
 The spread of ``core_clk`` is deliberate. Every SRAM macro is clocked ahead of the registers that
 drive it, by at least 0.86 ns at the slow corner and 0.35 ns at the fast one, because the macros'
@@ -356,8 +356,8 @@ that MBIST cannot start. The scan chains, the TAP instructions and the MBIST seq
 What the chip supplies
 ======================
 
-- 1.2 V on all six taps of each rail, 154.5 mA per rail at the workload, with the middle taps
-  carrying about 58 mA each
+- 1.2 V on all six taps of each rail, 152.4 mA per rail at the workload, with the middle taps
+  carrying 55 to 59 mA each
 - a connection to the ``VSS`` taps, which the abstract does not yet allow (see "Supply")
 - ``core_clk``, ``pclk`` and ``tck`` at their functional rates, and one 25 MHz source for all
   three in scan shift

@@ -7,7 +7,7 @@ macros, and an IEEE 1149.1 TAP that starts the BIST and reads its result. Scan c
 of the top and of the four channels. The BIST covers the macros, which scan does not reach,
 because in test mode every SRAM read is replaced by a registered bypass of the macro's inputs.
 
-The chain figures below come from the final databases of run 30 (``pat_channel``) and run 33
+The chain figures below come from the final databases of run 39 (``pat_channel``) and run 40
 (``vortex_pat``). The chain map is generated from those databases and is regenerated with them.
 
 Test pins
@@ -94,10 +94,10 @@ Test sequence
    them high. Every flop with a reset takes its reset value. The 79 flops without reset (the APB
    bridge's address, write data, write and read data holding registers, 75 flops, and the MBIST
    collar's ``bist_en`` in each channel) stay unknown until the first load reaches them.
-#. Set ``scan_en`` high and shift 2,484 cycles, the length of the longest chain. Load the shorter
-   chains behind as many leading bits as they are short, and expect unknown for those bits on
-   unload. Chains 0 to 5 begin on a falling-edge TAP flop, which takes ``scan_in`` at the falling
-   edge of ``tck``.
+#. Set ``scan_en`` high and shift 2,484 cycles. Chains 0 to 5 begin on a falling-edge TAP flop,
+   which takes ``scan_in`` at the falling edge of ``tck``, so the longest chains (0 to 3, 2,485
+   flops each) are loaded in 2,484 cycles. Load the shorter chains behind as many leading bits as
+   they need fewer cycles, and expect unknown for those bits on unload.
 #. Set ``scan_en`` low, within 16 ns of the last shift edge. Wait at least one shift period, then
    give the capture pulses on the functional clocks, each at its own period (``core_clk``
    7.1428 ns, ``pclk`` 20 ns, ``tck`` 50 ns). The clocks may pulse in any order, because in test

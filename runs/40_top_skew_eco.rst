@@ -6,7 +6,7 @@ Commands::
 
    make signoff                                   (clean checkout of 73b6ebf, stopped after the
                                                    top's build and sign-off, see below)
-   make LEVEL=vortex_pat gds views picture_final picture_stream   (ECO stage again, commit 5c1b0e1)
+   make LEVEL=vortex_pat gds views picture_final picture_stream   (ECO stage again, commit ac9bc9a)
    signoff run signoff/vortex_pat.toml -j 8 --record
 
 The top was built from synthesis on the channel of run 39, whose timing views are now written
