@@ -5,8 +5,12 @@ Vortex-PAT integration notes
 Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,342.40 x 2,948.40 µm, which holds
 four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
 ``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
-clocks. The block is not signed off: the channel passes every sign-off check (run 30), and the
-top's open items stand in the README's status (run 33).
+clocks. Both levels pass ``signoff run`` with SIGNOFF PASS, the channel in run 39 and the top in
+run 40. The top's run was made on that channel and reads the channel's report. Flat timing across
+both levels (``make check-flat-timing``) does not pass on the same databases (run 40). It finds
+-0.185 ns of recovery slack from ``core_rst_n`` into a channel's register resets in
+``scan_capture`` at the slow corner, and -0.053 ns of hold slack on paths from the top's
+registers into the channels.
 
 Figures marked run 39 come from the channel's final database and its sign-off, and those marked
 run 40 from the top's.
@@ -154,8 +158,8 @@ a half and three quarters of the width. The middle taps lie over the spine.
 The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
 (run 40), summed over the grid's branches out of each tap, and add up to 152.4 mA per rail,
 182.9 mW at 1.2 V. That is the workload (all four channels tracking one sample per cycle). The
-channel's own sign-off gives 36.7 mW for one channel at the same workload (run 39). The middle taps carry three quarters of the current,
-so feed them from the strongest part of the chip's grid.
+channel's own sign-off gives 36.7 mW for one channel at the same workload (run 39). The middle
+taps carry three quarters of the current, so feed them from the strongest part of the chip's grid.
 
 The specification allows a static drop of 2% at 1.25 times the workload's power, which is 1.6% at
 the workload, and gives each level 0.8% counted from its own supply pins.
@@ -325,7 +329,7 @@ abstract obstructs Metal1 to TopMetal1 and is used only inside the top.
 TopMetal2 inside the block follows the kit's rule TM2.bR: lines wider than 5 µm that run side by
 side for more than 50 µm are at least 5 µm apart. The straps are 4.8 µm wide, so the rule binds
 only at the ring, whose two 10 µm rails are exactly 5 µm apart, and between a ring side and the
-nearest strap. ``make check-tm2`` measures it on both streams and finds no violation (run 33).
+nearest strap. ``make check-tm2`` measures it on both streams and finds no violation (runs 39 and 40).
 The ring's outer rail is 10 µm wide, so any TopMetal2 of your own that runs along the north or
 south edge for more than 50 µm must stay 5 µm from it, that is at least 3.76 µm outside the die
 edge.
@@ -334,9 +338,9 @@ Fill
 ====
 
 The free sites of both levels are filled with filler cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``). The streams carry no metal or active fill, and the block's DRC (clean in runs 30 and 33) was run on
-them as they are. Run the kit's fill over the block's area with the rest of the chip, and check
-density on the filled chip.
+``sg13g2_fill_8``). The streams carry no metal or active fill, and the sign-off DRC of both levels
+was run on them as they are (no violations in runs 39 and 40, with density not checked). Run the
+kit's fill over the block's area with the rest of the chip, and check density on the filled chip.
 
 Resets and test pins
 ====================

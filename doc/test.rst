@@ -58,9 +58,10 @@ flops are taken by clock tree (the TAP's falling-edge flops, then its rising-edg
 ``pclk`` flops and the ``core_clk`` flops) and dealt out over the eight segments, so every top
 segment holds flops of all three clocks in that order. Each tree is walked by placement in passes
 about 30 µm high, with each synchronizer's first stage right before its second stage in the same
-segment. The tail flops all have a reset, so ``scan_out`` is known after reset. A lockup latch sits where a segment passes from ``tck`` to ``pclk``, from
-``pclk`` to ``core_clk``, and at its exit to ``u_ch0``. The TAP's falling-edge and rising-edge
-flops share one tree and need no latch between them.
+segment. The tail flops all have a reset, so ``scan_out`` is known after reset. A lockup latch
+sits where a segment passes from ``tck`` to ``pclk``, from ``pclk`` to ``core_clk``, and at its
+exit to ``u_ch0``. The TAP's falling-edge and rising-edge flops share one tree and need no latch
+between them.
 
 In each channel the scan flops are cut into eight sectors by their bearing from the scan pins on
 the west edge, from south to north, equal within one flop. Sector c is the segment of chain c. Its
@@ -120,17 +121,18 @@ Every unknown entry lowers the resolution of diagnosis, so the design keeps them
 - the reset synchronizers are bypassed, so every reset is a pin.
 
 ``make check-xprop`` simulates one capture and unload in four states on both final netlists and
-fails on any unknown bit. It passes on 4,236 bits of the channel and 19,849 of the whole die. It
-also finds ``scan_out[3]`` and ``scan_out[7]`` unknown after reset, before the first shift. The
-tail flops of chains 3 and 7 are read data holding flops of the APB bridge, which have no reset
-(see the chain map), so mark those two pins unknown until the first shift edge.
+fails on any unknown bit, and on any control output that is unknown after reset, ``scan_out``
+included. It passes on the 4,236 unloaded bits of the channel (run 39) and the 19,859 of the
+whole die (run 40), with no control output unknown after reset. Every tail flop has a reset
+(see the chain map), so ``scan_out`` is known from the end of reset, before the first shift edge.
 
-In run 33 ``scan_en`` misses setup by 3.443 ns into the TAP's falling-edge flops in
-``scan_shift``. Until that is closed, apply ``scan_en`` at least 3.5 ns earlier than the 16 ns
-above, 12.5 ns after the rising edge at the latest.
+Every ``scan_shift`` check of the top's sign-off passes at all three corners with the times
+above (run 40). The tightest path is ``scan_en`` into the TAP's falling-edge flop ``u_tap/run``,
+with 0.216 ns of setup slack at the slow corner, so ``scan_en`` may change up to 16 ns after the
+rising edge like the other test inputs.
 
 ``make check-scan`` shifts a known sequence through every chain of both final netlists and checks
-it at ``scan_out``.
+it at ``scan_out``. It passes on both (runs 39 and 40).
 
 TAP
 ===
@@ -320,4 +322,4 @@ The same status is readable over APB in the top's MBIST_STATUS register. The mem
 every macro are held low in the cycle before, the cycle of and the cycle after every change of
 ``A_BIST_EN``, which an assertion in every SRAM wrapper checks in every simulation.
 ``make check-mbist`` runs the bench's March C- on all 14 macros with both final netlists in place
-of the RTL, and it passes.
+of the RTL, and it passes (runs 39 and 40).

@@ -12,48 +12,50 @@ controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
 ![vortex_pat routed, channels merged](runs/vortex_pat_stream.png)
 
-The picture is the stream of the routed top of run 38 with the four channels merged (Metal3,
+The picture is the stream of the routed top of run 40 with the four channels merged (Metal3,
 Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its three SRAM strips on
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
-shows the routed channel of run 35.
+shows the routed channel of run 39.
 
-The design is **not signed off**. The channel passes every check of `signoff run` (run 35).
-The top passes 29 of its 30 checks (run 38): setup, hold, crossings, equivalence with the RTL,
-DRC, LVS, IR drop and the rest pass, and the gate-level runs fail from random start states on one
-channel's first epoch, with the cause not found yet (see Status).
+Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and the top in run 40,
+each database built from commit 73b6ebf or later with the flow of commit ac9bc9a (see Status).
+The release run, one `make signoff` from a clean checkout, is listed under Status.
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test. Four changes have been made since, all in the
-top: the code generators' chip-step carry (run 26), the APB slave's decode with PENABLE (the
+from a report, a review finding or a failing test. Five changes have been made since: in the
+top, the code generators' chip-step carry (run 26), the APB slave's decode with PENABLE (the
 structure check of run 33), a reset synchronizer of the top's for each channel (the channels'
 reset bound of run 33) and a second synchronizer for the top's own core logic, so that it leaves
-reset with the channels (the gate-level runs of run 37).
+reset with the channels (run 37); in the channel, the clock gates of the replica lines and the
+correlator's dump registers open in reset, as every other gate of the channel does (the gate-level
+runs of runs 37 and 38, traced in run 39).
 
 ## Targets
 
-Channel figures come from its sign-off of run 35 and top figures from run 38 (see Status for the
+Channel figures come from its sign-off of run 39 and top figures from run 40 (see Status for the
 commits). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
 in every mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels; channel 99.51% / 99.45%, mutants 28 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | runs/35_channel_scan_wire.rst, runs/36_bench_apb_fifo.rst |
-| Channel setup and hold | closed in every mode at both corners | setup +0.157 ns, hold +0.027 ns (sign-off, extracted) | runs/35_channel_scan_wire.rst |
-| Top setup and hold | closed in every mode at both corners | setup +0.034 ns (scan_capture, the code generators' phase accumulator), hold +0.032 ns (sign-off, extracted, every mode) | runs/38_top_signoff.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 27 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | runs/39_reset_gates.rst, runs/40_top_skew_eco.rst |
+| Channel setup and hold | closed in every mode at both corners | setup +0.100 ns, hold +0.027 ns (sign-off, extracted) | runs/39_reset_gates.rst |
+| Top setup and hold | closed in every mode at both corners | setup +0.019 ns (scan_capture, the code generators' phase accumulator), hold +0.042 ns (sign-off, extracted, every mode) | runs/40_top_skew_eco.rst |
+| Timing across both levels | closed flat, both netlists with their parasitics | setup -0.185 ns (scan_capture, `core_rst_n` into `u_ch2`), hold -0.053 ns (top registers into channel input registers); open, see Status | `make check-flat-timing` (run 40) |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
-| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.48 to 1.56 ns slow, 0.59 to 0.62 ns fast, routed | `build/pat_channel/10_final.rpt` (run 35) |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,833 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.50% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 35) |
-| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` |
-| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 365 to 366 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` |
-| Scan nets | under 8% of each partition's routed wirelength | 7.80% on the routed channel (scan enable 77.0 mm, chains 66.3 mm of 1,836.7 mm) | runs/35_channel_scan_wire.rst |
-| Hold buffers | under 10% of cell area | 1.29% (channel), 0.68% (top), routed | `make check-layout` |
-| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.131% at 36.7 mW; top 0.689% (8.3 mV) at 183.2 mW from the six taps per rail | runs/35_channel_scan_wire.rst, runs/38_top_signoff.rst |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists (run 38) | `make check-mbist` |
-| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits), scan_out known after reset (run 38) | `make check-xprop` |
-| DRC and LVS | clean | 0 and clean at both levels | runs/35_channel_scan_wire.rst, runs/38_top_signoff.rst |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.37 to 1.43 ns slow, 0.52 to 0.54 ns fast, routed | `build/pat_channel/10_final.rpt` (run 39) |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,780 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst, sign-off of runs 39 and 40 |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.43% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 39) |
+| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 40) |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 364 to 365 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 40) |
+| Scan nets | under 8% of each partition's routed wirelength | 7.94% on the routed channel (scan enable 77.0 mm, chains 66.0 mm of 1,801.0 mm) | `make check-layout` (run 39) |
+| Hold buffers | under 10% of cell area | 1.14% (channel), 0.24% (top), routed | `make check-layout` (runs 39 and 40) |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.149% at 36.7 mW; top 0.676% (8.1 mV) at 182.9 mW from the six taps per rail | runs/39_reset_gates.rst, runs/40_top_skew_eco.rst |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, done after about 13,630 core cycles | `make check-mbist` (run 40) |
+| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits) | `make check-xprop` (run 40) |
+| DRC and LVS | clean | 0 and clean at both levels | runs/39_reset_gates.rst, runs/40_top_skew_eco.rst |
 
 ## Documents
 
@@ -121,10 +123,11 @@ The project needs these installed tools:
 ## Status
 
 Every open item of both levels stands in `signoff/pending` with its figure or cause. The channel's
-database was built with the flow of commit 53e8c6d and judged in
-run 35; the top's was built with the flow of commit 74598ed and judged in run 38. `make checks`
-ran on both final databases with the scripts of the same commit. `make signoff`, which does all of
-this in one run from a clean checkout, was not run end to end; its steps were run one by one.
+database was built at commit 73b6ebf and judged in run 39. The top's was built at commit ac9bc9a
+(its ECO stage on the synthesis-to-finish stages of 73b6ebf, which that commit left unchanged) and
+judged in run 40. `make checks` ran on both final databases at commit bd72e6f. A `make signoff` from
+a clean checkout of bd72e6f was started as the release run; see the release notes
+(`doc/release_1.0.rst`) for its outcome.
 
 Closed:
 
@@ -132,33 +135,33 @@ Closed:
   hand-off views and their read-back checks (`make handoff`, `make handoff-check`)
 - the RTL of both levels at full size, with `LAGS` set to 12 from the cell count, frozen with the
   channel's outline
-- the reference model and the bench: every run passes at both levels, with coverage and both
-  mutant bars met, and CI measures coverage at both levels
-- `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.80% of
-  its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 35)
-- `vortex_pat`: rebuilt on the run 35 channel with its constraints by sign-off mode, routed with
-  0 markers and 0 antenna nets, streamed and viewed; 29 of the 30 checks of `signoff run
-  signoff/vortex_pat.toml` pass (run 38), setup +0.034 ns and hold +0.032 ns in every mode,
-  crossings, equivalence with the synthesized netlist and with the RTL, DRC, LVS and IR 0.689%
-- the project's checks on both final netlists: chain lengths and shift, four-state capture and
-  unload with scan_out known after reset, utilization, channel widths, scan wire and hold buffers
-  (run 38)
+- the reference model and the bench: every run passes at both levels, RTL and gate level, from
+  random and from known start states, with coverage and both mutant bars met, and CI measures
+  coverage at both levels
+- `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.94% of
+  its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 39)
+- `vortex_pat`: built on the run 39 channel, routed with 0 markers and 0 antenna nets, streamed and
+  viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml` (run 40): setup
+  +0.019 ns and hold +0.042 ns in every mode, gate-level runs 24 of 24, crossings, equivalence
+  with the synthesized netlist and with the RTL, DRC, LVS and IR 0.676%
+- the project's checks on both final databases, apart from flat timing: chain lengths and shift,
+  four-state capture and unload, utilization, channel widths, scan wire, hold buffers, March C- on
+  the netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 40)
 
 Open:
 
-- `vortex_pat` sign-off: the gate-level runs fail from random start states on one channel's first
-  epoch, on the synthesized and final netlists of run 38. The run 33 netlists pass the same runs and
-  the run 38 top fails with either channel netlist, so the cause lies in the top's RTL changes
-  since run 33; it is not found yet (runs 37 and 38). The top's figures are not recorded in
-  `runs/signoff.csv` until a run passes
-- flat timing misses only on the top's own ports (-0.732 ns setup, -0.176 ns hold), because the
-  flat session counts port budgets from a mean arrival that includes the channels' registers; the
-  top's sign-off passes the same ports (run 38)
-- the aligned core release (`u_core_reset_align`) was made for run 37's gate-level failures and did
-  not change them; it moved `smp_ready` to the fifth core edge after `core_rst_n`
-- `make signoff` was not run end to end; its steps were run one by one (runs 35 and 38)
-- mutants 29 of the channel's draw (65,279 dropped records, no short test) and 21 and 106 (logic no
-  port of the top can observe) survive (run 36)
+- timing across both levels, flat (`make check-flat-timing`, run 40): hold -0.053 ns slow and
+  -0.030 ns fast on paths from the top's registers into the channels' input registers
+  (`u_mbist/ch_mbist_cmp[2]` into `u_ch2/mbist_cmp_q`, `ch_reg_wdata` into `reg_wdata_q`), and
+  setup (recovery) -0.185 ns in scan_capture from `core_rst_n` into `u_ch2`. The top's sign-off
+  times the channels by their Liberty models and passes these paths. The likely cause is that the
+  models leave out the on-chip variation of the channel's own paths and clock tree (2.6 ns of
+  insertion at the slow corner, so 5% is about 0.13 ns); it is not proven. Two attempts are recorded: the port reference (run 39) and views without
+  port drivers (runs 39 and 40). Not tried yet: derating the models' check arcs at the top, or
+  repairing the top's hold against the flat session
+- mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
+  dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
+  and 94 of the top's (run 31) survive
 - the channel is 46% over its cell estimate even at the smallest accepted `LAGS` (run 01), and
   the top's own logic synthesizes to 17,583 cells against its estimate of 11,000, so both levels
   hold about 109,000 placed cells against the plan's 79,000 or so
