@@ -77,3 +77,18 @@ Sign-off of the rebuilt ECO stage, with ``--record`` since the top had no record
 
 The worst setup is again the code generator, now ``gen_code[0]``'s phase accumulator in
 scan_capture. The skewed registers' launched paths kept their slack.
+
+Project checks on the final databases (``make -k checks``): scan, xprop, layout, mbist, power,
+tm2 and clock slew pass at both levels. Flat timing fails::
+
+   FLAT func         slow  setup +0.082  hold -0.053
+   FLAT scan_capture slow  setup -0.185  hold -0.053   (core_rst_n into u_ch2/u_regs/sw_wdata, recovery)
+   FLAT every mode   fast  hold -0.030
+   worst hold path: u_mbist/ch_mbist_cmp[2] into u_ch2/mbist_cmp_q, 2.63 ns of u_ch2's own clock
+   tree on the capture side
+
+The top's sign-off, which reads the channel's Liberty model, has the same hold path at +0.042 ns
+or better. In the flow's session, a 5% derate of the model's check arcs at the top
+(``set_timing_derate -cell_check -early 1.05`` on ``u_ch*``) moves ``u_ch2/mbist_cmp`` from
++0.030 to -0.006 ns, short of the flat -0.053 ns, so such a derate alone would not stand in for
+flat timing in the repair.
