@@ -17,9 +17,12 @@ Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its thr
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
 shows the routed channel of run 39.
 
-Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and the top in run 40,
-each database built from commit 73b6ebf or later with the flow of commit ac9bc9a (see Status).
-The release run, one `make signoff` from a clean checkout, is listed under Status.
+Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and the top in run 40
+(see Status for the commits). Flat timing across the two levels, a project check, still misses
+by 0.053 ns of hold and 0.185 ns of recovery at the channel's edge.
+
+**Release 1.0** is commit bd72e6f. Its notes (`doc/release_1.0.rst`) give the sign-off verdict of
+each level, the project checks and every open item.
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
@@ -71,6 +74,10 @@ The documents are reStructuredText in `doc/`:
   integration.
 - *Vortex-PAT test description* (`doc/test.rst`): scan chains, TAP operations and the MBIST
   sequence.
+- *Vortex-PAT hand-off* (`doc/handoff.rst`, generated): every view of both levels with the make
+  target, run and commit that made it.
+- *Vortex-PAT release 1.0* (`doc/release_1.0.rst`): the release commit, its sign-off and its open
+  items.
 
 `runs/` holds the run table (`runs/table.rst`), one record for each run that decided something
 and the layout pictures.
