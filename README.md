@@ -161,9 +161,11 @@ Open:
   -0.030 ns fast on paths from the top's registers into the channels' input registers
   (`u_mbist/ch_mbist_cmp[2]` into `u_ch2/mbist_cmp_q`, `ch_reg_wdata` into `reg_wdata_q`), and
   setup (recovery) -0.185 ns in scan_capture from `core_rst_n` into `u_ch2`. The top's sign-off
-  times the channels by their Liberty models and passes these paths. The likely cause is that the
-  models leave out the on-chip variation of the channel's own paths and clock tree (2.6 ns of
-  insertion at the slow corner, so 5% is about 0.13 ns); it is not proven. Two attempts are recorded: the port reference (run 39) and views without
+  times the channels by their Liberty models and passes these paths. Measured against the
+  channel's own sign-off, the model gives each port up to 0.34 ns more hold slack at the slow
+  corner, and `core_rst_n` 0.49 ns more recovery slack in the scan modes (*Vortex-PAT integration
+  notes*, run 39). The likely reason, not proven, is the on-chip variation that the model leaves
+  out on the channel's own paths and 2.6 ns clock tree. Two attempts are recorded: the port reference (run 39) and views without
   port drivers (runs 39 and 40). Not tried yet: derating the models' check arcs at the top, or
   repairing the top's hold against the flat session
 - mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
