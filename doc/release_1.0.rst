@@ -101,8 +101,10 @@ Open items
   model gives each port up to 0.34 ns more hold slack at the slow corner, and ``core_rst_n``
   0.49 ns more recovery slack in the scan modes (*Vortex-PAT integration notes*, section
   "Views"). The likely reason, not proven, is the on-chip variation that the model leaves out on
-  the channel's own paths and 2.6 ns clock tree. Until it is closed, treat
-  ``make check-flat-timing`` as the reference for paths that cross the channel's edge.
+  the channel's own paths and 2.6 ns clock tree. On a scratch copy of run 40, a hold repair with
+  the channels' check arcs derated by a tenth closed hold flat (+0.028 ns) and left the recovery
+  at -0.175 ns; it is not in this release. Until both are closed, treat ``make check-flat-timing``
+  as the reference for paths that cross the channel's edge.
 - Mutants that survive: 21, 29 and 32 of the channel's draw and 107 of its control draw, and 12,
   25, 27 and 94 of the top's. Mutant 29 needs 65,279 dropped records and has no short test; 21, 32
   and 107 change no port of the channel. Both bars are met at both levels.

@@ -92,3 +92,41 @@ or better. In the flow's session, a 5% derate of the model's check arcs at the t
 (``set_timing_derate -cell_check -early 1.05`` on ``u_ch*``) moves ``u_ch2/mbist_cmp`` from
 +0.030 to -0.006 ns, short of the flat -0.053 ns, so such a derate alone would not stand in for
 flat timing in the repair.
+
+Trial on a scratch copy: check arcs derated in the hold repair
+--------------------------------------------------------------
+
+The ECO's four rounds were run again from run 40's ``10_final`` in ``build/exp_flat_eco``, with a
+copy of the top's ECO script that sets ``set_timing_derate -cell_check -early 1.10`` on ``u_ch*``
+before each round's hold repair. A tenth covers the model's hold optimism that the hand-off check
+measured (up to 0.16 ns at the fast corner on constraints of about 1.6 ns). Then
+``make check-flat-timing TOP_BUILD=build/exp_flat_eco``:
+
+.. list-table:: flat timing (ns), run 40 against the trial
+   :header-rows: 1
+
+   * - Figure
+     - run 40
+     - trial
+   * - hold, fast, every mode
+     - -0.030
+     - +0.028
+   * - hold, slow, every mode
+     - -0.053
+     - +0.127
+   * - setup, scan_capture, slow
+     - -0.185
+     - -0.175
+   * - setup, other modes, slow
+     - +0.082
+     - +0.082
+   * - hold buffers in the func round
+     - 1
+     - 170
+   * - flow's setup after the last round
+     - +0.033
+     - +0.035
+
+The derate closes hold across the channel's edge. The recovery of ``core_rst_n`` into ``u_ch2``
+in scan_capture stays, since it is a setup check that hold buffers do not touch. The trial was
+not signed off and is not the released database; the release keeps run 40's ECO.

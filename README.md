@@ -165,9 +165,11 @@ Open:
   channel's own sign-off, the model gives each port up to 0.34 ns more hold slack at the slow
   corner, and `core_rst_n` 0.49 ns more recovery slack in the scan modes (*Vortex-PAT integration
   notes*, run 39). The likely reason, not proven, is the on-chip variation that the model leaves
-  out on the channel's own paths and 2.6 ns clock tree. Two attempts are recorded: the port reference (run 39) and views without
-  port drivers (runs 39 and 40). Not tried yet: derating the models' check arcs at the top, or
-  repairing the top's hold against the flat session
+  out on the channel's own paths and 2.6 ns clock tree. Three attempts are recorded: the port
+  reference (run 39), views without port drivers (runs 39 and 40), and, on a scratch copy of run
+  40, the top's hold repair with the channels' check arcs derated by a tenth, which closes hold
+  flat (+0.028 ns) and leaves the recovery at -0.175 ns (run 40). The released database keeps run
+  40's ECO, without that derate
 - mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
   dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
   and 94 of the top's (run 31) survive
