@@ -130,3 +130,10 @@ measured (up to 0.16 ns at the fast corner on constraints of about 1.6 ns). Then
 The derate closes hold across the channel's edge. The recovery of ``core_rst_n`` into ``u_ch2``
 in scan_capture stays, since it is a setup check that hold buffers do not touch. The trial was
 not signed off and is not the released database; the release keeps run 40's ECO.
+
+The recovery path, as flat timing reads it at the slow corner: ``core_rst_n`` enters at 0.71 ns
+after the reference register's clock, passes a 0.61 ns hold delay cell (``hold10695``) that the
+top's repair put at the input, 2.1 ns of buffers and wire to ``u_ch2``, the bypass multiplexers of
+both reset synchronizers, and the channel's test-mode reset tree, whose last two stages are
+``sg13g2_buf_1`` of 0.9 and 1.0 ns. Taking the hold cell off that input, or stronger last stages in
+the channel's reset tree, are the next candidates.
