@@ -24,7 +24,9 @@ Commit and runs
    * - Top database
      - run 40, ``signoff run signoff/vortex_pat.toml``: SIGNOFF PASS
    * - Release run
-     - ``make signoff SIGNOFF_THREADS=8 CHECK_THREADS=6`` from a clean checkout of bd72e6f, run 41
+     - ``make signoff SIGNOFF_THREADS=8 CHECK_THREADS=6`` from a clean checkout of bd72e6f, run 41:
+       both levels rebuilt to the same streams, SIGNOFF PASS at both with every recorded figure
+       reproduced
 
 Sign-off figures
 ================

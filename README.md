@@ -132,9 +132,10 @@ The project needs these installed tools:
 Every open item of both levels stands in `signoff/pending` with its figure or cause. The channel's
 database was built at commit 73b6ebf and judged in run 39. The top's was built at commit ac9bc9a
 (its ECO stage on the synthesis-to-finish stages of 73b6ebf, which that commit left unchanged) and
-judged in run 40. `make checks` ran on both final databases at commit bd72e6f. A `make signoff` from
-a clean checkout of bd72e6f was started as the release run; see the release notes
-(`doc/release_1.0.rst`) for its outcome.
+judged in run 40. `make checks` ran on both final databases at commit bd72e6f. The release run,
+one `make signoff` from a clean checkout of bd72e6f (run 41), rebuilt both levels to the same
+streams and gave SIGNOFF PASS at both, with every recorded figure reproduced; its project checks
+are listed in `runs/41_release_run.rst`.
 
 Closed:
 
