@@ -30,9 +30,29 @@ project checks on the final databases, in that order.
    * - check-scan-channel, check-scan-top, check-xprop-channel
      - pass
      - 58, 152, 26
+   * - check-xprop-top, check-layout-channel, check-layout-top
+     - pass
+     - 610, 3, 3
+   * - check-flat-timing
+     - **fail**: setup -0.185 ns (scan_capture, recovery of ``core_rst_n`` into ``u_ch2``), hold
+       -0.053 ns slow and -0.030 ns fast (top registers into channel input registers)
+     - 208
+   * - check-mbist, check-power
+     - pass
+     - 261, 673
+   * - check-tm2-channel, check-tm2-top, check-clock-slew-channel, check-clock-slew-top
+     - pass
+     - 2, 4, 27, 26
+   * - check-selftest
+     - pass, 13 of 13 bad inputs failed as expected
+     - 606
+   * - record
+     - pass, the records of both levels unchanged
+     - 0
 
-The remaining checks (xprop of the top, layout, flat timing, mbist, power, tm2, clock slew, the
-self-test) and the record step were still running when this table was written.
+``signoff: 18 of 19 items passed``, and ``make signoff`` ended with status 1 on the flat timing
+check, whose figures equal those of run 40 on the same databases. The whole run took about three
+hours on a shared machine.
 
 Both levels came out as built step by step in runs 39 and 40: the streams of both are byte for
 byte the same (top ``vortex_pat.gds`` SHA-256 2e14d31b7a27...), and every sign-off figure equals
