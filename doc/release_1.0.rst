@@ -65,7 +65,9 @@ Sign-off figures
 Project checks
 ==============
 
-``make checks`` ran on both final databases at commit bd72e6f (run 40).
+``make checks`` ran on both final databases at commit bd72e6f (run 40), and again inside the
+release run (run 41) with the same results. The release run's self-test also passed: each of the
+13 bad inputs failed its check.
 
 .. list-table::
    :header-rows: 1

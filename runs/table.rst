@@ -309,3 +309,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 391,562
      - vortex_pat on the run 39 channel; the first ECO left -0.041 ns on a code generator's pending sum, closed by skew in the scan_capture round; SIGNOFF PASS (run 40, sign-off figures)
+   * - 41
+     - release run, both levels
+     - +0.100 / +0.019
+     - 0.000
+     - +0.027 / +0.042 (sign-off)
+     - 24 / 0 and 0 / 0
+     - 0
+     - 545,639 / 391,562
+     - make signoff from a clean checkout of bd72e6f: SIGNOFF PASS at both levels, figures and streams as in runs 39 and 40; 18 of 19 items, flat timing fails (run 41)

@@ -134,8 +134,8 @@ database was built at commit 73b6ebf and judged in run 39. The top's was built a
 (its ECO stage on the synthesis-to-finish stages of 73b6ebf, which that commit left unchanged) and
 judged in run 40. `make checks` ran on both final databases at commit bd72e6f. The release run,
 one `make signoff` from a clean checkout of bd72e6f (run 41), rebuilt both levels to the same
-streams and gave SIGNOFF PASS at both, with every recorded figure reproduced; its project checks
-are listed in `runs/41_release_run.rst`.
+streams and gave SIGNOFF PASS at both, with every recorded figure reproduced. It passed 18 of its
+19 items and ended non-zero on flat timing alone (`runs/41_release_run.rst`).
 
 Closed:
 
