@@ -26,7 +26,8 @@ Commit and runs
    * - Release run
      - ``make signoff SIGNOFF_THREADS=8 CHECK_THREADS=6`` from a clean checkout of bd72e6f, run 41:
        both levels rebuilt to the same streams, SIGNOFF PASS at both with every recorded figure
-       reproduced
+       reproduced; then ``make handoff HANDOFF_FLOW=0`` and ``make handoff-check`` in the same
+       checkout, which passed
 
 Sign-off figures
 ================

@@ -57,3 +57,15 @@ hours on a shared machine.
 Both levels came out as built step by step in runs 39 and 40: the streams of both are byte for
 byte the same (top ``vortex_pat.gds`` SHA-256 2e14d31b7a27...), and every sign-off figure equals
 the recorded one (setup +0.100 and +0.019 ns, hold +0.027 and +0.042 ns, 36.7 and 182.9 mW).
+
+In the same checkout, after the run::
+
+   make handoff HANDOFF_FLOW=0 HANDOFF_THREADS=8
+   make handoff-check HANDOFF_THREADS=8
+
+packed the views that the run had built, with the verdict PASS and commit bd72e6f (no local
+changes) in both manifests, and read them back: the top's netlist linked against the channel's
+abstract and models at the slow, typical and fast corners, the abstracts' pins matched their
+streams at both levels, and the channel's Liberty stayed within its tolerance of the channel's
+sign-off in every mode (largest differences +0.163 ns setup at ``core_rst_n`` and +0.159 ns hold
+at ``mbist_addr[2]``, fast corner).
