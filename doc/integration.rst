@@ -324,7 +324,8 @@ The abstract obstructs every layer from Metal1 to TopMetal2 over the whole block
 cell and route no wire over it. The top's obstructions stop 1.24 µm short of the north edge,
 where the abstract writer took the bounding box of the shapes. Treat that strip as blocked too.
 Connect to the signal pins from outside the die edge on their own layers. The channel's
-abstract obstructs Metal1 to TopMetal1 and is used only inside the top.
+abstract obstructs Metal1 to TopMetal1 and is used only inside the top. Its obstructions end at
+x = 950.4 µm, 3.84 µm short of its east edge at 954.24 µm, for the same reason (run 39).
 
 TopMetal2 inside the block follows the kit's rule TM2.bR: lines wider than 5 µm that run side by
 side for more than 50 µm are at least 5 µm apart. The straps are 4.8 µm wide, so the rule binds
