@@ -145,6 +145,18 @@ export ECO_MODES := func scan_shift scan_capture mbist
 export ECO_SKEW_STEPS := 3
 export ECO_SKEW_STEP_NS := 0.10
 export ECO_SKEW_CELL := sg13g2_buf_2
+# The core reset's spine from its south pin to the channels' reset pins: the first round moves the
+# port's hold delay onto the branch of the registers beside the pin, and upsizes the spine's buffers
+# below four times the unit drive. Flat timing of run 40 missed the recovery of u_ch2's registers in
+# scan_capture by 0.185 ns behind a 0.61 ns delay cell at the pin and a unit buffer at the far end.
+export ECO_SPINE_PORTS := core_rst_n
+export ECO_SPINE_CELL := sg13g2_buf_8
+export ECO_SPINE_MIN_STRENGTH := 4
+# The channels' Liberty models read more hold margin at their input pins than flat timing does (run 40:
+# -0.053 ns flat where the top's sign-off read +0.042 ns). The hold repair scales the models' check
+# arcs by this factor; on a copy of run 40 it closed flat hold at +0.028 ns.
+export ECO_BLOCK_HOLD_DERATE := 1.10
+export ECO_BLOCK_HOLD_DERATE_MASTERS := pat_channel
 
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1

@@ -60,6 +60,103 @@ if {$source_db ne "10_final"} {
 
 # Repair what the routed timing still misses
 global_route -start_incremental
+
+# A distribution spine from an input port (the core reset) serves registers beside the port and the
+# channels' reset pins 2.5 mm away. The hold repair of the routed block put the delay that the
+# registers beside the port need at the port itself, ahead of the whole spine, and the resizer left a
+# weak buffer on the spine's far end (run 40: 0.61 ns and 0.52 ns of a path that missed its recovery
+# by 0.19 ns in flat timing). In the first round, move such a delay cell onto the branch of the
+# local loads and upsize the spine's weak buffers; the rounds' hold repair then times the result.
+set moved_cells {}
+proc spine_nets {net} {
+  # The port's net and the nets behind it through single-input buffers, in order from the port
+  set nets [list $net]
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach n $frontier {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && $out ni $nets} {
+          lappend nets $out
+          lappend next $out
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+if {$source_db eq "10_final" && [info exists ::env(ECO_SPINE_PORTS)]} {
+  foreach port_name $::env(ECO_SPINE_PORTS) {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      error "eco: no port $port_name"
+    }
+    set port_net [$bterm getNet]
+    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set delay ""
+    if {[llength $loads] == 1 && [string match sg13g2_dlygate* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set delay [[lindex $loads 0] getInst]
+    }
+    if {$delay ne ""} {
+      # Bypass the delay cell: its loads move to the port's net
+      set delayed_net [[$delay findITerm X] getNet]
+      foreach iterm [$delayed_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+      }
+      [$delay findITerm A] disconnect
+      # Find the first net of the spine with loads other than buffers: those are the local branch
+      set branch ""
+      foreach net [spine_nets $port_net] {
+        set local [lmap iterm [$net getITerms] {
+          expr {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+        if {[llength $local] > 0} {
+          set branch $net
+          break
+        }
+      }
+      if {$branch eq ""} {
+        error "eco: the spine of $port_name has no local loads"
+      }
+      # The delay cell drives the local loads from the branch net
+      set xs 0
+      set ys 0
+      foreach iterm $local {
+        set box [[$iterm getInst] getBBox]
+        set xs [expr {$xs + [$box xMin]}]
+        set ys [expr {$ys + [$box yMin]}]
+        $iterm disconnect
+        $iterm connect $delayed_net
+      }
+      [$delay findITerm A] connect $branch
+      $delay setPlacementStatus PLACED
+      $delay setLocation [expr {$xs / [llength $local]}] [expr {$ys / [llength $local]}]
+      lappend moved_cells [$delay getName]
+      puts "eco: [$delay getName] moved from port $port_name to [llength $local] local loads on [$branch getName]"
+    } else {
+      puts "eco: port $port_name has no delay cell ahead of its spine"
+    }
+    # Upsize the spine's buffers weaker than the spine cell
+    set spine_master [[ord::get_db] findMaster $::env(ECO_SPINE_CELL)]
+    foreach net [spine_nets $port_net] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> strength] && $strength < $::env(ECO_SPINE_MIN_STRENGTH)} {
+        $inst swapMaster $spine_master
+        puts "eco: spine buffer [$inst getName] $master upsized to $::env(ECO_SPINE_CELL)"
+      }
+    }
+  }
+}
 repair_design -max_utilization $::env(ECO_MAX_UTILIZATION) -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Upsize the driver of every net that still breaks a capacitance or slew limit on the extracted
@@ -231,12 +328,24 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_uti
   puts "eco: setup repair in mode $mode stopped: $message"
 }
 
+# The channels' Liberty models give their input pins more hold margin than the channels' own sign-off
+# does (run 40: flat hold -0.053 ns where the top's sign-off read +0.042 ns). The hold repair scales
+# the models' check arcs by a factor, which closed flat hold on a copy of run 40, and then returns them.
+set blocks [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in $::env(ECO_BLOCK_HOLD_DERATE_MASTERS) ? [$inst getName] : [continue]}}]
+if {[llength $blocks] > 0} {
+  set_timing_derate -cell_check -early $::env(ECO_BLOCK_HOLD_DERATE) [get_cells $blocks]
+  puts "eco: check arcs of [llength $blocks] channels scaled by $::env(ECO_BLOCK_HOLD_DERATE) for the hold repair"
+}
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)} message]} {
   puts "eco: hold repair in mode $mode stopped: $message"
 }
+if {[llength $blocks] > 0} {
+  set_timing_derate -cell_check -early 1.0 [get_cells $blocks]
+}
 
 # Unlock a resized cell so that it can be legalised
-set changed_cells {}
+set changed_cells $moved_cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
