@@ -18,16 +18,16 @@ pat_channel,wire_length_um,1.783e+06
 vortex_pat,bench_samples_per_cycle,1
 vortex_pat,bench_workload_end_ns,461709
 vortex_pat,bench_workload_start_ns,52439
-vortex_pat,cell_area_um2,391562
+vortex_pat,cell_area_um2,394440
 vortex_pat,core_area_um2,6.59e+06
 vortex_pat,die_area_um2,6.90633e+06
 vortex_pat,excepted_endpoints,6458
 vortex_pat,exceptions,31
-vortex_pat,hold_slack_ns,0.041729
+vortex_pat,hold_slack_ns,0.062626
 vortex_pat,max_delays_ns,117.143
 vortex_pat,period_ns,7.1428
-vortex_pat,power_mw,182.873
-vortex_pat,setup_slack_ns,0.018721
+vortex_pat,power_mw,182.882
+vortex_pat,setup_slack_ns,0.057234
 vortex_pat,synth_cells,17583
 vortex_pat,timed_endpoints,39953
-vortex_pat,wire_length_um,1.95094e+06
+vortex_pat,wire_length_um,1.95251e+06

@@ -318,3 +318,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 545,639 / 391,562
      - make signoff from a clean checkout of bd72e6f: SIGNOFF PASS at both levels, figures and streams as in runs 39 and 40; 18 of 19 items, flat timing fails (run 41)
+   * - top 42
+     - eco (routed, streamed)
+     - +0.057
+     - 0.000
+     - +0.063 (sign-off)
+     - 0 / 0
+     - 0
+     - 394,440
+     - the core reset port's hold delay moved to its local branch, the spine's unit buffers upsized, the channels' check arcs scaled by 1.10 in the hold repair; flat timing passes (setup +0.082, hold +0.032); SIGNOFF PASS (run 42, sign-off figures)
