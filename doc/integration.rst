@@ -6,14 +6,14 @@ Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,342.40 x 2,948.40 �
 four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
 ``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
 clocks. Both levels pass ``signoff run`` with SIGNOFF PASS, the channel in run 39 and the top in
-run 40. The top's run was made on that channel and reads the channel's report. Flat timing across
-both levels (``make check-flat-timing``) does not pass on the same databases (run 40). It finds
--0.185 ns of recovery slack from ``core_rst_n`` into a channel's register resets in
-``scan_capture`` at the slow corner, and -0.053 ns of hold slack on paths from the top's
-registers into the channels.
+run 42. The top's run was made on that channel and reads the channel's report. Flat timing across
+both levels (``make check-flat-timing``, both netlists with their extracted parasitics) passes on
+the same databases in every mode (run 42): setup +0.082 ns at the slow corner and hold +0.032 ns
+at the fast corner.
 
 Figures marked run 39 come from the channel's final database and its sign-off, and those marked
-run 40 from the top's.
+run 40 or 42 from the top's. The top's database of run 42 differs from that of run 40 only by its
+ECO stage (the core reset's spine and the hold repair at the channels' pins).
 
 Views
 =====
@@ -126,7 +126,9 @@ The other three modes agree as closely, apart from ``core_rst_n``, whose recover
 ``scan_shift`` and ``scan_capture`` differs by +0.486 ns slow, +0.281 ns typical and +0.163 ns
 fast. A top timed from the channel's models therefore sees on average 0.12 to 0.16 ns more slack
 at each channel port at the slow corner than the channel's own sign-off, and flat timing across
-both levels (``make check-flat-timing``) remains the reference.
+both levels (``make check-flat-timing``) remains the reference. The top's ECO allows for it in
+its hold repair by scaling the models' check arcs by 1.10 (run 42), a factor found on run 40's
+paths rather than derived from the model.
 
 Supply
 ======
@@ -157,7 +159,8 @@ a half and three quarters of the width. The middle taps lie over the spine.
 
 The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
 (run 40), summed over the grid's branches out of each tap, and add up to 152.4 mA per rail,
-182.9 mW at 1.2 V. That is the workload (all four channels tracking one sample per cycle). The
+182.9 mW at 1.2 V. Run 42's sign-off gives the same power (182.9 mW) and drop (0.676%); its tap
+currents were not read out again. That is the workload (all four channels tracking one sample per cycle). The
 channel's own sign-off gives 36.7 mW for one channel at the same workload (run 39). The middle
 taps carry three quarters of the current, so feed them from the strongest part of the chip's grid.
 
@@ -330,7 +333,7 @@ x = 950.4 µm, 3.84 µm short of its east edge at 954.24 µm, for the same reaso
 TopMetal2 inside the block follows the kit's rule TM2.bR: lines wider than 5 µm that run side by
 side for more than 50 µm are at least 5 µm apart. The straps are 4.8 µm wide, so the rule binds
 only at the ring, whose two 10 µm rails are exactly 5 µm apart, and between a ring side and the
-nearest strap. ``make check-tm2`` measures it on both streams and finds no violation (runs 39 and 40).
+nearest strap. ``make check-tm2`` measures it on both streams and finds no violation (runs 39 and 42).
 The ring's outer rail is 10 µm wide, so any TopMetal2 of your own that runs along the north or
 south edge for more than 50 µm must stay 5 µm from it, that is at least 3.76 µm outside the die
 edge.
@@ -340,7 +343,7 @@ Fill
 
 The free sites of both levels are filled with filler cells (``sg13g2_fill_1`` to
 ``sg13g2_fill_8``). The streams carry no metal or active fill, and the sign-off DRC of both levels
-was run on them as they are (no violations in runs 39 and 40, with density not checked). Run the
+was run on them as they are (no violations in runs 39 and 42, with density not checked). Run the
 kit's fill over the block's area with the rest of the chip, and check density on the filled chip.
 
 Resets and test pins

@@ -97,3 +97,9 @@ each channel, from the correlator's dump registers into its sums, 0.005 ns above
 sign-off figure. The channel's Liberty model remains optimistic against its own sign-off (the
 hand-off check's comparison); the factor of 1.10 is an allowance found by experiment on run 40's
 paths, not a bound derived from the model.
+
+Project checks (``make checks``) on both final databases, all passed: scan (chains of 2,481 to
+2,485 flops), four-state (19,859 unloaded bits, none unknown), layout (top hold buffers 226, 0.94%
+of cell area; channels 29.40 um apart), flat timing as above, March C- on all 14 macros (done after
+about 13,630 core cycles), power (176.8 mW in the MBIST run against 187.3 mW at the workload,
+0.944), TopMetal2 spacing on both streams, and clock-net slew (worst 0.223 ns slow on the top).

@@ -12,14 +12,14 @@ controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
 ![vortex_pat routed, channels merged](runs/vortex_pat_stream.png)
 
-The picture is the stream of the routed top of run 40 with the four channels merged (Metal3,
+The picture is the stream of the routed top of run 42 with the four channels merged (Metal3,
 Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its three SRAM strips on
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
 shows the routed channel of run 39.
 
-Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and the top in run 40
-(see Status for the commits). Flat timing across the two levels, a project check, still misses
-by 0.053 ns of hold and 0.185 ns of recovery at the channel's edge.
+Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and the top in run 42
+(see Status for the commits). Flat timing across the two levels, a project check, passes on the
+same databases (setup +0.082 ns, hold +0.032 ns), as does every other project check.
 
 **Release 1.0** is commit bd72e6f. Its notes (`doc/release_1.0.rst`) give the sign-off verdict of
 each level, the project checks and every open item.
@@ -36,29 +36,29 @@ runs of runs 37 and 38, traced in run 39).
 
 ## Targets
 
-Channel figures come from its sign-off of run 39 and top figures from run 40 (see Status for the
+Channel figures come from its sign-off of run 39 and top figures from run 42 (see Status for the
 commits). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
 in every mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 27 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | runs/39_reset_gates.rst, runs/40_top_skew_eco.rst |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 27 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | runs/39_reset_gates.rst, runs/42_reset_spine.rst |
 | Channel setup and hold | closed in every mode at both corners | setup +0.100 ns, hold +0.027 ns (sign-off, extracted) | runs/39_reset_gates.rst |
-| Top setup and hold | closed in every mode at both corners | setup +0.019 ns (scan_capture, the code generators' phase accumulator), hold +0.042 ns (sign-off, extracted, every mode) | runs/40_top_skew_eco.rst |
-| Timing across both levels | closed flat, both netlists with their parasitics | setup -0.185 ns (scan_capture, `core_rst_n` into `u_ch2`), hold -0.053 ns (top registers into channel input registers); open, see Status | `make check-flat-timing` (run 40) |
+| Top setup and hold | closed in every mode at both corners | setup +0.057 ns (func, scan_capture and mbist, a code generator's search register), hold +0.063 ns (sign-off, extracted, every mode) | runs/42_reset_spine.rst |
+| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.082 ns (slow, every mode but scan_shift), hold +0.032 ns (fast, inside each channel) | `make check-flat-timing` (run 42) |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
 | SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.37 to 1.43 ns slow, 0.52 to 0.54 ns fast, routed | `build/pat_channel/10_final.rpt` (run 39) |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,780 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst, sign-off of runs 39 and 40 |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,780 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst, sign-off of runs 39 and 42 |
 | Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.43% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 39) |
-| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 40) |
-| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 364 to 365 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 40) |
+| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 42) |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 364 to 365 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 42) |
 | Scan nets | under 8% of each partition's routed wirelength | 7.94% on the routed channel (scan enable 77.0 mm, chains 66.0 mm of 1,801.0 mm) | `make check-layout` (run 39) |
-| Hold buffers | under 10% of cell area | 1.14% (channel), 0.24% (top), routed | `make check-layout` (runs 39 and 40) |
-| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.149% at 36.7 mW; top 0.676% (8.1 mV) at 182.9 mW from the six taps per rail | runs/39_reset_gates.rst, runs/40_top_skew_eco.rst |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, done after about 13,630 core cycles | `make check-mbist` (run 40) |
-| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits) | `make check-xprop` (run 40) |
-| DRC and LVS | clean | 0 and clean at both levels | runs/39_reset_gates.rst, runs/40_top_skew_eco.rst |
+| Hold buffers | under 10% of cell area | 1.14% (channel), 0.94% (top), routed | `make check-layout` (runs 39 and 42) |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.149% at 36.7 mW; top 0.676% (8.1 mV) at 182.9 mW from the six taps per rail | runs/39_reset_gates.rst, runs/42_reset_spine.rst |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, done after about 13,630 core cycles | `make check-mbist` (run 42) |
+| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits) | `make check-xprop` (run 42) |
+| DRC and LVS | clean | 0 and clean at both levels | runs/39_reset_gates.rst, runs/42_reset_spine.rst |
 
 ## Documents
 
@@ -129,13 +129,13 @@ The project needs these installed tools:
 
 ## Status
 
-Every open item of both levels stands in `signoff/pending` with its figure or cause. The channel's
-database was built at commit 73b6ebf and judged in run 39. The top's was built at commit ac9bc9a
-(its ECO stage on the synthesis-to-finish stages of 73b6ebf, which that commit left unchanged) and
-judged in run 40. `make checks` ran on both final databases at commit bd72e6f. The release run,
-one `make signoff` from a clean checkout of bd72e6f (run 41), rebuilt both levels to the same
-streams and gave SIGNOFF PASS at both, with every recorded figure reproduced. It passed 18 of its
-19 items and ended non-zero on flat timing alone (`runs/41_release_run.rst`).
+No item of either level is open in `signoff/pending`. The channel's database was built at commit
+73b6ebf and judged in run 39. The top's was built at commit dc5244d (its ECO stage on the
+synthesis-to-finish stages of 73b6ebf, which that commit leaves unchanged) and judged in run 42,
+whose figures `runs/signoff.csv` records. `make checks` passed on both final databases at commit
+33aa158 (run 42). A release run, one `make signoff` from a clean checkout of 33aa158, has not
+finished yet; release 1.0 (commit bd72e6f, `doc/release_1.0.rst`) still has the flat timing
+misses of run 40, and its release run (run 41) passed 18 of its 19 items.
 
 Closed:
 
@@ -149,28 +149,27 @@ Closed:
 - `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.94% of
   its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 39)
 - `vortex_pat`: built on the run 39 channel, routed with 0 markers and 0 antenna nets, streamed and
-  viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml` (run 40): setup
-  +0.019 ns and hold +0.042 ns in every mode, gate-level runs 24 of 24, crossings, equivalence
+  viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml` (run 42): setup
+  +0.057 ns and hold +0.063 ns in every mode, gate-level runs 24 of 24, crossings, equivalence
   with the synthesized netlist and with the RTL, DRC, LVS and IR 0.676%
-- the project's checks on both final databases, apart from flat timing: chain lengths and shift,
-  four-state capture and unload, utilization, channel widths, scan wire, hold buffers, March C- on
-  the netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 40)
+- timing across both levels, flat (`make check-flat-timing`, run 42): setup +0.082 ns and hold
+  +0.032 ns in every mode. Run 40 missed by 0.185 ns of recovery from `core_rst_n` into `u_ch2`
+  and 0.053 ns of hold into the channels' input registers. The top's ECO now moves the reset pin's
+  hold delay onto the branch of the registers beside the pin, upsizes the reset spine's unit
+  buffers, and scales the channels' check arcs by 1.10 in its hold repair
+  (`runs/42_reset_spine.rst`)
+- the project's checks on both final databases: chain lengths and shift, four-state capture and
+  unload, utilization, channel widths, scan wire, hold buffers, flat timing, March C- on the
+  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 42)
 
 Open:
 
-- timing across both levels, flat (`make check-flat-timing`, run 40): hold -0.053 ns slow and
-  -0.030 ns fast on paths from the top's registers into the channels' input registers
-  (`u_mbist/ch_mbist_cmp[2]` into `u_ch2/mbist_cmp_q`, `ch_reg_wdata` into `reg_wdata_q`), and
-  setup (recovery) -0.185 ns in scan_capture from `core_rst_n` into `u_ch2`. The top's sign-off
-  times the channels by their Liberty models and passes these paths. Measured against the
-  channel's own sign-off, the model gives each port up to 0.34 ns more hold slack at the slow
-  corner, and `core_rst_n` 0.49 ns more recovery slack in the scan modes (*Vortex-PAT integration
-  notes*, run 39). The likely reason, not proven, is the on-chip variation that the model leaves
-  out on the channel's own paths and 2.6 ns clock tree. Three attempts are recorded: the port
-  reference (run 39), views without port drivers (runs 39 and 40), and, on a scratch copy of run
-  40, the top's hold repair with the channels' check arcs derated by a tenth, which closes hold
-  flat (+0.028 ns) and leaves the recovery at -0.175 ns (run 40). The released database keeps run
-  40's ECO, without that derate
+- the channel's Liberty model stays optimistic against the channel's own sign-off: up to 0.34 ns
+  of hold slack at the slow corner and 0.49 ns of `core_rst_n` recovery slack in the scan modes
+  (*Vortex-PAT integration notes*, run 39). The likely reason, not proven, is the on-chip variation
+  that the model leaves out on the channel's paths and 2.6 ns clock tree. The top's factor of 1.10
+  in its hold repair was found on run 40's paths, not derived from the model, so flat timing stays
+  the reference for paths across the channel's edge
 - mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
   dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
   and 94 of the top's (run 31) survive
