@@ -11,7 +11,7 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_FLOW ?= 1
 
 # Runs that judged the databases handed off, named in the manifest
-HANDOFF_RUNS ?= pat_channel=39 vortex_pat=42
+HANDOFF_RUNS ?= pat_channel=43 vortex_pat=43
 
 # Kit views for reading the packed views back, the same at every level
 HANDOFF_MACRO_LEFS := $(foreach m,$(KIT_MACROS),$(call macro_view,$(m),lef,.lef))

@@ -327,3 +327,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 394,440
      - the core reset port's hold delay moved to its local branch, the spine's unit buffers upsized, the channels' check arcs scaled by 1.10 in the hold repair; flat timing passes (setup +0.082, hold +0.032); SIGNOFF PASS (run 42, sign-off figures)
+   * - 43
+     - release run, both levels
+     - +0.100 / +0.057
+     - 0.000
+     - +0.027 / +0.063 (sign-off)
+     - 24 / 0 and 0 / 0
+     - 0
+     - 545,639 / 394,440
+     - make signoff from a clean checkout of 33aa158: SIGNOFF PASS at both levels, figures and streams as in runs 39 and 42; 19 of 19 items, flat timing included (run 43)

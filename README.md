@@ -21,8 +21,10 @@ Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and 
 (see Status for the commits). Flat timing across the two levels, a project check, passes on the
 same databases (setup +0.082 ns, hold +0.032 ns), as does every other project check.
 
-**Release 1.0** is commit bd72e6f. Its notes (`doc/release_1.0.rst`) give the sign-off verdict of
-each level, the project checks and every open item.
+**Release 1.1** is commit 33aa158: one `make signoff` from a clean checkout of it (run 43) gave
+SIGNOFF PASS at both levels and passed every project check, 19 of 19 items. Its notes
+(`doc/release_1.1.rst`) give the sign-off verdict of each level, the project checks and every open
+item. It replaces release 1.0 (commit bd72e6f, `doc/release_1.0.rst`), which missed flat timing.
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
@@ -76,8 +78,8 @@ The documents are reStructuredText in `doc/`:
   sequence.
 - *Vortex-PAT hand-off* (`doc/handoff.rst`, generated): every view of both levels with the make
   target, run and commit that made it.
-- *Vortex-PAT release 1.0* (`doc/release_1.0.rst`): the release commit, its sign-off and its open
-  items.
+- *Vortex-PAT release 1.1* (`doc/release_1.1.rst`): the release commit, its sign-off and its open
+  items; *Vortex-PAT release 1.0* (`doc/release_1.0.rst`) for the release that it replaces.
 
 `runs/` holds the run table (`runs/table.rst`), one record for each run that decided something
 and the layout pictures.
@@ -133,9 +135,12 @@ No item of either level is open in `signoff/pending`. The channel's database was
 73b6ebf and judged in run 39. The top's was built at commit dc5244d (its ECO stage on the
 synthesis-to-finish stages of 73b6ebf, which that commit leaves unchanged) and judged in run 42,
 whose figures `runs/signoff.csv` records. `make checks` passed on both final databases at commit
-33aa158 (run 42). A release run, one `make signoff` from a clean checkout of 33aa158, has not
-finished yet; release 1.0 (commit bd72e6f, `doc/release_1.0.rst`) still has the flat timing
-misses of run 40, and its release run (run 41) passed 18 of its 19 items.
+33aa158 (run 42). The release run, one `make signoff` from a clean checkout of 33aa158 (run 43),
+rebuilt both levels to the same streams, gave SIGNOFF PASS at both with every recorded figure
+reproduced, and passed all 19 of its items: both builds, both sign-offs, every project check, the
+self-test and the record (`runs/43_release_run.rst`). The layout pictures in `runs/` are those of
+the release run's databases, byte for byte. The hand-off was packed in the same checkout and read
+back by `make handoff-check`.
 
 Closed:
 
