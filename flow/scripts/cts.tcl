@@ -36,7 +36,13 @@ foreach macro [macro_insts] {
     }
   }
 }
-set early_sinks [lsort -unique $early_sinks]
+# Order them by name: a handle's string holds its address, so a sort of handles follows the memory
+# layout, which changes from one machine to another and gave the branch another pin order
+set by_name [dict create]
+foreach iterm $early_sinks {
+  dict set by_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+}
+set early_sinks [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 puts "cts: [llength $early_sinks] early sinks at [llength [macro_insts]] macros"
 if {[llength $early_sinks] == 0} {
   error "cts: no macro clock pin on $::env(CTS_CLOCK_PORT)"
