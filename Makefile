@@ -27,7 +27,7 @@ script = $(firstword $(wildcard flow/scripts/$(LEVEL)/$(1).tcl) flow/scripts/$(1
 
 KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SLOW_LIB) $(KIT_FAST_LIB) \
   $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) \
-  $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+  $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS) $(BLOCK_TYP_LIBS)
 COMMON_TCL := flow/scripts/load.tcl $(FLOW_SDC) $(KIT_VIEWS)
 
 .PHONY: synth floorplan macros pdn global_place place abstract picture flow clean_level tcl block_views

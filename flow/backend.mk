@@ -158,6 +158,29 @@ views: final
 	      $(BACKEND_OPENROAD) -log $(BUILD)/views_$$mode.log flow/scripts/views.tcl || exit 1; \
 	    done'
 
+# models: each raw timing model corrected, port by port, from the level's own sign-off timing
+# (scripts/model_correct.py), since write_timing_model leaves out the on-chip variation of the
+# level's own paths. The level must be signed off first; its timing folder is an input.
+MODELS_SIGNOFF ?= build/signoff/$(LEVEL)/timing
+MODELS_GUARD ?= 0.002
+MODELS_TIMING = $(sort $(wildcard $(MODELS_SIGNOFF)/*/*/sta.tsv))
+
+.PHONY: models
+
+models: views
+	@if [ -z "$(MODELS_TIMING)" ]; then \
+	  echo "models: no sign-off timing in $(MODELS_SIGNOFF); sign the level off first (make signoff does)" >&2; exit 1; \
+	fi
+	@$(STAGE) $(LEVEL)/models $(BUILD)/views/$(LEVEL)_slow.lib "MODELS_GUARD=$(MODELS_GUARD)" \
+	  $(foreach c,slow typ fast,$(BUILD)/views/raw/$(LEVEL)_$(c).lib) $(MODELS_TIMING) \
+	  scripts/model_correct.py scripts/liberty_model.py $(KIT_SLOW_LIB) $(KIT_TYP_LIB) $(KIT_FAST_LIB) -- \
+	  sh -c 'for corner in fast typ slow; do \
+	      case $$corner in slow) kit=$(KIT_SLOW_LIB);; typ) kit=$(KIT_TYP_LIB);; fast) kit=$(KIT_FAST_LIB);; esac; \
+	      python3 scripts/model_correct.py --raw $(BUILD)/views/raw/$(LEVEL)_$$corner.lib --cell $(SYNTH_TOP) \
+	        --corner $$corner --signoff $(MODELS_SIGNOFF) --kit-lib $$kit --guard $(MODELS_GUARD) \
+	        --out $(BUILD)/views/$(LEVEL)_$$corner.lib --report $(BUILD)/views/model_correction_$$corner.txt || exit 1; \
+	    done'
+
 .PHONY: picture_final
 
 # Picture of the final layout, for the README and the run records

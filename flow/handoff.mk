@@ -38,7 +38,7 @@ handoff: $(if $(filter 1,$(HANDOFF_FLOW)),handoff-flow)
 handoff-flow:
 	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	  PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp \
-	  $(MAKE) --no-print-directory LEVEL=vortex_pat gds views
+	  $(MAKE) --no-print-directory LEVEL=vortex_pat gds views models
 
 handoff-pack: $(foreach l,$(HANDOFF_LEVELS),handoff-pack-$(l))
 
@@ -87,11 +87,21 @@ handoff-check-pins:
 	    --gds $(HANDOFF)/$$level/$$level.gds --top $$level --map $(KIT_PLATFORM)/sg13g2.map || exit 1; \
 	done
 
-# Time the channel's ports from its Liberty and compare with its own sign-off
+# Hold each level's models to its own sign-off timing, port by port, at every corner and mode: never
+# optimistic by more than 10 ps, and at each check's worst port not pessimistic by more than 0.10 ns
+HANDOFF_SIGNOFF_TOP ?= build/signoff/vortex_pat
+HANDOFF_MODEL_OPTIMISM ?= 0.010
+HANDOFF_MODEL_PESSIMISM ?= 0.100
+HANDOFF_KIT_LIBS := --kit-lib slow=$(KIT_SLOW_LIB) --kit-lib typ=$(KIT_TYP_LIB) --kit-lib fast=$(KIT_FAST_LIB)
+
 handoff-check-liberty:
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(HANDOFF_PYTHON) scripts/handoff_liberty.py --lib-dir $(HANDOFF)/pat_channel --cell pat_channel \
-	  --signoff $(HANDOFF_SIGNOFF_CHANNEL)/timing --out $(HANDOFF_CHECKS)/liberty.txt
+	  --signoff $(HANDOFF_SIGNOFF_CHANNEL)/timing $(HANDOFF_KIT_LIBS) --optimism $(HANDOFF_MODEL_OPTIMISM) \
+	  --pessimism $(HANDOFF_MODEL_PESSIMISM) --out $(HANDOFF_CHECKS)/liberty_pat_channel.txt
+	$(HANDOFF_PYTHON) scripts/handoff_liberty.py --lib-dir $(HANDOFF)/vortex_pat --cell vortex_pat \
+	  --signoff $(HANDOFF_SIGNOFF_TOP)/timing $(HANDOFF_KIT_LIBS) --optimism $(HANDOFF_MODEL_OPTIMISM) \
+	  --pessimism $(HANDOFF_MODEL_PESSIMISM) --out $(HANDOFF_CHECKS)/liberty_vortex_pat.txt
 
 # Each read-back check must fail on a bad copy of its input and on a missing one
 handoff-check-selftest:

@@ -4,6 +4,7 @@ export MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 export BLOCK_LEFS :=
 export BLOCK_SLOW_LIBS :=
 export BLOCK_FAST_LIBS :=
+export BLOCK_TYP_LIBS :=
 
 # synth
 export SYNTH_TOP := pat_channel

@@ -7,10 +7,13 @@ CHANNEL := build/pat_channel
 export BLOCK_LEFS := $(CHANNEL)/views/pat_channel.lef
 export BLOCK_SLOW_LIBS := $(CHANNEL)/views/pat_channel_slow.lib
 export BLOCK_FAST_LIBS := $(CHANNEL)/views/pat_channel_fast.lib
+export BLOCK_TYP_LIBS := $(CHANNEL)/views/pat_channel_typ.lib
 BLOCK_GDS := $(CHANNEL)/pat_channel.gds
 BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_GDS)
 
-# Build the channel through its views and stream in a clean environment. Every setting that this
+# Build the channel through its views, its corrected models and its stream in a clean environment.
+# The models are corrected from the channel's sign-off timing, so the channel is signed off first
+# (make signoff does so). Every setting that this
 # make exports, and every variable of its command line, would otherwise reach the channel's make
 # from the environment, where it changes the channel's values or drops out of its stage stamps and
 # rebuilds the channel.
@@ -19,7 +22,7 @@ BLOCK_VIEWS := $(BLOCK_LEFS) $(BLOCK_GDS)
 $(CHANNEL)/views/%.lef $(CHANNEL)/%.gds: .channel
 	@env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" \
 	  PYTHON_EXE="$(PYTHON_EXE)" TMPDIR=/tmp \
-	  $(MAKE) --no-print-directory $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) LEVEL=pat_channel views gds
+	  $(MAKE) --no-print-directory $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) LEVEL=pat_channel views models gds
 
 # The back end repeats exactly at a fixed thread count
 BACKEND_THREADS ?= 8
@@ -152,11 +155,6 @@ export ECO_SKEW_CELL := sg13g2_buf_2
 export ECO_SPINE_PORTS := core_rst_n
 export ECO_SPINE_CELL := sg13g2_buf_8
 export ECO_SPINE_MIN_STRENGTH := 4
-# The channels' Liberty models read more hold margin at their input pins than flat timing does (run 40:
-# -0.053 ns flat where the top's sign-off read +0.042 ns). The hold repair scales the models' check
-# arcs by this factor; on a copy of run 40 it closed flat hold at +0.028 ns.
-export ECO_BLOCK_HOLD_DERATE := 1.10
-export ECO_BLOCK_HOLD_DERATE_MASTERS := pat_channel
 
 # routing layers, also read by the placement reports
 export ROUTE_SIGNAL_LAYERS := Metal2-TopMetal1

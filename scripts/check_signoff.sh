@@ -78,51 +78,43 @@ if [ ${#checks[@]} -eq 0 ]; then
 fi
 echo "signoff: project checks: ${checks[*]}"
 
-# Build the channel to its stream and views, ECO included, and then the top, whose make finds the
-# channel up to date. Both take the flow's own thread counts, since a run repeats exactly only at
-# the count that it was built with. The channel's sign-off runs beside the top's build, and the
-# top's levels check reads the channel's verdict from the default folder, so both runs write there.
+# Build the channel to its stream and views, ECO included, and sign it off. Its timing models are
+# corrected from that sign-off's timing (make LEVEL=pat_channel models), so the top, whose make
+# builds them and then finds the channel up to date, is built after it. Both levels take the flow's
+# own thread counts, since a run repeats exactly only at the count that it was built with. The top's
+# levels check reads the channel's verdict from the default folder, so both runs write there. Last,
+# the top's own models are corrected from the top's sign-off.
 channel_built=0
 top_built=0
-channel_signoff=
 if item build/pat_channel make --no-print-directory LEVEL=pat_channel \
     FLOW_SDC=flow/constraints/pat_channel.sdc gds views; then
   channel_built=1
-  channel_result=$logs/signoff_pat_channel.result
-  rm -f "$channel_result"
-  (
-    results=()
-    failed=0
-    item signoff/pat_channel signoff_run signoff/pat_channel.toml -D build=build/pat_channel -j "$threads" \
-      --out build/signoff/pat_channel
-    printf '%s\n' "${results[@]}" > "$channel_result"
-  ) &
-  channel_signoff=$!
-  if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat \
-      FLOW_SDC=flow/constraints/vortex_pat.sdc gds views; then
-    top_built=1
+  item signoff/pat_channel signoff_run signoff/pat_channel.toml -D build=build/pat_channel -j "$threads" \
+    --out build/signoff/pat_channel
+  # The top needs the sign-off's timing of every mode and corner, whatever its verdict, which is counted above
+  timing_files=$(ls build/signoff/pat_channel/timing/*/*/sta.tsv 2>/dev/null | wc -l)
+  if [ "$timing_files" -eq 12 ]; then
+    if item build/vortex_pat make --no-print-directory LEVEL=vortex_pat \
+        FLOW_SDC=flow/constraints/vortex_pat.sdc gds views; then
+      top_built=1
+    fi
+  else
+    not_run build/vortex_pat "the channel's sign-off left $timing_files of 12 timing tables, and its models are corrected from them"
   fi
 else
   not_run signoff/pat_channel "the channel did not build"
   not_run build/vortex_pat "the channel did not build"
 fi
-
-# Take the channel's sign-off result, then run the top's
-if [ -n "$channel_signoff" ]; then
-  wait "$channel_signoff"
-  if [ -s "$channel_result" ]; then
-    line=$(head -n 1 "$channel_result")
-    results+=("$line")
-    [[ $line == PASS* ]] || failed=$((failed + 1))
-  else
-    not_run signoff/pat_channel "its run left no result"
-  fi
-fi
 if [ $top_built = 1 ]; then
-  item signoff/vortex_pat signoff_run signoff/vortex_pat.toml -D build=build/vortex_pat -D channel=build/pat_channel \
-    -j "$threads" --out build/signoff/vortex_pat
+  if item signoff/vortex_pat signoff_run signoff/vortex_pat.toml -D build=build/vortex_pat -D channel=build/pat_channel \
+      -j "$threads" --out build/signoff/vortex_pat; then
+    item models/vortex_pat make --no-print-directory LEVEL=vortex_pat FLOW_SDC=flow/constraints/vortex_pat.sdc models
+  else
+    not_run models/vortex_pat "the top was not signed off"
+  fi
 else
   not_run signoff/vortex_pat "the top did not build"
+  not_run models/vortex_pat "the top did not build"
 fi
 
 # Run every project check on the final databases, then each once on a bad input

@@ -75,11 +75,13 @@ errors += expect_failure("pins_moved", "handoff-check-pins", folder, r"core_clk 
 folder = prepare("pins_missing", remove="pat_channel/pat_channel.gds")
 errors += expect_failure("pins_missing", "handoff-check-pins", folder, r"handoff_pins: .*FAIL: cannot read")
 
-# Liberty: one input's setup 1 ns larger at the slow corner, and a missing sign-off folder
+# Liberty: one input's setup constraints made 20 ps smaller at the slow corner, which makes the model
+# 20 ps optimistic at that port, and a missing sign-off folder
 folder = prepare("liberty_setup", ("pat_channel/pat_channel_slow.lib",
-                                   r'(pin\("code_chip"\)(?:.*\n)*?\s+timing_type : setup_rising;\n\s+rise_constraint\(scalar\) \{\n\s+values\(")(-?[0-9.]+)',
-                                   lambda match: f"{match.group(1)}{float(match.group(2)) + 1.0:.5f}"))
-errors += expect_failure("liberty_setup", "handoff-check-liberty", folder, r"differ by more than")
+                                   r'(pin\("code_chip"\)(?:.*\n)*?\s+timing_type : setup_rising;\n\s+rise_constraint\(scalar\) \{\n\s+values\(")(-?[0-9.]+)("\);\n\s+\}\n\s+fall_constraint\(scalar\) \{\n\s+values\(")(-?[0-9.]+)',
+                                   lambda match: f"{match.group(1)}{float(match.group(2)) - 0.020:.5f}{match.group(3)}"
+                                                 f"{float(match.group(4)) - 0.020:.5f}"))
+errors += expect_failure("liberty_setup", "handoff-check-liberty", folder, r"code_chip.*optimistic by more than|optimistic by more than.*code_chip")
 folder = prepare("liberty_missing")
 errors += expect_failure("liberty_missing", "handoff-check-liberty", folder, r"handoff_liberty: FAIL: cannot read",
                          (f"HANDOFF_SIGNOFF_CHANNEL={os.path.join(folder, 'none')}",))

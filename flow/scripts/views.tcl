@@ -10,13 +10,15 @@ set mode $::env(VIEWS_MODE)
 # Read the kit at one corner only, so that every arc of the model is that corner's
 read_lef $::env(KIT_TECH_LEF)
 read_lef $::env(KIT_CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
+foreach lef [concat $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
+# Hardened blocks with their models at the same corner, so that the level's model has the arcs of
+# ports whose paths end in a block
 set libraries [dict create \
-  slow [concat $::env(KIT_SLOW_LIB) $::env(MACRO_SLOW_LIBS)] \
-  typ [concat $::env(KIT_TYP_LIB) $::env(MACRO_TYP_LIBS)] \
-  fast [concat $::env(KIT_FAST_LIB) $::env(MACRO_FAST_LIBS)]]
+  slow [concat $::env(KIT_SLOW_LIB) $::env(MACRO_SLOW_LIBS) $::env(BLOCK_SLOW_LIBS)] \
+  typ [concat $::env(KIT_TYP_LIB) $::env(MACRO_TYP_LIBS) $::env(BLOCK_TYP_LIBS)] \
+  fast [concat $::env(KIT_FAST_LIB) $::env(MACRO_FAST_LIBS) $::env(BLOCK_FAST_LIBS)]]
 define_corners $corner
 foreach lib [dict get $libraries $corner] {
   read_liberty -corner $corner $lib
@@ -47,10 +49,13 @@ if {$::env(VIEWS_WHAT) eq "sdc"} {
 # Extract at the corner's RC
 extract_corners $views/$top $corner
 
-# Leave the port drivers out of the model's arcs, since the top drives the ports itself
+# Leave the port drivers out of the model's arcs, since the top drives the ports itself. This is the
+# model as the tool writes it, without the level's on-chip variation: the models step corrects it
+# from the level's sign-off timing into views/${top}_$corner.lib.
 set_input_transition 0.0 [all_inputs]
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
-puts "views: wrote ${top}_$corner.lib and ${top}_$corner.spef"
+file mkdir $views/raw
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/raw/${top}_$corner.lib
+puts "views: wrote raw/${top}_$corner.lib and ${top}_$corner.spef"
 
 # Write the abstract and the netlist once
 if {$corner eq "slow"} {

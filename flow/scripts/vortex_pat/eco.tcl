@@ -328,20 +328,10 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_uti
   puts "eco: setup repair in mode $mode stopped: $message"
 }
 
-# The channels' Liberty models give their input pins more hold margin than the channels' own sign-off
-# does (run 40: flat hold -0.053 ns where the top's sign-off read +0.042 ns). The hold repair scales
-# the models' check arcs by a factor, which closed flat hold on a copy of run 40, and then returns them.
-set blocks [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] in $::env(ECO_BLOCK_HOLD_DERATE_MASTERS) ? [$inst getName] : [continue]}}]
-if {[llength $blocks] > 0} {
-  set_timing_derate -cell_check -early $::env(ECO_BLOCK_HOLD_DERATE) [get_cells $blocks]
-  puts "eco: check arcs of [llength $blocks] channels scaled by $::env(ECO_BLOCK_HOLD_DERATE) for the hold repair"
-}
+# The hold repair reads the channels' corrected models as they are: their check arcs already hold the
+# channels' own on-chip variation (the models step of the channel)
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)} message]} {
   puts "eco: hold repair in mode $mode stopped: $message"
-}
-if {[llength $blocks] > 0} {
-  set_timing_derate -cell_check -early 1.0 [get_cells $blocks]
 }
 
 # Unlock a resized cell so that it can be legalised
