@@ -248,11 +248,14 @@ if {$timing_mode ne "scan_shift"} {
 
   # Scan lockup latches where the top segment changes clock. They pass data only while shifting, when one source
   # drives all three clocks and scan_shift times them together; with scan_en low their paths carry nothing.
+  # The exceptions end at register data pins: without a -to, a path delay also ends at every pin that the
+  # routing's antenna diodes add to a latch's net, so the count of excepted and timed endpoints followed the
+  # layout (two diodes in run 42, one in a build of the same commit elsewhere).
   set lockup_latches [get_cells -quiet scan_lockup_top_*]
   if {[llength $lockup_latches]} {
     # Scan lockup latches, bounded like the other crossings
-    set_max_delay -ignore_clock_latency $crossing -from $lockup_latches
+    set_max_delay -ignore_clock_latency $crossing -from $lockup_latches -to [all_registers -data_pins]
     # Scan lockup latches, no hold check across the clocks outside shift
-    set_false_path -hold -from $lockup_latches
+    set_false_path -hold -from $lockup_latches -to [all_registers -data_pins]
   }
 }
