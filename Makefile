@@ -24,6 +24,8 @@ settings = $(strip $(foreach v,$(sort $(foreach p,$(1),$(filter $(p)_%,$(.VARIAB
 
 # Script of a stage: the level's own, else the common one
 script = $(firstword $(wildcard flow/scripts/$(LEVEL)/$(1).tcl) flow/scripts/$(1).tcl)
+# The common script as well, where the level's own one wraps it
+wrapped = $(if $(wildcard flow/scripts/$(LEVEL)/$(1).tcl),flow/scripts/$(1).tcl)
 
 KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SLOW_LIB) $(KIT_FAST_LIB) \
   $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) \
@@ -61,7 +63,7 @@ global_place: pdn
 
 place: global_place
 	@$(STAGE) $(LEVEL)/place $(BUILD)/6_place.odb "$(call settings,PLACE ROUTE)" \
-	  $(BUILD)/5_global_place.odb $(call script,place) flow/scripts/route_layers.tcl $(COMMON_TCL) -- \
+	  $(BUILD)/5_global_place.odb $(call script,place) $(call wrapped,place) flow/scripts/route_layers.tcl $(COMMON_TCL) -- \
 	  $(OPENROAD) -log $(BUILD)/6_place.log $(call script,place)
 
 # Write each timing view in a session of its own, since several corners in one

@@ -56,7 +56,7 @@ export GRT_SLEW_MARGIN ?= 0
 
 groute: cts
 	@$(STAGE) $(LEVEL)/groute $(BUILD)/8_groute.odb "$(call settings,GRT ROUTE)" \
-	  $(BUILD)/7_cts.odb $(call script,groute) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
+	  $(BUILD)/7_cts.odb $(call script,groute) $(call wrapped,groute) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log $(call script,groute)
 
 # droute, started only on a global route within these limits
