@@ -40,7 +40,9 @@ checks of the block itself.
      - Timing model at the slow (1.08 V, 125 °C), typical (1.2 V, 25 °C) and fast (1.32 V,
        -40 °C) corner, each written in an OpenROAD session of its own. The kit's SRAM macros
        have their fast view at -55 °C, and that view is used at the fast corner. The model is
-       written without case analysis, so it carries the scan and MBIST arcs as well.
+       written without case analysis, so it carries the scan and MBIST arcs as well. Each arc is
+       then corrected from the level's own sign-off timing (see below), and the model's
+       ``comment`` states the correction.
    * - Netlist
      - Final Verilog netlist with the scan chains stitched, without fill cells, and a second one
        with every fill cell, antenna diode and supply connection for LVS
@@ -64,71 +66,41 @@ check failing on a spoiled copy of its input and on a missing one.
 - Every pin shape of each abstract is a pin shape of its stream on the same layer, with the pin's
   label on it, and every label of the stream names a pin: 265 shapes for the channel and 198 for
   the top.
-- The channel's ports are timed from its Liberty under the sign-off's own port constraints and
-  compared with the port slacks of its sign-off (run 39). The model is optimistic by the 5% OCV
-  and the port drivers that it leaves out, so the check allows 5% of a core period and the
-  model's clock latency, plus 0.08 ns.
+- Each level's models are held to the level's own sign-off timing, port by port, at every corner
+  and mode (``scripts/handoff_liberty.py``): never more than 10 ps optimistic at any port, and at
+  the worst port of each check (setup, hold, recovery, removal, output setup, output hold) not
+  more than 0.10 ns pessimistic. The tables below give the result.
 
-.. list-table:: Channel Liberty against its sign-off, ``func``, run 39 (ns)
-   :header-rows: 1
+Timing models
+-------------
 
-   * - Corner
-     - Check
-     - Worst port slack, Liberty
-     - Worst port slack, sign-off
-     - Mean difference
-     - Largest difference
-     - Allowed
-   * - slow
-     - setup
-     - 0.597
-     - 0.521
-     - +0.164
-     - +0.299
-     - 0.578
-   * - slow
-     - hold
-     - 0.395
-     - 0.220
-     - +0.120
-     - +0.340
-     - 0.578
-   * - typical
-     - setup
-     - 0.829
-     - 0.781
-     - +0.104
-     - +0.181
-     - 0.528
-   * - typical
-     - hold
-     - 0.232
-     - 0.105
-     - +0.075
-     - +0.219
-     - 0.528
-   * - fast
-     - setup
-     - 0.968
-     - 0.924
-     - +0.072
-     - +0.111
-     - 0.499
-   * - fast
-     - hold
-     - 0.137
-     - 0.030
-     - +0.050
-     - +0.159
-     - 0.499
+``write_timing_model`` leaves out the 5% on-chip variation that the constraints put on a level's
+own clock and data paths: its constraint arcs are the nominal difference of data path and clock
+latency, and a top does not derate a constraint arc. Release 1.1's channel model was therefore up
+to 0.29 ns optimistic in hold at its input pins at the slow corner (0.31 ns at ``scan_en``), and
+0.21 ns in ``core_rst_n``'s recovery and 0.26 ns in its removal through the test-mode reset
+bypass; the top's own model up to 0.34 ns (run 44).
 
-The other three modes agree as closely, apart from ``core_rst_n``, whose recovery check in
-``scan_shift`` and ``scan_capture`` differs by +0.486 ns slow, +0.281 ns typical and +0.163 ns
-fast. A top timed from the channel's models therefore sees on average 0.12 to 0.16 ns more slack
-at each channel port at the slow corner than the channel's own sign-off, and flat timing across
-both levels (``make check-flat-timing``) remains the reference. The top's ECO allows for it in
-its hold repair by scaling the models' check arcs by 1.10 (run 42), a factor found on run 40's
-paths rather than derived from the model.
+The ``models`` stage (``scripts/model_correct.py``) corrects each raw model from the level's own
+sign-off timing. It predicts each port's slack from the model under the level's own port
+constraints (the port delays with their reference registers' clock arrivals, derated late for
+setup and early for hold, the driving cell ``sg13g2_buf_4`` into the pin, the 20 fF load, the
+clock uncertainty and the derates on the model's delay arcs), and moves the port's constraint
+arcs, or an output's delay tables, by the difference in the port's worst mode plus 2 ps. A top
+that reads the models therefore sees each port as the level's sign-off does, in the port's worst
+mode, and with more margin in the others. An output whose setup and hold sides need different
+delays keeps the delay between them, and each side is then optimistic by at most a few
+picoseconds, within the bound.
+
+Two things the models cannot carry:
+
+- In ``func`` and ``mbist``, ``core_rst_n`` (and at the top ``presetn`` and ``trst_n``) reaches only
+  the reset synchronizers, under a path delay and without a port delay. No model arc holds such an
+  exception, so these rows are not compared; the top's own constraints bound those paths.
+- The model is one view for every mode. Its arcs follow each port's worst mode, so a port is
+  pessimistic in a mode where its paths are shorter.
+
+.. include:: model_bounds.rst
 
 Supply
 ======

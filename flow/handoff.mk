@@ -63,6 +63,8 @@ handoff-docs:
 	  --block-trace $(HANDOFF)/pat_channel/scan_trace.txt --out doc/test_chains.rst
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --levels $(HANDOFF_LEVELS) \
 	  --out doc/handoff.rst
+	$(HANDOFF_PYTHON) scripts/handoff_model_table.py $(foreach l,$(HANDOFF_LEVELS),--summary $(l)=$(HANDOFF_CHECKS)/liberty_$(l).txt) \
+	  $(foreach r,$(HANDOFF_RUNS),--run $(r)) --out doc/model_bounds.rst
 
 # Read-back checks of the packed views
 handoff-check: handoff-check-link handoff-check-pins handoff-check-liberty

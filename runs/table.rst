@@ -336,3 +336,21 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 545,639 / 394,440
      - make signoff from a clean checkout of 33aa158: SIGNOFF PASS at both levels, figures and streams as in runs 39 and 42; 19 of 19 items, flat timing included (run 43)
+   * - 44
+     - eco (routed, streamed)
+     - +0.157
+     - 0.000
+     - +0.016 (sign-off)
+     - 0 / 0
+     - 0
+     - 545,342
+     - SRAM clock pins ordered by name in the tree stage, so the tree repeats under other heap settings; rebuilt from run 43's placement; SIGNOFF PASS (run 44, sign-off figures); raw models' optimism analysed
+   * - top 45
+     - eco (routed, streamed)
+     - +0.032
+     - 0.000
+     - +0.039 (sign-off)
+     - 0 / 0
+     - 0
+     - 395,568
+     - on the channel's models corrected from its sign-off, no scale factor in the hold repair, no optimize_mirroring, lockup exceptions ending at data pins; flat timing passes (setup +0.056, hold +0.030); SIGNOFF PASS (run 45, sign-off figures); both levels' models within 10 ps

@@ -96,7 +96,7 @@ for port in sorted(directions):
             # no one delay holds both sides: split the difference so that each side is left optimistic
             # by the same least amount
             shift = (late * a + early * b) / (late + early)
-            conflicts.append((late * (a - shift), port, a, b))
+            conflicts.append((late * (a - shift) - args.guard, port, a, b))
         shifts[(port, "delay")] = shift
         lines.append(f"{port}\toutput\tdelay {shift:+.4f}\t(setup needs {'-' if a is None else f'{a:+.4f}'},"
                      f" hold allows {'-' if b is None else f'{b:+.4f}'})")

@@ -17,14 +17,18 @@ Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its thr
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
 shows the routed channel of run 39.
 
-Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 39 and the top in run 42
+Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 44 and the top in run 45
 (see Status for the commits). Flat timing across the two levels, a project check, passes on the
-same databases (setup +0.082 ns, hold +0.032 ns), as does every other project check.
+same databases (setup +0.056 ns, hold +0.030 ns). Each level's timing models are corrected from its
+own sign-off and held to it port by port: at most 10 ps optimistic anywhere, at most 0.10 ns
+pessimistic at each check's worst port (`make handoff-check`).
 
 **Release 1.1** is commit 33aa158: one `make signoff` from a clean checkout of it (run 43) gave
 SIGNOFF PASS at both levels and passed every project check, 19 of 19 items. Its notes
 (`doc/release_1.1.rst`) give the sign-off verdict of each level, the project checks and every open
 item. It replaces release 1.0 (commit bd72e6f, `doc/release_1.0.rst`), which missed flat timing.
+**Release 1.2**, with corrected timing models and a build that repeats, is in progress: its
+release run, one `make signoff` from a clean checkout, has not been made yet (see Status).
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
@@ -38,29 +42,29 @@ runs of runs 37 and 38, traced in run 39).
 
 ## Targets
 
-Channel figures come from its sign-off of run 39 and top figures from run 42 (see Status for the
+Channel figures come from its sign-off of run 44 and top figures from run 45 (see Status for the
 commits). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
 in every mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 27 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | runs/39_reset_gates.rst, runs/42_reset_spine.rst |
-| Channel setup and hold | closed in every mode at both corners | setup +0.100 ns, hold +0.027 ns (sign-off, extracted) | runs/39_reset_gates.rst |
-| Top setup and hold | closed in every mode at both corners | setup +0.057 ns (func, scan_capture and mbist, a code generator's search register), hold +0.063 ns (sign-off, extracted, every mode) | runs/42_reset_spine.rst |
-| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.082 ns (slow, every mode but scan_shift), hold +0.032 ns (fast, inside each channel) | `make check-flat-timing` (run 42) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 27 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | sign-off of runs 44 and 45 |
+| Channel setup and hold | closed in every mode at both corners | setup +0.157 ns, hold +0.016 ns (sign-off, extracted) | runs/44_repeat_and_models.rst |
+| Top setup and hold | closed in every mode at both corners | setup +0.032 ns (recovery of `core_rst_n` in scan_capture; register setup +0.055 ns), hold +0.039 ns (sign-off, extracted, every mode, on the channels' corrected models) | runs/45_corrected_models.rst |
+| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.056 ns (slow), hold +0.030 ns (fast) | `make check-flat-timing` (run 45) |
 | Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
-| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.37 to 1.43 ns slow, 0.52 to 0.54 ns fast, routed | `build/pat_channel/10_final.rpt` (run 39) |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,780 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst, sign-off of runs 39 and 42 |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.43% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 39) |
-| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 42) |
-| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 364 to 365 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 42) |
-| Scan nets | under 8% of each partition's routed wirelength | 7.94% on the routed channel (scan enable 77.0 mm, chains 66.0 mm of 1,801.0 mm) | `make check-layout` (run 39) |
-| Hold buffers | under 10% of cell area | 1.14% (channel), 0.94% (top), routed | `make check-layout` (runs 39 and 42) |
-| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.149% at 36.7 mW; top 0.676% (8.1 mV) at 182.9 mW from the six taps per rail | runs/39_reset_gates.rst, runs/42_reset_spine.rst |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, done after about 13,630 core cycles | `make check-mbist` (run 42) |
-| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits) | `make check-xprop` (run 42) |
-| DRC and LVS | clean | 0 and clean at both levels | runs/39_reset_gates.rst, runs/42_reset_spine.rst |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.37 to 1.43 ns slow, 0.52 to 0.54 ns fast, routed | `build/pat_channel/10_final.rpt` (run 44) |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,780 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst, sign-off of runs 44 and 45 |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.41% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 45) |
+| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 45) |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 364 to 365 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 45) |
+| Scan nets | under 8% of each partition's routed wirelength | 7.96% on the routed channel (scan enable 77.0 mm, chains 66.0 mm of 1,796.7 mm) | `make check-layout` (run 45) |
+| Hold buffers | under 10% of cell area | 1.11% (channel), 1.16% (top), routed | `make check-layout` (run 45) |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.151% at 36.7 mW; top 0.676% (8.1 mV) at 182.9 mW from the six taps per rail | sign-off of runs 44 and 45 |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, done after about 13,630 core cycles | `make check-mbist` (run 45) |
+| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits) | `make check-xprop` (run 45) |
+| DRC and LVS | clean | 0 and clean at both levels | sign-off of runs 44 and 45 |
 
 ## Documents
 
@@ -102,13 +106,16 @@ macros and pins, power grid, global placement with scan stitching, placement) in
 `make LEVEL=pat_channel gds views` goes on through the clock tree, global and detailed routing,
 finishing, the scripted ECO, the stream and the hand-off views (`flow/backend.mk`). The stream
 carries no dates, so the same DEF always gives the same GDS.
-`make LEVEL=vortex_pat gds views` builds the channel's views and stream first and then the top,
+`make LEVEL=vortex_pat gds views` builds the channel's views, corrected models and stream first
+(the channel's models need its sign-off timing in `build/signoff/pat_channel`) and then the top,
 and `make LEVEL=vortex_pat picture_stream` draws the top's stream with the channels merged.
 The project's own checks are `make checks` and `make check-selftest` (`flow/checks.mk`).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each
-into `build/signoff/NAME` (the top's run reads the channel's verdict there) and then every check
-of `make checks` and `make check-selftest`. It renews the rows of `runs/signoff.csv` for each
+`make signoff` rebuilds both levels from a clean checkout to GDS: the channel first, then its
+`signoff run` into `build/signoff/pat_channel`, from whose timing the channel's models are
+corrected (`make LEVEL=pat_channel models`), then the top on those models, its `signoff run` (which
+reads the channel's verdict) and the correction of the top's models, and last every check of
+`make checks` and `make check-selftest`. It renews the rows of `runs/signoff.csv` for each
 level that passed (`scripts/signoff_record.py`), drafts a run record in
 `build/checks/signoff/summary.txt` and ends non-zero on any miss. It takes hours and runs outside
 CI. A level without a row gets its first one from `signoff run signoff/NAME.toml --record`.
@@ -132,15 +139,26 @@ The project needs these installed tools:
 ## Status
 
 No item of either level is open in `signoff/pending`. The channel's database was built at commit
-73b6ebf and judged in run 39. The top's was built at commit dc5244d (its ECO stage on the
-synthesis-to-finish stages of 73b6ebf, which that commit leaves unchanged) and judged in run 42,
-whose figures `runs/signoff.csv` records. `make checks` passed on both final databases at commit
-33aa158 (run 42). The release run, one `make signoff` from a clean checkout of 33aa158 (run 43),
-rebuilt both levels to the same streams, gave SIGNOFF PASS at both with every recorded figure
-reproduced, and passed all 19 of its items: both builds, both sign-offs, every project check, the
-self-test and the record (`runs/43_release_run.rst`). The layout pictures in `runs/` are those of
-the release run's databases, byte for byte. The hand-off was packed in the same checkout and read
-back by `make handoff-check`.
+a666d4e (its views and models at fccd4da) and judged in run 44; the top's was built at commit
+57a783c, with the constraint of e99fe33, and judged in run 45. `runs/signoff.csv` records both
+runs' figures. `make checks` passed on both final databases in the working tree (run 45), and the
+hand-off packed from them passed `make handoff-check` and `make handoff-check-selftest`.
+
+Release 1.1 (commit 33aa158, run 43) stays the released state until the release run of 1.2 has
+been made: one `make signoff` from a clean checkout of the release commit, then `make handoff` and
+`make handoff-check` there.
+
+What repeats across machines: release 1.1 did not; a build of it on another machine of the same
+kind differed from the channel's clock tree on, and its top failed the sign-off record on two
+endpoint counts (run 44). Both causes were the project's and are fixed: the channel's tree stage
+ordered the SRAM clock pins by memory address, and the lockup latches' exceptions counted the
+antenna diodes on the latches' nets. A third cause was a tool's: OpenROAD's `optimize_mirroring`
+mirrored one cell more or less in the top's placement under other heap settings, and the top no
+longer calls it. Under other heap settings (`GLIBC_TUNABLES`, the condition that showed the
+fault here) both levels now build to the same DEFs and streams as in the default process (runs 44
+and 45). Another machine was not available to try; the database files (`.odb`) themselves differ
+in a few bytes of OpenROAD's internal order from the global route on, with the same DEF, so their
+hashes are no measure of a repeat, while the streams are.
 
 Closed:
 
@@ -151,30 +169,32 @@ Closed:
 - the reference model and the bench: every run passes at both levels, RTL and gate level, from
   random and from known start states, with coverage and both mutant bars met, and CI measures
   coverage at both levels
-- `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.94% of
-  its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 39)
-- `vortex_pat`: built on the run 39 channel, routed with 0 markers and 0 antenna nets, streamed and
-  viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml` (run 42): setup
-  +0.057 ns and hold +0.063 ns in every mode, gate-level runs 24 of 24, crossings, equivalence
-  with the synthesized netlist and with the RTL, DRC, LVS and IR 0.676%
-- timing across both levels, flat (`make check-flat-timing`, run 42): setup +0.082 ns and hold
-  +0.032 ns in every mode. Run 40 missed by 0.185 ns of recovery from `core_rst_n` into `u_ch2`
-  and 0.053 ns of hold into the channels' input registers. The top's ECO now moves the reset pin's
-  hold delay onto the branch of the registers beside the pin, upsizes the reset spine's unit
-  buffers, and scales the channels' check arcs by 1.10 in its hold repair
-  (`runs/42_reset_spine.rst`)
+- `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.96% of
+  its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 44): setup
+  +0.157 ns, hold +0.016 ns
+- `vortex_pat`: built on the run 44 channel and its corrected models, routed with 0 markers and 0
+  antenna nets, streamed and viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml`
+  (run 45): setup +0.032 ns and hold +0.039 ns in every mode, gate-level runs 24 of 24, crossings,
+  equivalence with the synthesized netlist and with the RTL, DRC, LVS and IR 0.676%. Its hold
+  repair reads the channels' models with no scale factor
+- timing across both levels, flat (`make check-flat-timing`, run 45): setup +0.056 ns and hold
+  +0.030 ns in every mode
+- the timing models of both levels, corrected from each level's own sign-off (the `models` stage,
+  `scripts/model_correct.py`) and held to it by `make handoff-check`: at most +0.002 ns (channel)
+  and +0.007 ns (top) optimistic at any port, corner and mode, and -0.002 ns at each check's worst
+  port; the check fails on a model made 20 ps optimistic at one port (its self-test). Why the raw
+  models were optimistic, port by port: `runs/44_repeat_and_models.rst`
 - the project's checks on both final databases: chain lengths and shift, four-state capture and
   unload, utilization, channel widths, scan wire, hold buffers, flat timing, March C- on the
-  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 42)
+  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 45)
 
 Open:
 
-- the channel's Liberty model stays optimistic against the channel's own sign-off: up to 0.34 ns
-  of hold slack at the slow corner and 0.49 ns of `core_rst_n` recovery slack in the scan modes
-  (*Vortex-PAT integration notes*, run 39). The likely reason, not proven, is the on-chip variation
-  that the model leaves out on the channel's paths and 2.6 ns clock tree. The top's factor of 1.10
-  in its hold repair was found on run 40's paths, not derived from the model, so flat timing stays
-  the reference for paths across the channel's edge
+- release 1.2's release run (see above)
+- the models' one view for all modes: each port follows its worst mode, so a port is pessimistic
+  in modes where its paths are shorter; and `core_rst_n`, `presetn` and `trst_n` in func and mbist,
+  where only a path delay to the synchronizers times them, are not compared, since no model arc
+  holds such an exception (*Vortex-PAT integration notes*, "Timing models")
 - mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
   dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
   and 94 of the top's (run 31) survive
