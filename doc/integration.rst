@@ -5,15 +5,16 @@ Vortex-PAT integration notes
 Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,342.40 x 2,948.40 µm, which holds
 four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
 ``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
-clocks. Both levels pass ``signoff run`` with SIGNOFF PASS, the channel in run 39 and the top in
-run 42. The top's run was made on that channel and reads the channel's report. Flat timing across
-both levels (``make check-flat-timing``, both netlists with their extracted parasitics) passes on
-the same databases in every mode (run 42): setup +0.082 ns at the slow corner and hold +0.032 ns
-at the fast corner.
+clocks. Both levels pass ``signoff run`` with SIGNOFF PASS, the channel in run 44 and the top in
+run 45. The top's run was made on that channel and its corrected timing models and reads the
+channel's report. Flat timing across both levels (``make check-flat-timing``, both netlists with
+their extracted parasitics) passes on the same databases in every mode (run 45): setup +0.056 ns at
+the slow corner and hold +0.030 ns at the fast corner.
 
-Figures marked run 39 come from the channel's final database and its sign-off, and those marked
-run 40 or 42 from the top's. The top's database of run 42 differs from that of run 40 only by its
-ECO stage (the core reset's spine and the hold repair at the channels' pins).
+Figures marked run 44 come from the channel's final database and its sign-off, and those marked
+run 45 from the top's. Figures marked run 39, 40 or 42 come from release 1.1's databases and were
+not read again where the change to run 44 and 45 (the channel's clock tree, the top's placement
+and repair) leaves them as they were: the supply taps' currents and the layout notes below.
 
 Views
 =====
@@ -131,9 +132,9 @@ a half and three quarters of the width. The middle taps lie over the spine.
 
 The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
 (run 40), summed over the grid's branches out of each tap, and add up to 152.4 mA per rail,
-182.9 mW at 1.2 V. Run 42's sign-off gives the same power (182.9 mW) and drop (0.676%); its tap
-currents were not read out again. That is the workload (all four channels tracking one sample per cycle). The
-channel's own sign-off gives 36.7 mW for one channel at the same workload (run 39). The middle
+182.9 mW at 1.2 V. The sign-offs of runs 42 and 45 give the same power (182.9 mW) and drop (0.676%);
+their tap currents were not read out again. That is the workload (all four channels tracking one sample per cycle). The
+channel's own sign-off gives 36.7 mW for one channel at the same workload (runs 39 and 44). The middle
 taps carry three quarters of the current, so feed them from the strongest part of the chip's grid.
 
 The specification allows a static drop of 2% at 1.25 times the workload's power, which is 1.6% at
