@@ -249,6 +249,52 @@ What makes the difference, by check:
   1.11 at the slow corner; the flow's port slacks lie within 0.07 ns of the sign-off's (flow column),
   with the sign-off's reference arrival 0.06 ns earlier.
 
+The top's raw model of release 1.1 against the top's sign-off of run 42, at the slow corner, in the
+same form (``scripts/model_causes.py`` on run 43's databases, which are run 42's)::
+
+   # vortex_pat at slow: raw model's clock latency core_clk max 3.868, core_clk min 1.791, pclk max 0.386, pclk min 0.377, tck max 0.771, tck min 0.767
+   mode          check         port                sign-off  raw model  optimism     ocv  driver    flow
+   # reference arrivals in func: core_clk at u_top_regs/ch_reg_wdata[67]$_DFFE_PN0P_/CLK 3.546, pclk at u_apb_slave/hold_wdata_q[5]$_DFFE_PP_/CLK 0.485, tck at u_tap/dr_shift_q[20]$_DFFE_PN0P_/CLK 0.869
+   func          setup         m_axis_tready          0.127      0.373    +0.247  +0.494  +0.144  +0.010
+   func          output setup  m_axis_tdata[49]       1.683      1.742    +0.059  +0.098  +0.000  -0.003
+   func          output setup  prdata[5]              9.761      9.917    +0.157  +0.030  +0.000  +0.004
+   func          hold          scan_in[6]             0.333      0.570    +0.237  +0.097  -0.014  +0.007
+   func          hold          smp_data[6]            0.595      0.903    +0.309  +0.398  -0.020  -0.010
+   func          output hold   prdata[30]             0.451      0.319    -0.132  +0.026  +0.000  -0.003
+   func          output hold   scan_out[6]            0.619      0.581    -0.038  +0.035  +0.000  +0.004
+   scan_capture  setup         m_axis_tready          0.127      0.373    +0.247  +0.494  +0.144  +0.010
+   scan_capture  recovery      core_rst_n             0.079      0.418    +0.339  +0.614  +0.050  +0.016
+   scan_capture  output setup  m_axis_tdata[49]       1.683      1.742    +0.059  +0.098  +0.000  -0.003
+   scan_capture  output setup  prdata[5]              9.761      9.917    +0.157  +0.030  +0.000  +0.004
+   scan_capture  hold          scan_in[6]             0.333      0.570    +0.237  +0.097  -0.014  +0.007
+   scan_capture  hold          smp_data[6]            0.595      0.903    +0.309  +0.398  -0.020  -0.010
+   scan_capture  removal       presetn                0.242      0.455    +0.212  +0.057  -0.033  +0.003
+   scan_capture  removal       core_rst_n             0.754      1.078    +0.324  +0.406  -0.035  -0.008
+   scan_capture  output hold   prdata[30]             0.451      0.319    -0.132  +0.026  +0.000  -0.003
+   scan_capture  output hold   scan_out[6]            0.619      0.581    -0.038  +0.035  +0.000  +0.004
+   scan_shift    setup         scan_en                0.287      0.251    -0.036  +0.182  +0.069  -0.001
+   scan_shift    setup         m_axis_tready         31.998     32.245    +0.247  +0.494  +0.144  +0.010
+   scan_shift    recovery      trst_n                13.470     13.386    -0.084  +0.130  +0.096  -0.006
+   scan_shift    recovery      core_rst_n            28.665     29.003    +0.339  +0.614  +0.050  +0.016
+   scan_shift    output setup  tdo                    2.055      2.175    +0.119  +0.035  -0.023  +0.011
+   scan_shift    output setup  prdata[5]             29.161     29.317    +0.157  +0.030  +0.000  +0.004
+   scan_shift    hold          scan_in[6]             0.333      0.570    +0.237  +0.097  -0.014  +0.007
+   scan_shift    hold          scan_en                0.698      1.010    +0.312  +0.399  -0.019  -0.009
+   scan_shift    removal       presetn                0.242      0.455    +0.212  +0.057  -0.033  +0.003
+   scan_shift    removal       core_rst_n             0.754      1.078    +0.324  +0.406  -0.035  -0.008
+   scan_shift    output hold   prdata[30]             0.451      0.319    -0.132  +0.026  +0.000  -0.003
+   scan_shift    output hold   scan_out[6]            0.619      0.581    -0.038  +0.035  +0.000  +0.004
+
+At the top, the flow's port timing lies within 0.016 ns of the sign-off's (flow column), and the
+OCV of the top's own paths explains most of the inputs' optimism (``m_axis_tready`` setup +0.25 ns
+against +0.49 ns of OCV, ``smp_data`` and ``scan_en`` hold +0.31 ns against +0.40 ns,
+``core_rst_n`` recovery +0.34 ns against +0.61 ns). It does not explain all of it at two kinds of
+port, and the cause there was not found: the hold of ``scan_in[6]`` (+0.24 ns optimistic, +0.10 ns
+of OCV), whose paths end at the TAP's falling-edge flops, and the APB outputs (``prdata[5]`` setup
++0.16 ns, +0.03 ns of OCV; ``prdata[30]`` hold 0.13 ns pessimistic), whose clock ``pclk`` has a
+0.39 ns latency in the model against the reference register's 0.485 ns. The correction does not
+depend on the cause: it moves each port by its measured difference.
+
 The correction (``scripts/model_correct.py``, stage ``models``) moves each port's constraint or delay
 arcs by its worst mode's difference plus a 2 ps guard, from the level's own sign-off timing, and
 states it in each model's comment. On release 1.1's channel the corrected models were at most
