@@ -354,3 +354,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 395,568
      - on the channel's models corrected from its sign-off, no scale factor in the hold repair, no optimize_mirroring, lockup exceptions ending at data pins; flat timing passes (setup +0.056, hold +0.030); SIGNOFF PASS (run 45, sign-off figures); both levels' models within 10 ps
+   * - 46
+     - release run, both levels
+     - +0.157 / +0.032
+     - 0.000
+     - +0.016 / +0.039 (sign-off)
+     - 0 / 0 and 0 / 0
+     - 0
+     - 545,342 / 395,568
+     - make signoff from a clean checkout of 8c8fd17: SIGNOFF PASS at both levels, figures and streams as in runs 44 and 45; 20 of 20 items; models within 10 ps at both levels (run 46)

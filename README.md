@@ -12,10 +12,10 @@ controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
 ![vortex_pat routed, channels merged](runs/vortex_pat_stream.png)
 
-The picture is the stream of the routed top of run 42 with the four channels merged (Metal3,
+The picture is the stream of the routed top of run 46 (the release run of 1.2) with the four channels merged (Metal3,
 Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its three SRAM strips on
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
-shows the routed channel of run 39.
+shows the routed channel of the same run.
 
 Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 44 and the top in run 45
 (see Status for the commits). Flat timing across the two levels, a project check, passes on the
@@ -23,12 +23,13 @@ same databases (setup +0.056 ns, hold +0.030 ns). Each level's timing models are
 own sign-off and held to it port by port: at most 10 ps optimistic anywhere, at most 0.10 ns
 pessimistic at each check's worst port (`make handoff-check`).
 
-**Release 1.1** is commit 33aa158: one `make signoff` from a clean checkout of it (run 43) gave
-SIGNOFF PASS at both levels and passed every project check, 19 of 19 items. Its notes
-(`doc/release_1.1.rst`) give the sign-off verdict of each level, the project checks and every open
-item. It replaces release 1.0 (commit bd72e6f, `doc/release_1.0.rst`), which missed flat timing.
-**Release 1.2**, with corrected timing models and a build that repeats, is in progress: its
-release run, one `make signoff` from a clean checkout, has not been made yet (see Status).
+**Release 1.2** is commit 8c8fd17: one `make signoff` from a clean checkout of it (run 46) rebuilt
+both levels to the streams of runs 44 and 45 byte for byte, gave SIGNOFF PASS at both with every
+recorded figure reproduced, and passed every project check, 20 of 20 items; the hand-off packed
+there passed its read-back checks. Its notes (`doc/release_1.2.rst`) give the changes, the sign-off
+of each level, the project checks and every open item. It replaces release 1.1 (commit 33aa158,
+`doc/release_1.1.rst`), whose models were optimistic and whose build did not repeat on another
+machine, and release 1.0 (commit bd72e6f, `doc/release_1.0.rst`).
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
@@ -82,8 +83,9 @@ The documents are reStructuredText in `doc/`:
   sequence.
 - *Vortex-PAT hand-off* (`doc/handoff.rst`, generated): every view of both levels with the make
   target, run and commit that made it.
-- *Vortex-PAT release 1.1* (`doc/release_1.1.rst`): the release commit, its sign-off and its open
-  items; *Vortex-PAT release 1.0* (`doc/release_1.0.rst`) for the release that it replaces.
+- *Vortex-PAT release 1.2* (`doc/release_1.2.rst`): the release commit, its sign-off and its open
+  items; *Vortex-PAT release 1.1* (`doc/release_1.1.rst`) and *1.0* (`doc/release_1.0.rst`) for the
+  releases that it replaces.
 
 `runs/` holds the run table (`runs/table.rst`), one record for each run that decided something
 and the layout pictures.
@@ -144,9 +146,13 @@ a666d4e (its views and models at fccd4da) and judged in run 44; the top's was bu
 runs' figures. `make checks` passed on both final databases in the working tree (run 45), and the
 hand-off packed from them passed `make handoff-check` and `make handoff-check-selftest`.
 
-Release 1.1 (commit 33aa158, run 43) stays the released state until the release run of 1.2 has
-been made: one `make signoff` from a clean checkout of the release commit, then `make handoff` and
-`make handoff-check` there.
+The release run of 1.2, one `make signoff` from a clean checkout of 8c8fd17 with the default
+thread counts (run 46), rebuilt both levels to the same streams as runs 44 and 45, gave SIGNOFF
+PASS at both with every recorded figure reproduced, and passed all 20 of its items: both builds,
+both sign-offs, the correction of the top's models, every project check, the self-test and the
+record (`runs/46_release_run.rst`). `make handoff`, `make handoff-check` and
+`make handoff-check-selftest` passed in the same checkout. The layout pictures in `runs/` and the
+generated hand-off documents are those of the release run.
 
 What repeats across machines: release 1.1 did not; a build of it on another machine of the same
 kind differed from the channel's clock tree on, and its top failed the sign-off record on two
@@ -190,11 +196,13 @@ Closed:
 
 Open:
 
-- release 1.2's release run (see above)
 - the models' one view for all modes: each port follows its worst mode, so a port is pessimistic
   in modes where its paths are shorter; and `core_rst_n`, `presetn` and `trst_n` in func and mbist,
   where only a path delay to the synchronizers times them, are not compared, since no model arc
   holds such an exception (*Vortex-PAT integration notes*, "Timing models")
+- at two kinds of port of the top's raw model, `scan_in` hold and the APB outputs, the measured
+  on-chip variation explains only part of the optimism; the rest was not traced (run 44). The
+  correction moves them by their measured difference regardless
 - mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
   dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
   and 94 of the top's (run 31) survive
