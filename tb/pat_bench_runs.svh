@@ -714,6 +714,103 @@
     tap_mbist_run(1'b0);
   endtask
 
+  // Abort by trst_n at the end of a group. The fall of the run bit is placed at the same phase
+  // to core_clk as its rise, half a cycle before the edge that takes it, so both cross the
+  // synchronizer in the same number of edges and the core first sees the bit low exactly
+  // abort_cycle cycles after it saw it rise.
+  localparam int RUN_CYCLES = 4 * GROUP_CYCLES + 2592;
+  localparam int ABORT_SETTLE_CYCLES = 120;
+  localparam int ABORT_QUIET_CYCLES = 1000;
+
+  task automatic abort_in_cycle(input int abort_cycle, output bit complete);
+    realtime first_edge;
+    realtime abort_time;
+    logic [31:0] status;
+    logic [31:0] later;
+    int polls;
+    string place;
+
+    // Start from a stopped controller, so that one failing point does not spill into the next
+    polls = 0;
+    do begin
+      apb_read(TOP_MBIST_STATUS, status);
+      polls++;
+      if (status[0]) begin
+        repeat (200) begin
+          @(posedge core_clk);
+        end
+      end
+    end while (status[0] && polls < 40);
+    if (status[0]) begin
+      fail("MBIST still running 8,000 cycles after the last abort");
+    end
+
+    u_tap.reset_logic();
+    tap_mbist_run(1'b1);
+    first_edge = edge_after(tck_fall_time);
+    abort_time = first_edge + (real'(abort_cycle) - 0.5) * core_edge_period;
+    #(abort_time - $realtime);
+    pulse_tap_reset(TAP_RESET_CYCLES);
+    place = $sformatf("abort seen %0d cycles after the start", abort_cycle);
+
+    // Stopped within the guard cycles with no fail bit, either aborted or, at the very end, complete
+    while ($realtime < abort_time + real'(ABORT_SETTLE_CYCLES) * core_edge_period) begin
+      @(posedge core_clk);
+    end
+    apb_read(TOP_MBIST_STATUS, status);
+    complete = status[1];
+    step($sformatf("%s: MBIST_STATUS %04h after %0d cycles", place, status[15:0], ABORT_SETTLE_CYCLES));
+    check_value($sformatf("MBIST_STATUS %0d cycles after an %s", ABORT_SETTLE_CYCLES, place), status,
+                {30'h0, complete, 1'b0}, 32'h0000_ffff);
+
+    // No further command, buffer hold or compare follows
+    while ($realtime < abort_time + real'(ABORT_QUIET_CYCLES) * core_edge_period) begin
+      @(posedge core_clk);
+    end
+    apb_read(TOP_MBIST_STATUS, later);
+    check_value($sformatf("MBIST_STATUS %0d cycles after an %s", ABORT_QUIET_CYCLES, place), later,
+                {30'h0, complete, 1'b0}, 32'h0000_ffff);
+  endtask
+
+  // Sweep the abort over the end of the top group, then over the end of the first group. The top
+  // sweep finds the last cycle of the run as the last abort that leaves done at 0, within a cycle
+  // of RUN_CYCLES - 1 since the synchronizer edges are not counted alike by every reader, and the
+  // first group's last cycle lies RUN_CYCLES - GROUP_CYCLES before it.
+  task automatic abort_sweeps();
+    bit complete;
+    int last_aborted;
+    int first_complete;
+    int group_end;
+    last_aborted = -1;
+    first_complete = -1;
+    step("MBIST aborted by trst_n at the end of the top group");
+    for (int cycle = RUN_CYCLES - 2; cycle <= RUN_CYCLES + 2; cycle++) begin
+      abort_in_cycle(cycle, complete);
+      if (!complete && first_complete < 0) begin
+        last_aborted = cycle;
+      end else if (!complete) begin
+        fail($sformatf("abort seen %0d cycles after the start left done at 0, after one at %0d completed the run",
+                       cycle, first_complete));
+      end else if (first_complete < 0) begin
+        first_complete = cycle;
+      end
+    end
+    if (last_aborted < 0 || first_complete < 0 || last_aborted > RUN_CYCLES) begin
+      fail($sformatf("no end of the run from %0d to %0d cycles after the start (last abort %0d, first complete %0d)",
+                     RUN_CYCLES - 2, RUN_CYCLES + 2, last_aborted, first_complete));
+      last_aborted = RUN_CYCLES - 1;
+    end
+    step($sformatf("last cycle of the run %0d cycles after the start", last_aborted));
+
+    group_end = last_aborted - (RUN_CYCLES - GROUP_CYCLES);
+    step("MBIST aborted by trst_n at the end of the first group");
+    for (int cycle = group_end - 2; cycle <= group_end + 2; cycle++) begin
+      abort_in_cycle(cycle, complete);
+      check_value($sformatf("done after an abort seen %0d cycles after the start", cycle), complete, 0);
+    end
+    u_tap.reset_logic();
+  endtask
+
   task automatic run_mbist();
     logic [63:0] patterns[4];
     logic [63:0] entry;
@@ -721,7 +818,7 @@
     logic [16:0] tap_status;
     longint unsigned start;
     longint unsigned cycles;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.5e6;
     reset_all();
     monitors_on = 1'b1;
     u_tap.reset_logic();
@@ -807,6 +904,9 @@
     end
     apb_expect(TOP_MBIST_STATUS, 32'h0, 32'h0000_0003, "run bit left high starts nothing");
     tap_mbist_run(1'b0);
+
+    // Abort seen around the last cycle of the top group and of the first group
+    abort_sweeps();
 
     // Abort by test_mode in the first group's upward r0 w1 element
     step("MBIST aborted by a test_mode pulse");
@@ -1053,36 +1153,344 @@
 
   // Coarse offset moved while tracking
 
+  // Position of generator k's code at a sample of the stream, in chips times 2^32, with the code
+  // delayed by shift samples
+  function automatic longint code_position(input int k, input longint unsigned sample, input int shift);
+    return (longint'(plans[k].chip_index) << 32) + longint'(plans[k].code_phase)
+           + longint'(sample) * longint'(plans[k].code_rate) - longint'(shift) * longint'(plans[k].code_rate);
+  endfunction
+
+  function automatic int unsigned chip_at(input longint position);
+    longint chips;
+    chips = (position >>> 32) % 1023;
+    if (chips < 0) begin
+      chips += 1023;
+    end
+    return int'(chips);
+  endfunction
+
+  // Every set applied at the first strobe while all four channels are disabled. Each channel is
+  // then enabled and opens its session at the second strobe, on the offset that its set made
+  // active, so its absolute delay models must give the planned lags without a window error.
+  localparam int DISABLED_OFFSET = 827;
+
+  task automatic start_after_disabled_sets(input int unsigned length, input int epochs,
+                                           output logic [15:0] first_count);
+    longint position;
+    logic [31:0] data;
+    int guard;
+
+    // Generators run the direct code late by their offsets
+    for (int k = 0; k < 4; k++) begin
+      plans[k].offset = DISABLED_OFFSET + 61 * k;
+      position = code_position(k, 0, int'(plans[k].offset));
+      plans[k].chip_index = chip_at(position);
+      plans[k].code_phase = position[31:0];
+    end
+
+    // Epoch 0 of every session starts at the second strobe
+    regular_epochs(length, epochs + 4);
+    foreach (epoch_starts[e]) begin
+      epoch_starts[e] += length;
+    end
+    u_source.offer_percent = 80;
+    build_signal(1.2);
+    for (int k = 0; k < 4; k++) begin
+      residual_known[k] = 1'b0;
+    end
+    u_source.restart(length);
+    for (int k = 0; k < 4; k++) begin
+      program_models(k, 6);
+      program_generator(k, 16'(model.epoch_count + 1));
+    end
+    apb_write(TOP_CTRL, 32'h1);
+    repeat (1200) begin
+      @(posedge core_clk);
+    end
+    u_source.running = 1'b1;
+
+    // Wait for the first strobe
+    first_count = model.epoch_count + 16'd1;
+    guard = 0;
+    do begin
+      @(negedge core_clk);
+      feed_model();
+      guard++;
+    end while ((model.epoch_count != first_count || u_source.epoch_position < 300) && guard < 10000);
+    if (guard >= 10000) begin
+      fail("the first strobe never came");
+    end
+    step("sets applied with every channel disabled");
+    for (int k = 0; k < 4; k++) begin
+      apb_read(channel_address(k, CH_OFFSET_ACTIVE), data);
+      check_value($sformatf("channel %0d OFFSET_ACTIVE after its set applied while disabled", k), data,
+                  32'(plans[k].offset));
+      apb_expect(generator_address(k, GEN_ARM), 32'h0, 32'h1, "ARM after the set applied while disabled");
+      check_value($sformatf("generator %0d sets applied", k), model.generators[k].applied, 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      enable_channel(k);
+    end
+    first_count++;
+  endtask
+
+  // ARM written again around the strobe that applies the set. The bench cannot see the core cycle
+  // of an APB write, only the pclk edge that starts its access phase, and the write follows that
+  // edge by a fixed number of core_clk edges. Each trial therefore places the strobe a chosen
+  // number of edges after the first core_clk edge of the access phase (its distance) and delays
+  // the strobe by up to two empty cycles, 300 cycles ahead of it, to reach every distance. From
+  // the distance of the write's own cycle down, the set applies with the values from before the
+  // write, and the write arms it again. Above it the search is running at the strobe, and
+  // nothing applies.
+  localparam int ARM_SWEEP_FIRST = -1;
+  localparam int ARM_SWEEP_LAST = 7;
+  localparam int ARM_AFTER = -12;
+  localparam int ARM_BEFORE = 150;
+  localparam int ARM_CHIP_INDEX = 500;
+  localparam realtime PCLK_PERIOD = 20.0;
+
+  task automatic arm_trial(input int k, input int distance, input logic [15:0] old_offset,
+                           input logic [15:0] new_offset, input logic [15:0] count, output bit applied);
+    longint unsigned remaining;
+    realtime strobe_at;
+    realtime call_at;
+    int gap;
+    int reached;
+    int measured;
+    logic [31:0] data;
+    logic [31:0] offset_active;
+    logic [31:0] arm;
+    logic [31:0] epoch_count;
+    logic [8:0] entry;
+    bit error;
+    int status;
+    int unsigned cycles;
+    string place;
+    string outcome;
+
+    // Hold the model some 300 cycles before the strobe, with samples in every cycle
+    while (u_source.epoch_length - u_source.epoch_position > 320) begin
+      @(negedge core_clk);
+    end
+    feed_model();
+    collect_records();
+    model_hold = 1'b1;
+
+    // Pick the transfer start and the gap that give the distance
+    remaining = u_source.epoch_length - u_source.epoch_position;
+    strobe_at = core_edge_time + real'(remaining + 1) * core_edge_period;
+    gap = -1;
+    call_at = 0.0;
+    for (int j = 1; j < 400 && gap < 0; j++) begin
+      reached = int'((strobe_at - edge_after(pclk_edge_time + PCLK_PERIOD * real'(j + 3))) / core_edge_period);
+      if (distance - reached >= 0 && distance - reached <= 2) begin
+        gap = distance - reached;
+        call_at = pclk_edge_time + PCLK_PERIOD * real'(j) + 5.0;
+      end
+    end
+    if (gap < 0) begin
+      fail($sformatf("bench: no transfer start gives a distance of %0d cycles", distance));
+      gap = 0;
+      call_at = $realtime + 5.0;
+    end
+    if (gap > 0) begin
+      u_source.running = 1'b0;
+      repeat (gap) begin
+        @(negedge core_clk);
+      end
+      u_source.running = 1'b1;
+    end
+    strobe_at += real'(gap) * core_edge_period;
+
+    // Write 1 to ARM and let the strobe pass
+    #(call_at - $realtime);
+    u_apb.transfer(1'b1, generator_address(k, GEN_ARM), 32'h1, data, error, status, cycles);
+    checks++;
+    if (status != 0 || error) begin
+      fail($sformatf("ARM write of generator %0d: status %0d, pslverr %0d", k, status, error));
+    end
+    while ($realtime < strobe_at + 20.0 * core_edge_period) begin
+      @(negedge core_clk);
+    end
+    measured = int'((strobe_time - edge_after(access_time)) / core_edge_period);
+    checks++;
+    if (measured != distance || strobe_time < strobe_at - 0.5 || strobe_time > strobe_at + 0.5) begin
+      fail($sformatf("bench: ARM write at distance %0d, planned %0d", measured, distance));
+    end
+
+    // Outcome at the ports
+    apb_read(channel_address(k, CH_OFFSET_ACTIVE), offset_active);
+    apb_read(generator_address(k, GEN_ARM), arm);
+    apb_read(TOP_EPOCH_COUNT, epoch_count);
+    applied = (offset_active[15:0] == new_offset);
+    place = $sformatf("generator %0d (CHIP_INDEX %0d) with the ARM write at distance %0d", k,
+                      model.generators[k].chip_index, measured);
+    outcome = "set held";
+    if (applied) begin
+      outcome = "set applied";
+    end
+    step($sformatf("%s: %s, ARM %0d", place, outcome, arm[0]));
+    check_value($sformatf("ARM of %s", place), arm, 32'h1, 32'h1);
+    check_value($sformatf("EPOCH_COUNT after %s", place), epoch_count, {16'h0, count}, 32'hffff);
+    checks++;
+    if (!applied && offset_active[15:0] != old_offset) begin
+      fail($sformatf("OFFSET_ACTIVE %0d after %s, expected %0d or %0d", offset_active[15:0], place, old_offset,
+                     new_offset));
+    end
+
+    // Give the model the write on the side of the strobe where the design took it
+    while (u_source.accepted.size() != 0 && !u_source.accepted[0][8]) begin
+      entry = u_source.accepted.pop_front();
+      model.sample(entry[7:0], entry[8]);
+    end
+    if (!applied) begin
+      model.write_generator(k, GEN_ARM, 32'h0);
+    end
+    if (u_source.accepted.size() != 0) begin
+      entry = u_source.accepted.pop_front();
+      model.sample(entry[7:0], entry[8]);
+    end else begin
+      fail("bench: the strobe is not among the held samples");
+    end
+    model.write_generator(k, GEN_ARM, 32'h1);
+    model_hold = 1'b0;
+    feed_model();
+    collect_records();
+  endtask
+
+  task automatic arm_sweep();
+    int distances[$];
+    int totals[4];
+    int base;
+    int k;
+    int previous;
+    int shift;
+    int last_applied;
+    int first_held;
+    bit applied;
+    bit outcomes[int];
+    longint position;
+    logic [15:0] count;
+
+    // Close the session and plan one on which every set lands on chip 500. A code of exactly 1023
+    // chips in four epochs brings each generator back to the middle of chip 500 at every one of its
+    // trials, and the shift of three samples moves it by less than half a chip.
+    for (int channel = 0; channel < 4; channel++) begin
+      ch_write(channel, CH_CTRL, 32'h0);
+    end
+    base = int'(model.channels[0].epoch_count);
+    distances.push_back(ARM_AFTER);
+    for (int distance = ARM_SWEEP_FIRST; distance <= ARM_SWEEP_LAST; distance++) begin
+      distances.push_back(distance);
+    end
+    distances.push_back(ARM_BEFORE);
+    for (int channel = 0; channel < 4; channel++) begin
+      plans[channel] = default_plan(channel);
+      plans[channel].code_rate = 32'((64'd1023 << 32) / (4 * 2500));
+      position = (longint'(ARM_CHIP_INDEX) << 32) + (64'sd1 << 31)
+                 - longint'(channel + 2) * 2500 * longint'(plans[channel].code_rate);
+      position = position % (64'sd1023 << 32);
+      if (position < 0) begin
+        position += 64'sd1023 << 32;
+      end
+      plans[channel].chip_index = int'(position >>> 32);
+      plans[channel].code_phase = position[31:0];
+      totals[channel] = 0;
+    end
+    step("second session, with a sample in every cycle");
+    start_tracking(distances.size() + 4, 1.2, 2500, distances.size() + 2, -1, 100);
+
+    // Trial n on generator n mod 4 at the strobe that opens epoch n + 2, its code moved by three
+    // samples with the offset so that tracking goes on whether the set applies or not
+    previous = -1;
+    foreach (distances[n]) begin
+      k = n % 4;
+      wait_epoch(0, base + n + 1, QUIET_START);
+      if (previous >= 0) begin
+        gen_write(previous, GEN_ARM, 32'h0);
+      end
+      shift = (totals[k] > 0) ? -3 : 3;
+      position = code_position(k, start_of_epoch(n + 2), shift);
+      count = model.epoch_count + 16'd1;
+      gen_write(k, GEN_CODE_PHASE, position[31:0]);
+      gen_write(k, GEN_CHIP_INDEX, 32'(chip_at(position)));
+      gen_write(k, GEN_OFFSET, 32'(int'(plans[k].offset) + shift));
+      gen_write(k, GEN_APPLY_EPOCH, {16'h0, count});
+      gen_write(k, GEN_ARM, 32'h1);
+      arm_trial(k, distances[n], 16'(int'(plans[k].offset) + totals[k]), 16'(int'(plans[k].offset) + shift), count,
+                applied);
+      if (applied) begin
+        totals[k] = shift;
+      end
+      outcomes[distances[n]] = applied;
+      previous = k;
+    end
+    wait_epoch(0, base + distances.size() + 1, QUIET_START);
+    gen_write(previous, GEN_ARM, 32'h0);
+
+    // A write well after the strobe finds the set applied, one well before keeps it held
+    check_value($sformatf("set applied with the ARM write %0d cycles after the strobe", -ARM_AFTER),
+                outcomes[ARM_AFTER], 1);
+    check_value($sformatf("set applied with the ARM write %0d cycles before the strobe", ARM_BEFORE),
+                outcomes[ARM_BEFORE], 0);
+
+    // One boundary in the window, the write's own cycle
+    last_applied = ARM_SWEEP_FIRST - 1;
+    first_held = ARM_SWEEP_LAST + 1;
+    for (int distance = ARM_SWEEP_FIRST; distance <= ARM_SWEEP_LAST; distance++) begin
+      if (outcomes[distance] && first_held <= ARM_SWEEP_LAST) begin
+        fail($sformatf("set applied at distance %0d, after it was held at distance %0d", distance, first_held));
+      end else if (outcomes[distance]) begin
+        last_applied = distance;
+      end else if (first_held > ARM_SWEEP_LAST) begin
+        first_held = distance;
+      end
+    end
+    checks++;
+    if (last_applied < ARM_SWEEP_FIRST || first_held > ARM_SWEEP_LAST) begin
+      fail($sformatf("the ARM write never met the strobe between distances %0d and %0d", ARM_SWEEP_FIRST,
+                     ARM_SWEEP_LAST));
+    end
+    step($sformatf("ARM write in the strobe's cycle at distance %0d, in the cycle before at %0d", last_applied,
+                   first_held));
+    drain_records(1500);
+  endtask
+
   task automatic run_offset_change();
     int shifts[4] = '{5, -7, 3, -4};
+    int changed;
+    logic [15:0] first_count;
     logic [15:0] apply;
+    logic [31:0] data;
     longint unsigned strobe_sample;
     longint position;
-    longint chips;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = 2.0e6;
     reset_all();
     monitors_on = 1'b1;
     physics_on = 1'b1;
     for (int k = 0; k < 4; k++) begin
       plans[k] = default_plan(k);
     end
-    start_tracking(6, 1.2, 2500, 12, -1, 80);
+    start_after_disabled_sets(2500, 12, first_count);
     start_refill(6);
+
+    // The session keeps the offsets of the sets
     wait_epoch(0, 1, QUIET_START);
+    for (int k = 0; k < 4; k++) begin
+      apb_read(channel_address(k, CH_OFFSET_ACTIVE), data);
+      check_value($sformatf("channel %0d OFFSET_ACTIVE in its session", k), data, 32'(plans[k].offset));
+      apb_read(channel_address(k, CH_STATUS), data);
+      check_value($sformatf("channel %0d STATUS.window_error in its session", k), data[3], 0);
+    end
 
     // Queue a new code phase and offset for all four at the strobe that opens epoch 6
-    apply = 16'd7;
-    strobe_sample = start_of_epoch(int'(apply) - 1);
+    changed = 6;
+    apply = first_count + 16'(changed);
+    strobe_sample = start_of_epoch(changed);
     for (int k = 0; k < 4; k++) begin
       wait_epoch(0, 1 + k, QUIET_START);
       step($sformatf("queueing the offset change of channel %0d", k));
-      position = (longint'(plans[k].chip_index) << 32) + longint'(plans[k].code_phase)
-                 + longint'(strobe_sample) * longint'(plans[k].code_rate)
-                 - longint'(shifts[k]) * longint'(plans[k].code_rate);
-      chips = (position >>> 32) % 1023;
-      if (chips < 0) begin
-        chips += 1023;
-      end
+      position = code_position(k, strobe_sample, shifts[k]);
 
       // A write to the set while armed disarms it, so arm once more at the end
       gen_write(k, GEN_APPLY_EPOCH, {16'h0, apply});
@@ -1090,32 +1498,35 @@
       apb_expect(generator_address(k, GEN_ARM), 32'h1, 32'h1, "ARM after arming");
       gen_write(k, GEN_CODE_PHASE, position[31:0]);
       apb_expect(generator_address(k, GEN_ARM), 32'h0, 32'h1, "ARM after a write to the set");
-      gen_write(k, GEN_CHIP_INDEX, 32'(chips));
+      gen_write(k, GEN_CHIP_INDEX, 32'(chip_at(position)));
       gen_write(k, GEN_OFFSET, 32'(int'(plans[k].offset) + shifts[k]));
       gen_write(k, GEN_ARM, 32'h0);
       gen_write(k, GEN_ARM, 32'h1);
-      apb_expect(generator_address(k, GEN_CHIP_INDEX), 32'(chips), 32'hffff_ffff, "CHIP_INDEX read back");
+      apb_expect(generator_address(k, GEN_CHIP_INDEX), 32'(chip_at(position)), 32'hffff_ffff, "CHIP_INDEX read back");
       ch_expect(k, CH_OFFSET_NEXT, 32'h0000_ffff, "OFFSET_NEXT");
       ch_expect(k, CH_OFFSET_ACTIVE, 32'h0000_ffff, "OFFSET_ACTIVE before the change");
     end
-    wait_epoch(0, int'(apply) - 1, QUIET_START);
+    wait_epoch(0, changed, QUIET_START);
     step("offsets applied");
     for (int k = 0; k < 4; k++) begin
       ch_expect(k, CH_OFFSET_ACTIVE, 32'h0000_ffff, "OFFSET_ACTIVE after the change");
       apb_expect(generator_address(k, GEN_ARM), 32'h0, 32'h1, "ARM after the set applied");
       check_value($sformatf("generator %0d sets applied", k), model.generators[k].applied, 2);
     end
-    wait_epoch(0, int'(apply) + 1, QUIET_START);
+    wait_epoch(0, changed + 2, QUIET_START);
     for (int k = 0; k < 2; k++) begin
       check_observation(k);
     end
-    wait_epoch(0, int'(apply) + 2, QUIET_START);
+    wait_epoch(0, changed + 3, QUIET_START);
     for (int k = 2; k < 4; k++) begin
       check_observation(k);
     end
-    wait_epoch(0, int'(apply) + 3, QUIET_START);
+    wait_epoch(0, changed + 4, QUIET_START);
     stop_refill();
     drain_records(1500);
+
+    // A second session for the ARM write against the applying strobe
+    arm_sweep();
   endtask
 
   // Bridge data across resets of either side

@@ -152,6 +152,7 @@ module vortex_pat_tb;
   logic [63:0]       record_words[$];
   int unsigned       records_checked;
   bit                feeding;
+  bit                model_hold;
 
   vortex_pat dut (
     .core_clk      (core_clk),
@@ -406,6 +407,48 @@ module vortex_pat_tb;
     end
   end
 
+  // Edge times for placing events in core_clk cycles
+  realtime core_edge_time;
+  realtime core_edge_period;
+  realtime pclk_edge_time;
+  realtime tck_fall_time;
+  realtime strobe_time;
+  realtime access_time;
+  bit      access_open;
+
+  always @(posedge core_clk) begin
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+    if (smp_valid === 1'b1 && smp_ready === 1'b1 && smp_epoch === 1'b1) begin
+      strobe_time = $realtime;
+    end
+  end
+
+  // Note the edge at which each APB access phase starts
+  always @(posedge pclk) begin
+    pclk_edge_time = $realtime;
+    if (psel === 1'b1 && penable === 1'b1) begin
+      if (!access_open) begin
+        access_time = $realtime;
+      end
+      access_open = 1'b1;
+    end else begin
+      access_open = 1'b0;
+    end
+  end
+
+  always @(negedge tck) begin
+    tck_fall_time = $realtime;
+  end
+
+  // Time of the first core_clk edge after time t. A flop clocked at t itself takes the value from
+  // before t, so an edge at exactly t does not count.
+  function automatic realtime edge_after(input realtime t);
+    real edges;
+    edges = $floor((t - core_edge_time) / core_edge_period + 1.0e-6);
+    return core_edge_time + (edges + 1.0) * core_edge_period;
+  endfunction
+
   // Record starts on the stream
 
   // Keep the cycle of each record's first word and the stalled cycles so far
@@ -468,8 +511,12 @@ module vortex_pat_tb;
 
   // Model feeding and record collection
 
+  // While model_hold is set, accepted samples and records wait for the bench to settle an outcome
   function automatic void feed_model();
     logic [8:0] entry;
+    if (model_hold) begin
+      return;
+    end
     while (u_source.accepted.size() != 0) begin
       entry = u_source.accepted.pop_front();
       model.sample(entry[7:0], entry[8]);
@@ -480,6 +527,9 @@ module vortex_pat_tb;
     logic [64:0] beat;
     int k;
     int unsigned matched;
+    if (model_hold) begin
+      return;
+    end
     while (u_sink.words.size() != 0) begin
       beat = u_sink.words.pop_front();
       record_words.push_back(beat[63:0]);
@@ -972,9 +1022,8 @@ module vortex_pat_tb;
     u_source.signal = signal;
   endfunction
 
-  // Program channel k and its generator for a session that starts at the first strobe
-  task automatic program_channel(input int k, input int entries, input logic [15:0] apply_epoch,
-                                 input int write_index = -1);
+  // Program channel k's registers and model rings, leaving CTRL alone
+  task automatic program_models(input int k, input int entries, input int write_index = -1);
     ch_write(k, CH_EPOCH_LIMIT, 32'h10000);
     ch_write(k, CH_RECIP, reciprocal(nominal_samples));
     ch_write(k, CH_MAG_THRESHOLD, plans[k].mag_threshold);
@@ -989,6 +1038,10 @@ module vortex_pat_tb;
     end
     mem_wait(k);
     ch_write(k, CH_MODEL_WR_IDX, 32'((write_index < 0) ? entries : write_index));
+  endtask
+
+  // Queue generator k's set from its plan and arm it
+  task automatic program_generator(input int k, input logic [15:0] apply_epoch);
     gen_write(k, GEN_G2_INIT, {22'h0, plans[k].g2_init});
     gen_write(k, GEN_CODE_RATE, plans[k].code_rate);
     gen_write(k, GEN_CODE_PHASE, plans[k].code_phase);
@@ -996,7 +1049,18 @@ module vortex_pat_tb;
     gen_write(k, GEN_OFFSET, 32'(plans[k].offset));
     gen_write(k, GEN_APPLY_EPOCH, {16'h0, apply_epoch});
     gen_write(k, GEN_ARM, 32'h1);
+  endtask
+
+  task automatic enable_channel(input int k);
     ch_write(k, CH_CTRL, {28'h0, 3'(plans[k].spacing - 1), 1'b1} | 32'h30);
+  endtask
+
+  // Program channel k and its generator for a session that starts at the first strobe
+  task automatic program_channel(input int k, input int entries, input logic [15:0] apply_epoch,
+                                 input int write_index = -1);
+    program_models(k, entries, write_index);
+    program_generator(k, apply_epoch);
+    enable_channel(k);
   endtask
 
   // Wait until channel k is at least position samples into an epoch after epoch e
@@ -1211,6 +1275,14 @@ module vortex_pat_tb;
     pready_errors = 0;
     presetn_fall = 0.0;
     feeding = 1'b0;
+    model_hold = 1'b0;
+    core_edge_time = 0.0;
+    core_edge_period = 7.1428;
+    pclk_edge_time = 0.0;
+    tck_fall_time = 0.0;
+    strobe_time = 0.0;
+    access_time = 0.0;
+    access_open = 1'b0;
     refill_on = 1'b0;
     refill_busy = 1'b0;
     refill_ahead = 6;
