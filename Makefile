@@ -104,3 +104,5 @@ include flow/backend.mk
 include flow/handoff.mk
 
 include flow/ci.mk
+
+include flow/bench.mk

@@ -1,0 +1,246 @@
+// Channel bench runs
+
+  // A pending record is replaced three times without a grant, then granted
+  task automatic test_record_replace();
+    pat_received record;
+    int unsigned seen;
+    watchdog_cycles = 64'd40_000;
+    prepare(2100);
+    write_entries(0, 16, LOCAL_DELAY);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd16);
+    start_tracking(32'h0);
+    note("tracking with 2100-sample epochs, obs_ready held low");
+
+    // Wait for the record of epoch 0 to become pending
+    while (!u_port.pending && cycle < 64'd20_000) begin
+      @(posedge core_clk);
+    end
+    if (!u_port.pending) begin
+      fail("no record became pending");
+      return;
+    end
+    note($sformatf("record of epoch %0d pending, word 0 %016h", u_port.pending_word[25:17], u_port.pending_word));
+    if (u_port.pending_word[25:17] != 9'd0 || u_port.pending_word[61] || u_port.pending_word[55:40] != 16'd0) begin
+      fail($sformatf("first pending word 0 %016h, expected epoch 0 with lost 0 and count 0", u_port.pending_word));
+    end
+
+    // Let three newer records replace it, with obs_valid checked in every cycle
+    seen = 0;
+    while (u_port.replacements < 3 && cycle < 64'd20_000) begin
+      @(posedge core_clk);
+      if (u_port.replacements != seen) begin
+        seen = u_port.replacements;
+        note($sformatf("pending record replaced by that of epoch %0d, loss count %0d", u_port.pending_word[25:17],
+                       u_port.pending_word[55:40]));
+      end
+    end
+    if (u_port.replacements < 3) begin
+      fail($sformatf("%0d replacements seen, expected 3", u_port.replacements));
+      return;
+    end
+
+    // Grant in mid-epoch and take the pending record and the next one
+    wait_cycles(500);
+    u_port.grant = 1'b1;
+    note("grant given");
+    expect_record(9'd3, 200, record);
+    if (record == null) begin
+      return;
+    end
+    check_model(record, 1'b1, 16'd3, 1'b0);
+    note($sformatf("record of epoch %0d received, lost %0d, loss count %0d", record.index(), record.lost(),
+                   record.loss_count()));
+    expect_record(9'd4, 3000, record);
+    if (record != null) begin
+      check_model(record, 1'b0, 16'd3, 1'b0);
+      note($sformatf("record of epoch %0d received, lost %0d, loss count %0d", record.index(), record.lost(),
+                     record.loss_count()));
+    end
+    reg_expect(CH_LOSS_COUNT, 32'hffff, 32'd3, "loss count after three drops");
+    reg_expect(CH_STATUS, STATUS_RECORD_LOST, STATUS_RECORD_LOST, "STATUS.record_lost after three drops");
+  endtask
+
+  // S changes in an epoch whose successor finds its model entry missing
+  task automatic test_spacing_underrun();
+    pat_received record;
+    int peaks[5] = '{8, 8, 8, 2, 2};
+    watchdog_cycles = 64'd40_000;
+    prepare(2200);
+    write_entries(0, 4, LOCAL_DELAY);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd4);
+    u_port.grant = 1'b1;
+    start_tracking(32'h0);
+    note("tracking with 2200-sample epochs, entries 0 to 3 written, MODEL_WR_IDX 4, S 1");
+
+    // Write S = 4 in mid-epoch 2, so epoch 3, which has no entry 4, takes it
+    wait_strobes(3);
+    wait_position(1000);
+    reg_write_word(CH_CTRL, CTRL_ENABLE | (32'd3 << 1));
+    note("CTRL written with lag_spacing_m1 3 in epoch 2");
+
+    for (int epoch = 0; epoch < 5; epoch++) begin
+      expect_record(9'(epoch), 3000, record);
+      if (record == null) begin
+        return;
+      end
+      note($sformatf("record of epoch %0d: peak lag %0d, model_underrun %0d", record.index(), record.peak_lag(),
+                     record.underrun()));
+      check_peak(record, peaks[epoch], epoch >= 3);
+      check_model(record, 1'b0, 16'd0, 1'b0);
+    end
+
+    // A session whose epoch 0 finds entry 1 missing, with S = 2 written before it starts
+    wait_position(1000);
+    reg_write_word(CH_CTRL, 32'd1 << 1);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd1);
+    reg_write_word(CH_CTRL, CTRL_ENABLE | (32'd1 << 1));
+    note("new session with lag_spacing_m1 1 and MODEL_WR_IDX 1");
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      expect_record(9'(epoch), 6000, record);
+      if (record == null) begin
+        return;
+      end
+      note($sformatf("record of epoch %0d: peak lag %0d, model_underrun %0d", record.index(), record.peak_lag(),
+                     record.underrun()));
+      check_peak(record, 4, 1'b1);
+      check_model(record, 1'b0, 16'd0, 1'b0);
+    end
+  endtask
+
+  // The ring runs dry for good after one full pass
+  task automatic test_ring_dry();
+    localparam int RESUME_EPOCH = 264;
+    localparam int LAST_EPOCH = 268;
+    localparam int RESUME_DELAY = 14;
+    pat_received record;
+    logic [31:0] status;
+    int unsigned records_seen;
+    int unsigned flagged;
+    bit flag_expected;
+    int lag_expected;
+    watchdog_cycles = 64'd700_000;
+    prepare(2000);
+    write_entries(0, 256, LOCAL_DELAY);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd4);
+    u_port.grant = 1'b1;
+    start_tracking(32'h0);
+    note("all 256 entries written, MODEL_WR_IDX 4, tracking with 2000-sample epochs");
+
+    records_seen = 0;
+    flagged = 0;
+    for (int epoch = 0; epoch <= LAST_EPOCH + 1; epoch++) begin
+      wait_strobes(epoch + 1);
+
+      // Read STATUS.model_underrun of this epoch and clear it
+      if (epoch <= LAST_EPOCH) begin
+        flag_expected = (epoch >= 3) && (epoch <= RESUME_EPOCH + 1);
+        wait_position(300);
+        reg_read_word(CH_STATUS, status);
+        if (status[0] != flag_expected) begin
+          fail($sformatf("epoch %0d: STATUS.model_underrun %0d, expected %0d", epoch, status[0], flag_expected));
+        end
+        if (status[0]) begin
+          flagged++;
+          reg_write_word(CH_STATUS, STATUS_UNDERRUN);
+        end
+      end
+
+      // Check the record of the epoch before
+      wait_position(900);
+      while (u_port.records.size() != 0) begin
+        record = u_port.records.pop_front();
+        model.records.delete();
+        flag_expected = (record.index() >= 3) && (record.index() <= RESUME_EPOCH + 1);
+        lag_expected = (record.index() <= RESUME_EPOCH + 1) ? SIGNAL_DELAY - LOCAL_DELAY : SIGNAL_DELAY - RESUME_DELAY;
+        if (record.index() != 9'(records_seen)) begin
+          fail($sformatf("record of epoch %0d where epoch %0d was due", record.index(), records_seen));
+        end
+        if (record.words[0][16:0] != 17'd2000 || record.words[0][60] || record.words[0][58]) begin
+          fail($sformatf("record of epoch %0d: word 0 %016h, expected 2000 samples and no window or strobe flag",
+                         record.index(), record.words[0]));
+        end
+        check_peak(record, lag_expected, flag_expected);
+        records_seen = int'(record.index()) + 1;
+      end
+      if (epoch > 0 && records_seen != epoch) begin
+        fail($sformatf("no record of epoch %0d", epoch - 1));
+        records_seen = epoch;
+      end
+
+      // Write the ring ahead again with a new delay, then MODEL_WR_IDX
+      if (epoch == RESUME_EPOCH) begin
+        write_entries(RESUME_EPOCH + 1, 8, RESUME_DELAY);
+        reg_write_word(CH_MODEL_WR_IDX, 32'(RESUME_EPOCH + 9));
+        note($sformatf("entries %0d to %0d written with a local delay of %0d, MODEL_WR_IDX %0d", RESUME_EPOCH + 1,
+                       RESUME_EPOCH + 8, RESUME_DELAY, RESUME_EPOCH + 9));
+      end
+      if (epoch % 32 == 0 || epoch >= RESUME_EPOCH - 8) begin
+        note($sformatf("epoch %0d: %0d epochs flagged model_underrun so far", epoch, flagged));
+      end
+    end
+  endtask
+
+  // CTRL.kf_reset, then a session start, during a run of the filter
+  task automatic test_filter_reset();
+    pat_received record;
+    longint unsigned latency;
+    longint unsigned pulse;
+    longint unsigned session;
+    logic [8:0] epochs[6] = '{0, 1, 2, 3, 0, 1};
+    bit initial_filter[6] = '{0, 1, 0, 1, 0, 0};
+    watchdog_cycles = 64'd40_000;
+    prepare(2100);
+    write_entries(0, 16, LOCAL_DELAY);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd16);
+    u_port.grant = 1'b1;
+    start_tracking(32'h0);
+    note("tracking with 2100-sample epochs, grants at once");
+
+    // Time the record from the strobe that closes its epoch
+    expect_record(9'd0, 3000, record);
+    if (record == null) begin
+      return;
+    end
+    check_model(record, 1'b0, 16'd0, 1'b0);
+    latency = record.pending_at - strobe_cycle(2);
+    note($sformatf("record of epoch 0 pending %0d cycles after the strobe that closed its epoch", latency));
+    if (latency <= FILTER_CYCLES || latency > 1000) begin
+      fail($sformatf("record latency of %0d cycles leaves no filter run to place a reset in", latency));
+      return;
+    end
+
+    // Pulse kf_reset half way through the run of epoch 1
+    wait_strobes(3);
+    pulse = strobe_cycle(3) + latency - FILTER_CYCLES / 2;
+    wait_before(pulse - 2);
+    reg_write_word(CH_CTRL, CTRL_ENABLE | CTRL_KF_RESET);
+    note($sformatf("CTRL written with kf_reset for a pulse in cycle %0d, %0d cycles after the strobe", pulse,
+                   pulse - strobe_cycle(3)));
+
+    // Start a session in the run of epoch 3, with the channel disabled after the epoch closed
+    wait_strobes(5);
+    session = strobe_cycle(5) + latency - 200;
+    strobe_in_cycle(session);
+    wait_before(session - 230);
+    reg_write_word(CH_CTRL, 32'h0);
+    wait_before(session - 150);
+    reg_write_word(CH_CTRL, CTRL_ENABLE);
+    note($sformatf("session restarted, first strobe in cycle %0d, %0d cycles after the strobe that closed epoch 3",
+                   session, session - strobe_cycle(5)));
+
+    // One record for every epoch, the reset ones with the filter's initial words
+    foreach (epochs[k]) begin
+      if (k == 0) begin
+        continue;
+      end
+      expect_record(epochs[k], 3000, record);
+      if (record == null) begin
+        return;
+      end
+      note($sformatf("record of epoch %0d: lost %0d, loss count %0d, filter words %016h %016h", record.index(),
+                     record.lost(), record.loss_count(), record.words[3], record.words[4]));
+      check_model(record, 1'b0, 16'd0, initial_filter[k] && record.index() == epochs[k]);
+    end
+    reg_expect(CH_LOSS_COUNT, 32'hffff, 32'd0, "loss count");
+    reg_expect(CH_STATUS, STATUS_RECORD_LOST, 32'h0, "STATUS.record_lost");
+  endtask
