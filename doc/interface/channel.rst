@@ -74,9 +74,9 @@ Samples
 A sample is taken in every cycle in which ``smp_valid`` is high at the port. ``smp_epoch``,
 ``code_chip`` and ``code_load`` belong to the sample of the same cycle. The channel never stalls
 the stream, so there is no ready output. When ``code_load`` is high with ``smp_valid`` and
-``smp_epoch``, and that strobe opens an epoch, the value of ``OFFSET_NEXT`` becomes the active
-coarse offset (``OFFSET_ACTIVE``) at that epoch start (see the estimation arithmetic, section Coarse
-offset). ``code_load`` without ``smp_epoch`` is ignored.
+``smp_epoch``, the value of ``OFFSET_NEXT`` becomes the active coarse offset (``OFFSET_ACTIVE``)
+from that sample on, whether or not the strobe opens an epoch (see the estimation arithmetic,
+section Coarse offset). ``code_load`` without ``smp_epoch`` is ignored.
 
 Register bus
 ------------
@@ -225,8 +225,10 @@ Steering is never kept waiting, so its data comes back two cycles after its requ
 Observable record
 -----------------
 
-The channel builds one record for each epoch when the Kalman filter has finished that epoch. The
-record is made of 5 header words followed by ``LAGS`` waveform words, one for each lag in order
+The channel builds one record for each epoch when the Kalman filter has finished that epoch. A
+filter reset (CTRL.kf_reset or the start of a session) during the filter's run of an epoch ends
+the run, and the record of that epoch is still built, with the Kalman words at their initial
+values. The record is made of 5 header words followed by ``LAGS`` waveform words, one for each lag in order
 from lag 0, and ``obs_last`` marks the final word.
 
 Header words
@@ -311,7 +313,8 @@ epoch e is captured into the header registers, where it stays until it is sent o
 
 - If the previous record is pending and has not started (word 0 not taken), it is dropped whole.
   LOSS_COUNT is incremented, STATUS.record_lost is set, and the record of epoch e carries the lost
-  flag and the incremented count.
+  flag and the incremented count. Where word 0 of the dropped record is already shown,
+  ``obs_valid`` stays high and ``obs_data`` changes to word 0 of epoch e in the next cycle.
 - If the previous record has started and is still sending its header words, the capture waits
   until they are sent, at most four cycles.
 - If the previous record is sending its waveform words, the record of epoch e is captured at once

@@ -75,7 +75,10 @@ from being overwritten by entry e + 256 before it is read.
 The underrun test for epoch e uses the value W of MODEL_WR_IDX in the cycle after the epoch start
 that opens epoch e - 1. The entry e + 1 counts as missing when (W - (e + 1)) mod 512 is 0 or
 greater than 256. Epoch e then runs on the previous epoch's settings, as described under
-`Underrun`_.
+`Underrun`_. Indices modulo 512 cannot tell a writer that has fallen 256 or more entries behind
+from one that is ahead, so once an entry has counted as missing, every later entry counts as
+missing too, until software writes MODEL_WR_IDX or CTRL.enable is cleared. A write of
+MODEL_WR_IDX in the cycle of the test counts before it.
 
 Model steering
 ~~~~~~~~~~~~~~
@@ -124,10 +127,11 @@ from both end points of the epoch:
 - L1 = (D1 - O x 2^16) mod 2^32
 - code_delay0 = (L0 x 2^10) mod 2^32, the local delay at the first sample in unsigned Q6.26
 
-O is OFFSET_NEXT when code_load comes with the strobe that opens epoch e, and otherwise the offset
-that was active in epoch e - 1. The choice is made in the cycle of the epoch start itself, so a
+O is OFFSET_NEXT when code_load comes with the strobe that opens epoch e, and otherwise
+OFFSET_ACTIVE. The choice is made in the cycle of the epoch start itself, so a
 late code update never needs a second preparation. OFFSET_ACTIVE takes the value of OFFSET_NEXT
-at that same epoch start and keeps it until the next code_load. Its reset value is 0.
+at every code_load that comes with a strobe, also one that opens no epoch (while CTRL.enable is
+low), and keeps it until the next code_load. Its reset value is 0.
 OFFSET_NEXT must be stable from 8 cycles before the strobe that applies it reaches the channel's
 ports. A register write takes far longer than that to arrive, so this holds whenever software
 writes the offset before it arms the generator.
@@ -260,8 +264,9 @@ product in the update is shifted by the same 26 bits.
 
 The covariance P is symmetric, so only the six entries above are kept. Only one gain exists at a
 time, and it lives inside the engine. A reset of the channel, the start of a tracking session, or a
-write of 1 to CTRL.kf_reset sets every word to its initial value in the next cycle and abandons a
-run in progress.
+write of 1 to CTRL.kf_reset sets every word to its initial value in the next cycle. A run in
+progress ends there, and kf_valid is raised in that next cycle with the initial words, so the
+epoch's record is still sent.
 
 .. list-table:: Kalman parameters
    :header-rows: 1

@@ -74,6 +74,7 @@ module pat_channel #(
   logic [24:0] mag_threshold;
   logic [11:0] slip_threshold;
   logic [8:0]  model_wr_idx;
+  logic        model_written;
   logic [15:0] offset_next;
   logic [15:0] offset_active;
   logic [30:0] kf_q0;
@@ -298,6 +299,7 @@ module pat_channel #(
     .mag_threshold        (mag_threshold),
     .slip_threshold       (slip_threshold),
     .model_wr_idx         (model_wr_idx),
+    .model_written        (model_written),
     .offset_next          (offset_next),
     .kf_q0                (kf_q0),
     .kf_q1                (kf_q1),
@@ -368,6 +370,7 @@ module pat_channel #(
     .code_load      (code_load_start),
     .recip          (recip),
     .model_wr_idx   (model_wr_idx),
+    .model_written  (model_written),
     .offset_next    (offset_next),
     .offset_active  (offset_active),
     .dm_req         (dm_req),
@@ -424,7 +427,8 @@ module pat_channel #(
     .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_active  (sample_active),
-    .epoch_start    (nco_load),
+    .epoch_start    (epoch_start),
+    .nco_load       (nco_load),
     .sample_chip    (sample_chip),
     .lag_spacing_m1 (lag_spacing_m1),
     .code_delay0    (code_delay0),

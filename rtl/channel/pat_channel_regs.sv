@@ -18,6 +18,7 @@ module pat_channel_regs (
   output logic [24:0] mag_threshold,
   output logic [11:0] slip_threshold,
   output logic [8:0]  model_wr_idx,
+  output logic        model_written,
   output logic [15:0] offset_next,
   output logic [30:0] kf_q0,
   output logic [30:0] kf_q1,
@@ -160,8 +161,10 @@ module pat_channel_regs (
       lag_spacing_m1 <= '0;
       slip_threshold <= 12'h400;
       model_wr_idx   <= '0;
+      model_written  <= 1'b0;
       mem_addr       <= '0;
     end else begin
+      model_written <= write && (reg_addr == ADDR_MODEL_WR_IDX);
       if (write_ctrl) begin
         enable         <= reg_wdata[0];
         lag_spacing_m1 <= reg_wdata[3:1];

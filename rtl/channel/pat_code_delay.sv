@@ -9,6 +9,7 @@ module pat_code_delay #(
   input  logic            sample_valid,
   input  logic            sample_active,
   input  logic            epoch_start,
+  input  logic            nco_load,
   input  logic            sample_chip,
   input  logic [2:0]      lag_spacing_m1,
   input  logic [31:0]     code_delay0,
@@ -41,10 +42,10 @@ module pat_code_delay #(
   // Step the delay NCO in carry-save form
   // As in the carrier NCO, the low half's carry waits one step in a flop, and the delay is
   // {delay_high + delay_carry, delay_low}.
-  assign low_now   = epoch_start ? code_delay0[15:0] : delay_low;
-  assign high_now  = epoch_start ? code_delay0[31:16] : delay_high;
-  assign carry_now = ~epoch_start & delay_carry;
-  assign rate_now  = epoch_start ? code_rate : rate;
+  assign low_now   = nco_load ? code_delay0[15:0] : delay_low;
+  assign high_now  = nco_load ? code_delay0[31:16] : delay_high;
+  assign carry_now = ~nco_load & delay_carry;
+  assign rate_now  = nco_load ? code_rate : rate;
   assign low_sum   = {1'b0, low_now} + {1'b0, rate_now[15:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -71,7 +72,7 @@ module pat_code_delay #(
       shift_lag_line <= 1'b0;
       start_at_tap   <= 1'b0;
     end else begin
-      if (epoch_start) begin
+      if (nco_load) begin
         tap <= code_delay0[31:26];
       end else if (sample_active) begin
         tap <= running_tap;
@@ -122,6 +123,7 @@ module pat_code_delay #(
   end
 
   // Take the spacing at each epoch start
+  // Every epoch takes it, also one that starts without settings and runs on with the NCOs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spacing_m1 <= '0;

@@ -316,11 +316,13 @@ module pat_kalman (
   end
 
   // Show the words as outputs, stable from kf_valid until the next run
+  // A restart that meets a run ends it with the initial words, and the epoch still gets kf_valid,
+  // so that its record is sent.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kf_valid <= 1'b0;
     end else begin
-      kf_valid <= (state_q == FINISH) && !restart;
+      kf_valid <= (state_q == FINISH) || (restart && ((state_q != IDLE) || unwrap_valid));
     end
   end
 

@@ -84,6 +84,8 @@ module pat_obs_stream #(
   logic        read_arrives;
 
   logic [63:0] first_word;
+  logic [63:0] first_word_next;
+  logic [4:0]  flags_next;
   logic [63:0] header_word;
   logic [63:0] wave_word;
 
@@ -175,7 +177,7 @@ module pat_obs_stream #(
       held_wave_base     <= '0;
     end else begin
       held_lost          <= drop;
-      held_flags         <= {closed_model_flags, flag_missing_strobe, flag_slip, flag_weak};
+      held_flags         <= flags_next;
       held_loss_count    <= loss_next;
       held_epoch_index   <= closed_index;
       held_epoch_samples <= epoch_samples;
@@ -193,8 +195,12 @@ module pat_obs_stream #(
   end
 
   // Select a header word
+  assign flags_next = {closed_model_flags, flag_missing_strobe, flag_slip, flag_weak};
   assign first_word = {2'd0, held_lost, held_flags, held_loss_count, 14'd0,
                        held_epoch_index, held_epoch_samples};
+
+  // Word 0 of the record being captured, to replace a waiting word 0 without a gap
+  assign first_word_next = {2'd0, drop, flags_next, loss_next, 14'd0, closed_index, epoch_samples};
 
   always_comb begin
     case (next_index[1:0])
@@ -237,7 +243,7 @@ module pat_obs_stream #(
     end else begin
       if (start) begin
         requesting <= 1'b1;
-      end else if (start_taken || drop) begin
+      end else if (start_taken) begin
         requesting <= 1'b0;
       end
       if (start_taken) begin
@@ -289,7 +295,7 @@ module pat_obs_stream #(
       obs_data   <= first_word;
       next_index <= 6'd1;
     end else if (requesting && drop) begin
-      obs_valid  <= 1'b0;
+      obs_data   <= first_word_next;
     end else if (sending || start_taken) begin
       if (out_free && (next_index < 6'(HEADER_WORDS))) begin
         obs_valid  <= 1'b1;

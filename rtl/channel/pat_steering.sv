@@ -10,6 +10,7 @@ module pat_steering (
   input  logic        code_load,
   input  logic [31:0] recip,
   input  logic [8:0]  model_wr_idx,
+  input  logic        model_written,
   input  logic [15:0] offset_next,
   output logic [15:0] offset_active,
   output logic        dm_req,
@@ -52,6 +53,7 @@ module pat_steering (
   logic        enable_q;
   logic        armed_q;
   logic [8:0]  target_q;
+  logic        dry_q;
 
   logic        first_clk;
   logic        second_clk;
@@ -82,8 +84,22 @@ module pat_steering (
   assign trigger = (enable && !enable_q) || (enable && epoch_start);
 
   // Test the ring for entry target + 1
+  // Indices modulo 512 cannot tell a writer 256 or more entries behind from one ahead, so once an
+  // entry is missing the ring stays dry until MODEL_WR_IDX is written or tracking is disabled.
   assign ahead   = model_wr_idx - target_q - 9'd1;
-  assign missing = (ahead == 9'd0) || (ahead[8] && (ahead[7:0] != 8'd0));
+  assign missing = (dry_q && !model_written) || (ahead == 9'd0) || (ahead[8] && (ahead[7:0] != 8'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dry_q <= 1'b0;
+    end else if (!enable) begin
+      dry_q <= 1'b0;
+    end else if ((state_q == CHECK) && !trigger) begin
+      dry_q <= missing;
+    end else if (model_written) begin
+      dry_q <= 1'b0;
+    end
+  end
 
   // Share one adder between the two differences and the multiplier
   // The multiplier adds the multiplicand for each set bit of RECIP, least significant first. For a
@@ -324,7 +340,7 @@ module pat_steering (
 
   pat_clock_gate u_gate_offset (
     .clk         (clk),
-    .enable      ((epoch_start && code_load) || !rst_n),
+    .enable      (code_load || !rst_n),
     .test_enable (scan_en),
     .gclk        (offset_clk)
   );
