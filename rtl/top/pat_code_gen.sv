@@ -157,7 +157,9 @@ module pat_code_gen (
   end
 
   // Apply the armed set at its strobe
-  assign apply = sample_valid && sample_epoch && armed_q && match_q;
+  // The match was taken a cycle ahead, so a search that an ARM write restarted since then is
+  // tested here as well.
+  assign apply = sample_valid && sample_epoch && armed_q && match_q && !searching_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -129,19 +129,18 @@ module pat_mbist_ctrl (
     end else if (running) begin
       if (abort) begin
         aborting_q <= 1'b1;
-        if (time_q < march_end) begin
-          time_q <= march_end;
-        end else begin
-          time_q <= time_q + 12'd1;
-        end
-      end else if (time_q == group_end) begin
+      end
+      // End the group in its last cycle, also when the abort comes in that cycle
+      if (time_q == group_end) begin
         time_q <= '0;
-        if (aborting_q || top_group) begin
+        if (aborting_q || abort || top_group) begin
           running <= 1'b0;
-          done    <= !aborting_q;
+          done    <= !(aborting_q || abort);
         end else begin
           group_q <= group_q + 3'd1;
         end
+      end else if (abort && (time_q < march_end)) begin
+        time_q <= march_end;
       end else begin
         time_q <= time_q + 12'd1;
       end
