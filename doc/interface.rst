@@ -149,9 +149,10 @@ outcome is given once, in the part named in the last column, and is summarized h
      - Functional accesses are blocked while MBIST holds the channel. Steering reads and dump
        writes are lost, and software accesses and record reads wait.
      - Channel partition interface, section "MBIST collar"
-   * - Hardware event and a clearing write on one STATUS bit, or a drop and a LOSS_COUNT clear,
-       in one cycle
-     - The event wins. The STATUS bit stays set, and LOSS_COUNT reads 1.
+   * - Hardware event on a STATUS bit and the write that clears it, or a dropped record and a
+       clearing write of LOSS_COUNT
+     - An event that sets the bit at edge E1 of the clearing write leaves it set. A record dropped
+       at edge E1 of a clearing write is counted after the clear, so the register reads 1.
      - Channel partition interface, section "Register map"
    * - A new record complete while the previous one has not started
      - The previous record is dropped whole and counted.

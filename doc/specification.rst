@@ -85,10 +85,10 @@ Sizing parameter
 ----------------
 
 ``LAGS`` is the only sizing parameter. It is a parameter of ``pat_channel`` and of the channel
-units that depend on it, with a default of 16 and an accepted range of 12 to 24. The top
+units that depend on it, with a default of 12 and an accepted range of 12 to 24. The top
 instantiates ``pat_channel`` without an override. ``LAGS`` sets the size of the correlator, of the
 dump registers and of the record, and the depth of the waveform ring, which is floor(256 / LAGS)
-epochs (16 epochs at the default). It never changes the throughput.
+epochs (21 epochs at the default). It never changes the throughput.
 
 .. list-table:: Effect of LAGS
    :header-rows: 1

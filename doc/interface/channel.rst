@@ -158,8 +158,8 @@ and the unwrapped phase are given in the datapath arithmetic of the specificatio
 
 Notes on single registers:
 
-- STATUS bits are set by their events and stay set until software writes 1 to them. An event in
-  the same cycle as the clearing write leaves the bit set.
+- STATUS bits are set by their events and stay set until software writes 1 to them. An event that
+  sets the bit at edge E1 of the clearing write leaves it set.
 - EPOCH_LIMIT reads back as written. The epoch control takes 0 as 1 and every value above 65536
   as 65536 (see the datapath arithmetic, section Epoch control).
 - MODEL_WR_IDX is compared with the epoch index by the steering's underrun test (see the
@@ -167,8 +167,8 @@ Notes on single registers:
 - KF_Q0 to KF_R read back as written. The filter uses bits [30:0] and ignores bit 31.
 - OFFSET_NEXT is also written by the top when software writes the offset of this channel's code
   generator.
-- LOSS_COUNT stops at 0xFFFF. A record dropped in the same cycle as a clearing write is counted
-  after the clear, so the register reads 1.
+- LOSS_COUNT stops at 0xFFFF. A record dropped at edge E1 of a clearing write is counted after the
+  clear, so the register reads 1.
 - The OBS registers show the fields of the latest captured record (see `Observable record`_),
   whether or not it has been sent.
 

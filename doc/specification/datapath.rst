@@ -99,7 +99,7 @@ In the second case the closed epoch is marked as closed by the limit, and ``miss
 pulsed. An epoch therefore holds between 1 and 65,536 samples. Every new epoch except the first of
 a session increments the epoch index by 1 mod 512. While ``CTRL.enable`` is low the index reads 0
 and no sample is active, and lowering ``CTRL.enable`` in mid-epoch abandons that epoch with no
-dump.
+dump. An epoch closed before ``CTRL.enable`` falls is still processed and sent.
 
 A sample is *active* when it belongs to an epoch. Only active samples advance the NCOs and enter
 the accumulators. Every accepted sample, active or not, shifts the replica lines, so that the
@@ -272,7 +272,7 @@ The waveform buffer is a ring of D = floor(256 / LAGS) slots of ``LAGS`` words. 
 k-th epoch closed in a session (k = 0 for the first) is k mod D, and lag j of that epoch is at
 entry (k mod D) x LAGS + j. ``wave_base`` gives the entry of lag 0 of the epoch being written or
 written last. Entries from D x LAGS to 255 are not used. The slot restarts at 0 with every
-session. At the default ``LAGS`` of 16, D is 16 and the slot equals the epoch index mod 16.
+session. At the default ``LAGS`` of 12, D is 21.
 
 The magnitude of lag j is the sum of the absolute values,
 
@@ -369,13 +369,15 @@ with p = ``cordic_phase``:
 The difference after a weak epoch is therefore taken from the last accepted epoch. u mod 4096
 always equals the last accepted phase, and u wraps after 2,048 half cycles either way.
 ``CTRL.unwrap_reset`` and the start of every session clear u and p_prev to 0 and make p_prev
-invalid. A clear in the same cycle as an update wins. The unwrap gives ``unwrap_valid`` for one
+invalid. A clear in the same cycle as an update wins. The filter then measures 0, and
+``weak_epoch`` and ``slip`` still describe the epoch. The record takes ``unwrap_phase`` at
+``kf_valid``, so a clear after ``unwrap_valid`` shows as 0 in it. The unwrap gives ``unwrap_valid`` for one
 cycle with every result, together with ``unwrap_phase`` = u, ``weak_epoch`` and ``slip``, and
-holds them until the next result. ``slip`` is never set for a weak epoch.
+holds them until the next result or clear. ``slip`` is never set for a weak epoch.
 
 The difference, the slip compare and the accumulate happen in one cycle, in which the logic must
-fit 5.7 ns at the slow corner. The weak compare is made in the cycle before, from the held CORDIC
-outputs.
+fit 5.7 ns at the slow corner. The weak compare is made in the cycle of ``cordic_valid``, with
+``MAG_THRESHOLD`` as it stands in that cycle.
 
 Epochs below the minimum
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -169,7 +169,8 @@ When entry e + 1 is missing, the steering reads nothing, keeps steer_valid low a
 model_underrun. The NCOs are not loaded at the start of epoch e and keep running with the previous
 epoch's frequency and code rate. This extends the previous epoch's model linearly. Note that a
 coarse offset applied at the same epoch start is then not taken into the local delay. Software
-should never let the ring run dry across an offset change.
+should never let the ring run dry across an offset change. An epoch 0 that is not loaded continues
+the NCOs' phases and rates as the previous session, or the reset, left them.
 
 Flags
 ^^^^^
