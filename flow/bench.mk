@@ -12,7 +12,9 @@ BENCH_CHANNEL_FILES := tb/model/pat_signal_pkg.sv tb/model/pat_channel_model_pkg
 
 .PHONY: bench-channel
 
-# The model runs on one thread, and the compile on BENCH_CHANNEL_JOBS
+# The model runs on one thread, and the compile on BENCH_CHANNEL_JOBS. A run passes when it exits
+# with status 0, prints no error, and its last line apart from the simulator's own closing lines
+# (starting "- ") is BENCH PASS.
 bench-channel:
 	@command -v verilator > /dev/null || { echo "bench-channel: FAIL: verilator not found"; exit 1; }
 	@mkdir -p $(BENCH_CHANNEL_BUILD)
@@ -30,7 +32,7 @@ bench-channel:
 	  $(BENCH_CHANNEL_BUILD)/obj/pat_channel_tb +test=$$test > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
-	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E "BENCH FAIL|%Error|Assertion failed" $$log; then \
 	    printf "bench-channel: %-18s PASS  %6.2f s\n" $$test $$seconds; \
 	  else \
 	    printf "bench-channel: %-18s FAIL  %6.2f s  %s\n" $$test $$seconds "$$(grep -m 1 'BENCH FAIL' $$log || grep -m 1 -E 'FAIL:|Error|Assertion' $$log || echo "exit status $$status, no verdict")"; \

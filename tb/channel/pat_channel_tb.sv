@@ -362,7 +362,7 @@ module pat_channel_tb;
 
   // Compare with the model's record of the same epoch, passing over those that were dropped
   function automatic void check_model(input pat_received got, input bit lost, input logic [15:0] count,
-                                      input bit filter_initial);
+                                      input bit filter_initial, input bit unwrap_cleared = 1'b0);
     pat_record expected;
     logic [63:0] word;
     int unsigned mismatches;
@@ -384,6 +384,11 @@ module pat_channel_tb;
       // A filter reset during the run leaves the initial state and innovation, all zero
       if (filter_initial && (w == 3 || w == 4)) begin
         word = '0;
+      end
+
+      // The record takes the unwrapped phase when the filter ends, after a session start has cleared it
+      if (unwrap_cleared && w == 2) begin
+        word[55:32] = '0;
       end
       if (got.words[w] != word) begin
         mismatches++;

@@ -188,6 +188,7 @@
     longint unsigned session;
     logic [8:0] epochs[6] = '{0, 1, 2, 3, 0, 1};
     bit initial_filter[6] = '{0, 1, 0, 1, 0, 0};
+    bit session_start[6] = '{0, 0, 0, 1, 0, 0};
     watchdog_cycles = 64'd40_000;
     prepare(2100);
     write_entries(0, 16, LOCAL_DELAY);
@@ -239,7 +240,8 @@
       end
       note($sformatf("record of epoch %0d: lost %0d, loss count %0d, filter words %016h %016h", record.index(),
                      record.lost(), record.loss_count(), record.words[3], record.words[4]));
-      check_model(record, 1'b0, 16'd0, initial_filter[k] && record.index() == epochs[k]);
+      check_model(record, 1'b0, 16'd0, initial_filter[k] && record.index() == epochs[k],
+                  session_start[k] && record.index() == epochs[k]);
     end
     reg_expect(CH_LOSS_COUNT, 32'hffff, 32'd0, "loss count");
     reg_expect(CH_STATUS, STATUS_RECORD_LOST, 32'h0, "STATUS.record_lost");
