@@ -90,6 +90,9 @@ flow_job=$!
 # Compare the locked limits
 step lock signoff lock
 
+# Run the channel's directed tests
+step bench/channel make --no-print-directory BENCH_CHANNEL_BUILD="$root/bench/channel" bench-channel
+
 # Say whether the bench check of a sign-off run passed
 bench_passed() {
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["bench"]["status"] != "pass")' \

@@ -314,7 +314,8 @@ epoch e is captured into the header registers, where it stays until it is sent o
 - If the previous record is pending and has not started (word 0 not taken), it is dropped whole.
   LOSS_COUNT is incremented, STATUS.record_lost is set, and the record of epoch e carries the lost
   flag and the incremented count. Where word 0 of the dropped record is already shown,
-  ``obs_valid`` stays high and ``obs_data`` changes to word 0 of epoch e in the next cycle.
+  ``obs_valid`` stays high, and ``obs_data`` changes to word 0 of epoch e at the edge that
+  captures the record of epoch e.
 - If the previous record has started and is still sending its header words, the capture waits
   until they are sent, at most four cycles.
 - If the previous record is sending its waveform words, the record of epoch e is captured at once
