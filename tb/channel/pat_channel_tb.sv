@@ -435,6 +435,7 @@ module pat_channel_tb;
       "spacing_underrun": test_spacing_underrun();
       "ring_dry": test_ring_dry();
       "filter_reset": test_filter_reset();
+      "dry_write": test_dry_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note("done");

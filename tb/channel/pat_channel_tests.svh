@@ -246,3 +246,62 @@
     reg_expect(CH_LOSS_COUNT, 32'hffff, 32'd0, "loss count");
     reg_expect(CH_STATUS, STATUS_RECORD_LOST, 32'h0, "STATUS.record_lost");
   endtask
+
+  // Write MODEL_WR_IDX a given number of cycles after the strobe that opens an epoch
+  task automatic write_index_after(input int unsigned opening_strobe, input int unsigned delay, input logic [8:0] index);
+    longint unsigned target;
+    wait_strobes(opening_strobe - 1);
+    target = strobe_cycle(opening_strobe - 1) + longint'(epoch_length) + delay;
+    wait_before(target);
+    reg_write_word(CH_MODEL_WR_IDX, 32'(index));
+    if (strobes < opening_strobe || strobe_cycle(opening_strobe) + delay != target) begin
+      fail($sformatf("MODEL_WR_IDX write in cycle %0d is not %0d cycles after strobe %0d", target, delay, opening_strobe));
+    end
+  endtask
+
+  // A MODEL_WR_IDX write in the cycle of the underrun test ends a dry ring, and so does a new session
+  task automatic test_dry_write();
+    // A write two cycles after the strobe changes MODEL_WR_IDX in the cycle of the underrun test
+    localparam int TEST_DELAY = 2;
+    localparam int LAST_EPOCH = 11;
+    pat_received record;
+    bit flagged[LAST_EPOCH + 1] = '{0, 0, 0, 1, 0, 0, 1, 1, 0, 0, 0, 1};
+    watchdog_cycles = 64'd80_000;
+    prepare(2000);
+    write_entries(0, 16, LOCAL_DELAY);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd4);
+    u_port.grant = 1'b1;
+    start_tracking(32'h0);
+    note("entries 0 to 15 written, MODEL_WR_IDX 4, tracking with 2000-sample epochs");
+
+    // Epoch 3 finds entry 4 missing, so the ring is dry when the test at the start of epoch 3 sees the write
+    write_index_after(4, TEST_DELAY, 9'd7);
+    note("MODEL_WR_IDX 7 written in the underrun test at the start of epoch 3");
+
+    // Write one cycle after the test at the start of epoch 6, which must miss it
+    write_index_after(7, TEST_DELAY + 1, 9'd12);
+    note("MODEL_WR_IDX 12 written a cycle after the underrun test at the start of epoch 6");
+
+    // Check the flag of every epoch, with entries 7 and 12 missing
+    for (int epoch = 0; epoch <= LAST_EPOCH; epoch++) begin
+      expect_record(9'(epoch), 3000, record);
+      if (record == null) begin
+        return;
+      end
+      note($sformatf("record of epoch %0d: model_underrun %0d", record.index(), record.underrun()));
+      check_peak(record, SIGNAL_DELAY - LOCAL_DELAY, flagged[epoch]);
+    end
+
+    // Start a new session on the dry ring, with MODEL_WR_IDX left at 12
+    reg_write_word(CH_CTRL, 32'h0);
+    start_tracking(32'h0);
+    note("new session with MODEL_WR_IDX 12");
+    for (int epoch = 0; epoch < 3; epoch++) begin
+      expect_record(9'(epoch), 3000, record);
+      if (record == null) begin
+        return;
+      end
+      note($sformatf("record of epoch %0d: model_underrun %0d", record.index(), record.underrun()));
+      check_peak(record, SIGNAL_DELAY - LOCAL_DELAY, 1'b0);
+    end
+  endtask
