@@ -9,6 +9,14 @@ synth = "$build/1_synth.v"
 odb = "$build/pat_channel.odb"
 gds = "$build/pat_channel.gds"
 
+# Directed bench of the channel alone
+[[extra_bench]]
+top = "pat_channel_tb"
+files = ["tb/model/pat_signal_pkg.sv", "tb/model/pat_channel_model_pkg.sv", "tb/channel/pat_channel_bench_pkg.sv",
+         "tb/channel/pat_record_port.sv", "tb/channel/pat_channel_tb.sv"]
+inc = ["tb/channel"]
+plusargs = ["+test=record_replace", "+test=spacing_underrun", "+test=ring_dry", "+test=filter_reset", "+test=dry_write"]
+
 # Modes
 [[mode]]
 name = "func"
