@@ -5,16 +5,17 @@ Vortex-PAT integration notes
 Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,342.40 x 2,948.40 µm, which holds
 four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
 ``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
-clocks. Both levels pass ``signoff run`` with SIGNOFF PASS, the channel in run 44 and the top in
-run 45. The top's run was made on that channel and its corrected timing models and reads the
-channel's report. Flat timing across both levels (``make check-flat-timing``, both netlists with
-their extracted parasitics) passes on the same databases in every mode (run 45): setup +0.056 ns at
-the slow corner and hold +0.030 ns at the fast corner.
+clocks. Both levels pass ``signoff run`` with SIGNOFF PASS in run 47. The top's run was made on
+that run's channel and its corrected timing models and reads the channel's report. Flat timing
+across both levels (``make check-flat-timing``, both netlists with their extracted parasitics)
+passes on the same databases in every mode (run 47): setup @FLATSETUP ns at the slow corner and
+hold @FLATHOLD ns at the fast corner.
 
-Figures marked run 44 come from the channel's final database and its sign-off, and those marked
-run 45 from the top's. Figures marked run 39, 40 or 42 come from release 1.1's databases and were
-not read again where the change to run 44 and 45 (the channel's clock tree, the top's placement
-and repair) leaves them as they were: the supply taps' currents and the layout notes below.
+Figures marked run 47 come from the final databases of both levels and their sign-off. Figures
+marked run 39, 40 or 42 come from release 1.1's databases and were not read again on the later
+layouts, which keep the same outlines, floorplans, grids and pins: the supply taps' currents, the
+insertion delays and the layout notes below. The optimism of the raw timing models was measured
+on release 1.1 (run 44).
 
 Views
 =====
@@ -132,9 +133,9 @@ a half and three quarters of the width. The middle taps lie over the spine.
 
 The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
 (run 40), summed over the grid's branches out of each tap, and add up to 152.4 mA per rail,
-182.9 mW at 1.2 V. The sign-offs of runs 42 and 45 give the same power (182.9 mW) and drop (0.676%);
-their tap currents were not read out again. That is the workload (all four channels tracking one sample per cycle). The
-channel's own sign-off gives 36.7 mW for one channel at the same workload (runs 39 and 44). The middle
+182.9 mW at 1.2 V. The sign-off of run 47 gives 184.0 mW and a drop of 0.676% on ``VDD``; its tap
+currents were not read out. That is the workload (all four channels tracking one sample per cycle).
+The channel's own sign-off gives 36.9 mW for one channel at the same workload (run 47). The middle
 taps carry three quarters of the current, so feed them from the strongest part of the chip's grid.
 
 The specification allows a static drop of 2% at 1.25 times the workload's power, which is 1.6% at
@@ -151,20 +152,20 @@ the workload, and gives each level 0.8% counted from its own supply pins.
    * - ``vortex_pat``
      - the six taps per rail
      - 8.11 mV (0.68%)
-     - 7.69 mV (0.64%)
-     - 40
+     - 7.77 mV (0.65%)
+     - 47
    * - ``pat_channel``
      - where the top's TopMetal2 straps cross its TopMetal1 pins
-     - 1.78 mV (0.15%)
-     - 1.31 mV (0.11%)
-     - 39
+     - 1.92 mV (0.16%)
+     - 1.37 mV (0.11%)
+     - 47
    * - Both levels
      -
-     - 9.89 mV (0.82%)
-     - 9.00 mV (0.75%)
+     - 10.03 mV (0.84%)
+     - 9.14 mV (0.76%)
      -
 
-The drops of the two levels add, and the sum leaves 0.78% of the 1.6% unused. The specification
+The drops of the two levels add, and the sum leaves 0.76% of the 1.6% unused. The specification
 assigns none of it to the chip, so bring the taps to 1.2 V and add the drop of your own grid to
 the block's when you check the whole chip.
 

@@ -7,8 +7,7 @@ macros, and an IEEE 1149.1 TAP that starts the BIST and reads its result. Scan c
 of the top and of the four channels. The BIST covers the macros, which scan does not reach,
 because in test mode every SRAM read is replaced by a registered bypass of the macro's inputs.
 
-The chain figures below come from the final databases of run 44 (``pat_channel``) and run 45
-(``vortex_pat``). The chain map is generated from those databases and is regenerated with them.
+The chain figures below come from the final databases of both levels in run 47. The chain map is generated from those databases and is regenerated with them.
 
 Test pins
 =========
@@ -96,7 +95,7 @@ Test sequence
    bridge's address, write data, write and read data holding registers, 75 flops, and the MBIST
    collar's ``bist_en`` in each channel) stay unknown until the first load reaches them.
 #. Set ``scan_en`` high and shift 2,484 cycles. Chains 0 to 5 begin on a falling-edge TAP flop,
-   which takes ``scan_in`` at the falling edge of ``tck``, so the longest chains (0 to 3, 2,485
+   which takes ``scan_in`` at the falling edge of ``tck``, so the longest chains (0 and 1, 2,485
    flops each) are loaded in 2,484 cycles. Load the shorter chains behind as many leading bits as
    they need fewer cycles, and expect unknown for those bits on unload.
 #. Set ``scan_en`` low, within 16 ns of the last shift edge. Wait at least one shift period, then
@@ -122,17 +121,17 @@ Every unknown entry lowers the resolution of diagnosis, so the design keeps them
 
 ``make check-xprop`` simulates one capture and unload in four states on both final netlists and
 fails on any unknown bit, and on any control output that is unknown after reset, ``scan_out``
-included. It passes on the 4,236 unloaded bits of the channel and the 19,859 of the
-whole die (run 45), with no control output unknown after reset. Every tail flop has a reset
+included. It passes on the 4,234 unloaded bits of the channel and the @XPROPTOP of the
+whole die (run 47), with no control output unknown after reset. Every tail flop has a reset
 (see the chain map), so ``scan_out`` is known from the end of reset, before the first shift edge.
 
 Every ``scan_shift`` check of the top's sign-off passes at all three corners with the times
-above (run 45). The tightest path is ``scan_en`` into the TAP's falling-edge flop ``u_tap/run``,
-with 0.502 ns of setup slack at the slow corner, so ``scan_en`` may change up to 16 ns after the
+above (run 47). The tightest path is ``scan_en`` into the TAP's falling-edge flop ``u_tap/ir_q[2]``,
+with 0.760 ns of setup slack at the slow corner, so ``scan_en`` may change up to 16 ns after the
 rising edge like the other test inputs.
 
 ``make check-scan`` shifts a known sequence through every chain of both final netlists and checks
-it at ``scan_out``. It passes on both (run 45).
+it at ``scan_out``. It passes on both (run 47).
 
 TAP
 ===
@@ -322,4 +321,4 @@ The same status is readable over APB in the top's MBIST_STATUS register. The mem
 every macro are held low in the cycle before, the cycle of and the cycle after every change of
 ``A_BIST_EN``, which an assertion in every SRAM wrapper checks in every simulation.
 ``make check-mbist`` runs the bench's March C- on all 14 macros with both final netlists in place
-of the RTL, and it passes (run 45).
+of the RTL, and it passes (run 47).

@@ -12,14 +12,14 @@ controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
 ![vortex_pat routed, channels merged](runs/vortex_pat_stream.png)
 
-The picture is the stream of the routed top of run 46 (the release run of 1.2) with the four channels merged (Metal3,
+The picture is the stream of the routed top of run 47 with the four channels merged (Metal3,
 Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its three SRAM strips on
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
 shows the routed channel of the same run.
 
-Both levels have **SIGNOFF PASS** from `signoff run`: the channel in run 44 and the top in run 45
-(see Status for the commits). Flat timing across the two levels, a project check, passes on the
-same databases (setup +0.056 ns, hold +0.030 ns). Each level's timing models are corrected from its
+Both levels have **SIGNOFF PASS** from `signoff run`, both in run 47 on commit ab07110, which
+mends seven design faults of release 1.2 (see Status). Flat timing across the two levels, a
+project check, passes on the same databases (setup +0.087 ns, hold +0.031 ns). Each level's timing models are corrected from its
 own sign-off and held to it port by port: at most 10 ps optimistic anywhere, at most 0.10 ns
 pessimistic at each check's worst port (`make handoff-check`).
 
@@ -29,7 +29,12 @@ recorded figure reproduced, and passed every project check, 20 of 20 items; the 
 there passed its read-back checks. Its notes (`doc/release_1.2.rst`) give the changes, the sign-off
 of each level, the project checks and every open item. It replaces release 1.1 (commit 33aa158,
 `doc/release_1.1.rst`), whose models were optimistic and whose build did not repeat on another
-machine, and release 1.0 (commit bd72e6f, `doc/release_1.0.rst`).
+machine, and release 1.0 (commit bd72e6f, `doc/release_1.0.rst`). Release 1.2 holds the seven
+design faults that run 47 mends (`runs/47_design_mends.rst`): a record port that withdrew
+`obs_valid` when it replaced a waiting record, the lag spacing of an unloaded epoch, a model ring
+that no longer flagged an underrun after 256 dry epochs, a record lost to a filter reset, a coarse
+offset not taken while the channel was disabled, an MBIST abort in a group's last cycle and an ARM
+write just before the applying strobe. The signed-off state of run 47 is not a release.
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
@@ -39,12 +44,13 @@ structure check of run 33), a reset synchronizer of the top's for each channel (
 reset bound of run 33) and a second synchronizer for the top's own core logic, so that it leaves
 reset with the channels (run 37); in the channel, the clock gates of the replica lines and the
 correlator's dump registers open in reset, as every other gate of the channel does (the gate-level
-runs of runs 37 and 38, traced in run 39).
+runs of runs 37 and 38, traced in run 39). The seven mends of run 47 each answer a failing directed
+test: five in the channel (`pat_obs_stream`, `pat_code_delay`, `pat_steering` twice, `pat_kalman`)
+and two in the top (`pat_mbist_ctrl`, `pat_code_gen`).
 
 ## Targets
 
-Channel figures come from its sign-off of run 44 and top figures from run 45 (see Status for the
-commits). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
+Figures come from the sign-off of both levels in run 47 and its project checks (commit ab07110). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
 in every mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
@@ -96,8 +102,8 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It compares the locked limits, checks the design, the testbench and its coverage of both levels
-with `signoff`, draws the mutants, takes the channel through global placement, runs `signoff --early`
+It compares the locked limits, runs the channel's directed tests (`make bench-channel`), checks
+the design, the testbench and its coverage of both levels with `signoff`, draws the mutants, takes the channel through global placement, runs `signoff --early`
 on both levels and holds the placed channel to its floorplan and scan targets
 (`scripts/check_floorplan.tcl`, with a bad case that must fail). It ends with a line
 `N passed, N failed`.
@@ -112,6 +118,14 @@ carries no dates, so the same DEF always gives the same GDS.
 (the channel's models need its sign-off timing in `build/signoff/pat_channel`) and then the top,
 and `make LEVEL=vortex_pat picture_stream` draws the top's stream with the channels merged.
 The project's own checks are `make checks` and `make check-selftest` (`flow/checks.mk`).
+
+The testbench has two parts. The sign-off bench (`tb/vortex_pat_tb.sv`, twelve runs) drives the
+top's ports and checks the records against the reference model in `tb/model`; `signoff run`
+runs it on the RTL and on both netlists, and measures coverage and mutants with it. The channel's
+directed bench (`tb/channel`, `make bench-channel`) drives one `pat_channel` at its own ports, with
+the record handshake checked in every cycle. It holds the cases that the top's ports cannot show
+exactly: a record replaced while it waits, the lag spacing of an unloaded epoch, a model ring left
+dry for over 256 epochs and a filter reset during the filter's run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS: the channel first, then its
 `signoff run` into `build/signoff/pat_channel`, from whose timing the channel's models are
@@ -140,19 +154,17 @@ The project needs these installed tools:
 
 ## Status
 
-No item of either level is open in `signoff/pending`. The channel's database was built at commit
-a666d4e (its views and models at fccd4da) and judged in run 44; the top's was built at commit
-57a783c, with the constraint of e99fe33, and judged in run 45. `runs/signoff.csv` records both
-runs' figures. `make checks` passed on both final databases in the working tree (run 45), and the
-hand-off packed from them passed `make handoff-check` and `make handoff-check-selftest`.
+No item of either level is open in `signoff/pending`. Run 47 is one `make signoff` in a checkout
+of commit ab07110, which holds the seven mends after release 1.2 and the tests that show them
+(`runs/47_design_mends.rst`). It rebuilt both levels from synthesis, gave **SIGNOFF PASS** at both
+and passed 19 of its 20 items: both builds, both sign-offs, the correction of the top's models, every
+project check but `check-layout-channel` (see Open), the self-test and the record. `runs/signoff.csv` holds its figures. `make handoff`,
+`make handoff-check` and `make handoff-check-selftest` passed on its databases, and the layout
+pictures in `runs/` and the generated hand-off documents are those of run 47. The commits after
+ab07110 change only documents, the run record and the pictures.
 
-The release run of 1.2, one `make signoff` from a clean checkout of 8c8fd17 with the default
-thread counts (run 46), rebuilt both levels to the same streams as runs 44 and 45, gave SIGNOFF
-PASS at both with every recorded figure reproduced, and passed all 20 of its items: both builds,
-both sign-offs, the correction of the top's models, every project check, the self-test and the
-record (`runs/46_release_run.rst`). `make handoff`, `make handoff-check` and
-`make handoff-check-selftest` passed in the same checkout. The layout pictures in `runs/` and the
-generated hand-off documents are those of the release run.
+Release 1.2 (commit 8c8fd17) stays buildable with `make signoff` from its own checkout (run 46),
+and holds the seven faults that run 47 mends.
 
 What repeats across machines: release 1.1 did not; a build of it on another machine of the same
 kind differed from the channel's clock tree on, and its top failed the sign-off record on two
@@ -171,31 +183,38 @@ Closed:
 - the specification, interface, design review, integration notes and test description, with the
   hand-off views and their read-back checks (`make handoff`, `make handoff-check`)
 - the RTL of both levels at full size, with `LAGS` set to 12 from the cell count, frozen with the
-  channel's outline
+  channel's outline, and the seven mends of run 47, each with a directed test that fails on the
+  RTL of release 1.2 and passes on the mended RTL
 - the reference model and the bench: every run passes at both levels, RTL and gate level, from
   random and from known start states, with coverage and both mutant bars met, and CI measures
-  coverage at both levels
-- `pat_channel`: routed, filled and streamed in its frozen outline with its scan nets at 7.96% of
-  its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml` (run 44): setup
-  +0.157 ns, hold +0.016 ns
-- `vortex_pat`: built on the run 44 channel and its corrected models, routed with 0 markers and 0
+  coverage at both levels; the channel's four directed tests pass (`make bench-channel`, in CI)
+- `pat_channel`: routed, filled and streamed in its frozen outline, and **SIGNOFF PASS** from
+  `signoff run signoff/pat_channel.toml` (run 47): setup +0.133 ns, hold +0.027 ns
+- `vortex_pat`: built on the run 47 channel and its corrected models, routed with 0 markers and 0
   antenna nets, streamed and viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml`
-  (run 45): setup +0.032 ns and hold +0.039 ns in every mode, gate-level runs 24 of 24, crossings,
+  (run 47): setup +0.077 ns and hold +0.038 ns in every mode, gate-level runs 24 of 24, crossings,
   equivalence with the synthesized netlist and with the RTL, DRC, LVS and IR 0.676%. Its hold
   repair reads the channels' models with no scale factor
-- timing across both levels, flat (`make check-flat-timing`, run 45): setup +0.056 ns and hold
-  +0.030 ns in every mode
+- timing across both levels, flat (`make check-flat-timing`, run 47): setup +0.087 ns and hold
+  +0.031 ns in every mode
 - the timing models of both levels, corrected from each level's own sign-off (the `models` stage,
-  `scripts/model_correct.py`) and held to it by `make handoff-check`: at most +0.002 ns (channel)
+  `scripts/model_correct.py`) and held to it by `make handoff-check`: at most +0.005 ns (channel)
   and +0.007 ns (top) optimistic at any port, corner and mode, and -0.002 ns at each check's worst
-  port; the check fails on a model made 20 ps optimistic at one port (its self-test). Why the raw
-  models were optimistic, port by port: `runs/44_repeat_and_models.rst`
-- the project's checks on both final databases: chain lengths and shift, four-state capture and
-  unload, utilization, channel widths, scan wire, hold buffers, flat timing, March C- on the
-  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 45)
+  port (run 47); the check fails on a model made 20 ps optimistic at one port (its self-test). Why
+  the raw models were optimistic, port by port: `runs/44_repeat_and_models.rst`
+- the project's checks on both final databases but one: chain lengths and shift, four-state capture
+  and unload, channel widths, hold buffers, the top's layout, flat timing, March C- on the
+  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 47)
 
 Open:
 
+- the channel's utilization and scan wire after the mends: `make check-layout-channel` fails on
+  run 47's channel, at 56.55% utilization against 56% (within 0.5 points) and scan nets at 8.13%
+  of the routed wire against under 8%. The mends and synthesis added 1,751 µm² of cells in the
+  frozen outline. Shared tie cells bring the routed utilization to 56.39% (run 48, branch
+  `fix48`), but ordering the chains again after placement did not hold the scan wire down,
+  because later stages turn the flops round (`runs/48_channel_layout_trials.rst`). No layout of
+  both levels meets every project check since the mends
 - the models' one view for all modes: each port follows its worst mode, so a port is pessimistic
   in modes where its paths are shorter; and `core_rst_n`, `presetn` and `trst_n` in func and mbist,
   where only a path delay to the synchronizers times them, are not compared, since no model arc
@@ -206,6 +225,19 @@ Open:
 - mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
   dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
   and 94 of the top's (run 31) survive
-- the channel is 46% over its cell estimate even at the smallest accepted `LAGS` (run 01), and
-  the top's own logic synthesizes to 17,583 cells against its estimate of 11,000, so both levels
-  hold about 109,000 placed cells against the plan's 79,000 or so
+- the channel is 47% over its cell estimate even at the smallest accepted `LAGS` (25,058 cells
+  in run 47, 24,780 before the mends; run 01), and the top's own logic synthesizes to 17,604
+  cells against its estimate of 11,000, so both levels hold about 109,000 placed cells against
+  the plan's 79,000 or so. The area recovery of a release 2.0 is not started
+- the reference model in `tb/model` still has the old underrun test, with no dry ring, and does
+  not model the record of an epoch whose filter run is reset. No run of the sign-off bench reaches
+  either case; the channel's directed tests check both outcomes at the ports without the model
+- not tested: the end of a dry ring by a new session, a MODEL_WR_IDX write in the cycle of the
+  underrun test, an unloaded epoch 0 with a non-zero code rate, and the buffer hold after an
+  MBIST abort on the AXI4-Stream side. The abort check bounds the end at 120 cycles after the pin,
+  looser than the specified 8 + 8 (+ 4) cycles after the core sees it
+- a record whose unwrapped phase was cleared after `unwrap_valid` (by CTRL.unwrap_reset or a session
+  start) carries 0 in that field, as specified, which software cannot tell from a measured 0
+- the interface gives no `core_clk` cycle at which an APB write takes effect relative to its
+  access phase, so the outcomes of the generator's update table that depend on the cycle can be
+  reached from the ports only by measurement, as the bench does
