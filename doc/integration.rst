@@ -8,8 +8,8 @@ four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm)
 clocks. Both levels pass ``signoff run`` with SIGNOFF PASS in run 47. The top's run was made on
 that run's channel and its corrected timing models and reads the channel's report. Flat timing
 across both levels (``make check-flat-timing``, both netlists with their extracted parasitics)
-passes on the same databases in every mode (run 47): setup @FLATSETUP ns at the slow corner and
-hold @FLATHOLD ns at the fast corner.
+passes on the same databases in every mode (run 47): setup +0.087 ns at the slow corner and
+hold +0.031 ns at the fast corner.
 
 Figures marked run 47 come from the final databases of both levels and their sign-off. Figures
 marked run 39, 40 or 42 come from release 1.1's databases and were not read again on the later

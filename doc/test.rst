@@ -121,7 +121,7 @@ Every unknown entry lowers the resolution of diagnosis, so the design keeps them
 
 ``make check-xprop`` simulates one capture and unload in four states on both final netlists and
 fails on any unknown bit, and on any control output that is unknown after reset, ``scan_out``
-included. It passes on the 4,234 unloaded bits of the channel and the @XPROPTOP of the
+included. It passes on the 4,234 unloaded bits of the channel and the 19,851 of the
 whole die (run 47), with no control output unknown after reset. Every tail flop has a reset
 (see the chain map), so ``scan_out`` is known from the end of reset, before the first shift edge.
 

@@ -1,6 +1,6 @@
-===================================================================
+======================================================================
 Run 47: seven design faults mended, both levels rebuilt and signed off
-===================================================================
+======================================================================
 
 Seven faults of release 1.2 were found by cases driven at the ports of ``pat_channel`` and
 ``vortex_pat``. Each has a directed test that fails on commit b9f882b (the RTL of release 1.2) and
@@ -171,7 +171,17 @@ move the flops: on the final placement the stitched order costs 73.0 mm by the o
 measure, against 62.2 mm for an order made on the same placement. Run 48 takes both causes
 into the flow.
 
-The channel's mutant draw moved with the changed expressions. The new survivors are 22 and 108
-(``obs_last`` and ``obs_valid`` after a word that is not taken, which no port rule specifies), 30
-(LOSS_COUNT saturation, 65,279 drops) and 100 (the dry ring's write term, which only a ring
-overrun of 256 entries shows).
+The channel's mutant draw moved with the changed expressions. Its survivors in the sign-off of
+run 47 are 22 and 108 (``obs_last`` after a word is taken, and ``obs_valid`` when a word is not
+taken, which change no behaviour that the interface specifies: ``obs_last`` counts only on a valid
+word, and ``obs_ready`` never falls while a record is sent), 30 (LOSS_COUNT saturation, which
+needs 65,279 dropped records, 17.5 s of simulation at the shortest epochs) and 100 (the dry
+ring's write term, which only a ring overrun of 256 entries shows).
+
+After run 47, the channel's directed bench became an extra bench of the channel's sign-off
+configuration, with a fifth test (``dry_write``: a MODEL_WR_IDX write in the cycle of the underrun
+test counts before it, one a cycle later does not, and a new session ends a dry ring). With it,
+``ring_dry`` catches mutant 100 and the control draw rises from 18 to 19 of 20. The sign-off
+counts an extra bench for coverage and mutants but not at a release, where the sign-off bench
+alone gives 28 of 30 and 18 of 20. The channel's ``signoff run`` was repeated on run 47's
+databases with the extra bench.

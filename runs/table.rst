@@ -363,3 +363,21 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 545,342 / 395,568
      - make signoff from a clean checkout of 8c8fd17: SIGNOFF PASS at both levels, figures and streams as in runs 44 and 45; 20 of 20 items; models within 10 ps at both levels (run 46)
+   * - 47
+     - both levels, with the seven mends
+     - +0.133 / +0.077
+     - 0.000
+     - +0.027 / +0.038 (sign-off)
+     - 0 / 0 and 0 / 0
+     - 0
+     - 547,270 / 395,878
+     - make signoff at ab07110: SIGNOFF PASS at both levels, flat timing +0.087 / +0.031, models within 10 ps; 19 of 20 items, check-layout-channel misses utilization (56.55%) and scan wire (8.13%) (run 47)
+   * - 48
+     - channel trials, final database (A) and placement (B)
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0 / 0 (A)
+     - not judged
+     - 545,039 (A)
+     - shared ties: utilization 56.39%; chains ordered again after placement lose their gain to later orientation changes, scan share 8.16% (run 48)

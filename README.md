@@ -19,9 +19,11 @@ shows the routed channel of the same run.
 
 Both levels have **SIGNOFF PASS** from `signoff run`, both in run 47 on commit ab07110, which
 mends seven design faults of release 1.2 (see Status). Flat timing across the two levels, a
-project check, passes on the same databases (setup +0.087 ns, hold +0.031 ns). Each level's timing models are corrected from its
-own sign-off and held to it port by port: at most 10 ps optimistic anywhere, at most 0.10 ns
-pessimistic at each check's worst port (`make handoff-check`).
+project check, passes on the same databases (setup +0.087 ns, hold +0.031 ns). Each level's
+timing models are corrected from its own sign-off and held to it port by port: at most 10 ps
+optimistic anywhere, at most 0.10 ns pessimistic at each check's worst port (`make
+handoff-check`). Since the mends the channel misses two of the project's layout targets,
+utilization and scan wire, by small margins (see Status and Open).
 
 **Release 1.2** is commit 8c8fd17: one `make signoff` from a clean checkout of it (run 46) rebuilt
 both levels to the streams of runs 44 and 45 byte for byte, gave SIGNOFF PASS at both with every
@@ -50,28 +52,30 @@ and two in the top (`pat_mbist_ctrl`, `pat_code_gen`).
 
 ## Targets
 
-Figures come from the sign-off of both levels in run 47 and its project checks (commit ab07110). Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty,
-in every mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner.
+Figures come from the sign-off of both levels in run 47 and its project checks (commit ab07110).
+Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty, in every
+mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner. Two layout targets of
+the channel are missed since the seven mends (see Status).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 27 of 30 and 19 of 20; top 99.57% / 99.31%, mutants 27 of 30 and 19 of 20 | sign-off of runs 44 and 45 |
-| Channel setup and hold | closed in every mode at both corners | setup +0.157 ns, hold +0.016 ns (sign-off, extracted) | runs/44_repeat_and_models.rst |
-| Top setup and hold | closed in every mode at both corners | setup +0.032 ns (recovery of `core_rst_n` in scan_capture; register setup +0.055 ns), hold +0.039 ns (sign-off, extracted, every mode, on the channels' corrected models) | runs/45_corrected_models.rst |
-| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.056 ns (slow), hold +0.030 ns (fast) | `make check-flat-timing` (run 45) |
-| Unwrap logic | within 5.7 ns | 3.33 ns at placement | runs/20_placement_both_levels.rst |
-| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.37 to 1.43 ns slow, 0.52 to 0.54 ns fast, routed | `build/pat_channel/10_final.rpt` (run 44) |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 24,780 at LAGS = 12 (nearest in 12 to 24); top 17,583 with the channels as black boxes | runs/01_lags.rst, sign-off of runs 44 and 45 |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.41% routed, in the frozen outline (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 45) |
-| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 45) |
-| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 364 to 365 in the top, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 45) |
-| Scan nets | under 8% of each partition's routed wirelength | 7.96% on the routed channel (scan enable 77.0 mm, chains 66.0 mm of 1,796.7 mm) | `make check-layout` (run 45) |
-| Hold buffers | under 10% of cell area | 1.11% (channel), 1.16% (top), routed | `make check-layout` (run 45) |
-| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.151% at 36.7 mW; top 0.676% (8.1 mV) at 182.9 mW from the six taps per rail | sign-off of runs 44 and 45 |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists, done after about 13,630 core cycles | `make check-mbist` (run 45) |
-| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,236 and 19,859 bits) | `make check-xprop` (run 45) |
-| DRC and LVS | clean | 0 and clean at both levels | sign-off of runs 44 and 45 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 28 of 30 and 18 of 20 (19 of 20 with its directed bench); top 99.68% / 99.43%, mutants 27 of 30 and 19 of 20 | sign-off of run 47 |
+| Channel setup and hold | closed in every mode at both corners | setup +0.133 ns, hold +0.027 ns (sign-off, extracted) | sign-off of run 47 |
+| Top setup and hold | closed in every mode at both corners | setup +0.077 ns (a code generator's pending sum, func), hold +0.038 ns (sign-off, extracted, every mode, on the channels' corrected models) | sign-off of run 47 |
+| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.087 ns (slow), hold +0.031 ns (fast) | `make check-flat-timing` (run 47) |
+| Unwrap logic | within 5.7 ns | 3.13 ns at placement | `build/pat_channel/6_place_u_unwrap.rpt` (run 47) |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.50 to 1.63 ns slow, 0.56 to 0.65 ns fast, routed | `build/pat_channel/10_final.rpt` (run 47) |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,058 at LAGS = 12 (nearest in 12 to 24); top 17,604 with the channels as black boxes | runs/01_lags.rst, sign-off of run 47 |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | **missed**: 56.55% routed in the frozen outline, against 56% within 0.5 points (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 47) |
+| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 47) |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 47) |
+| Scan nets | under 8% of each partition's routed wirelength | **missed**: 8.13% on the routed channel (scan enable 76.8 mm, chains 67.8 mm of 1,778.4 mm) | `make check-layout` (run 47) |
+| Hold buffers | under 10% of cell area | 1.12% (channel), 1.01% (top), routed | `make check-layout` (run 47) |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.160% at 36.9 mW; top 0.676% (8.1 mV) at 184.0 mW from the six taps per rail | sign-off of run 47 |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists | `make check-mbist` (run 47) |
+| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,234 and 19,851 bits) | `make check-xprop` (run 47) |
+| DRC and LVS | clean | 0 and clean at both levels | sign-off of run 47 |
 
 ## Documents
 
@@ -125,7 +129,9 @@ runs it on the RTL and on both netlists, and measures coverage and mutants with 
 directed bench (`tb/channel`, `make bench-channel`) drives one `pat_channel` at its own ports, with
 the record handshake checked in every cycle. It holds the cases that the top's ports cannot show
 exactly: a record replaced while it waits, the lag spacing of an unloaded epoch, a model ring left
-dry for over 256 epochs and a filter reset during the filter's run.
+dry for over 256 epochs, the writes that end a dry ring, and a filter reset during the filter's
+run. The channel's sign-off configuration also runs it as an extra bench, which counts for
+coverage and mutants but not at a release.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS: the channel first, then its
 `signoff run` into `build/signoff/pat_channel`, from whose timing the channel's models are
@@ -161,7 +167,9 @@ and passed 19 of its 20 items: both builds, both sign-offs, the correction of th
 project check but `check-layout-channel` (see Open), the self-test and the record. `runs/signoff.csv` holds its figures. `make handoff`,
 `make handoff-check` and `make handoff-check-selftest` passed on its databases, and the layout
 pictures in `runs/` and the generated hand-off documents are those of run 47. The commits after
-ab07110 change only documents, the run record and the pictures.
+ab07110 add the channel's fifth directed test and run its directed bench as an extra bench of the
+channel's sign-off configuration; the channel's `signoff run` was repeated on run 47's databases
+with them: SIGNOFF PASS, mutants 28 of 30 and 19 of 20, coverage unchanged. The rest are documents, run records and pictures.
 
 Release 1.2 (commit 8c8fd17) stays buildable with `make signoff` from its own checkout (run 46),
 and holds the seven faults that run 47 mends.
@@ -187,7 +195,7 @@ Closed:
   RTL of release 1.2 and passes on the mended RTL
 - the reference model and the bench: every run passes at both levels, RTL and gate level, from
   random and from known start states, with coverage and both mutant bars met, and CI measures
-  coverage at both levels; the channel's four directed tests pass (`make bench-channel`, in CI)
+  coverage at both levels; the channel's five directed tests pass (`make bench-channel`, in CI)
 - `pat_channel`: routed, filled and streamed in its frozen outline, and **SIGNOFF PASS** from
   `signoff run signoff/pat_channel.toml` (run 47): setup +0.133 ns, hold +0.027 ns
 - `vortex_pat`: built on the run 47 channel and its corrected models, routed with 0 markers and 0
@@ -222,9 +230,10 @@ Open:
 - at two kinds of port of the top's raw model, `scan_in` hold and the APB outputs, the measured
   on-chip variation explains only part of the optimism; the rest was not traced (run 44). The
   correction moves them by their measured difference regardless
-- mutants: 21, 29 and 32 of the channel's draw and 107 of its control draw (29 needs 65,279
-  dropped records, no short test; 21, 32 and 107 change no port, runs 36 and 39) and 12, 25, 27
-  and 94 of the top's (run 31) survive
+- mutants: 22 and 30 of the channel's draw and 108 of its control draw survive (30 needs 65,279
+  dropped records, no short test; 22 and 108 change no specified behaviour; run 47), with the
+  channel's directed bench counted as an extra bench; without it, as at a release, 100 survives
+  too (28 of 30 and 18 of 20). 12, 25, 27 and 94 of the top's draw survive (runs 31 and 47)
 - the channel is 47% over its cell estimate even at the smallest accepted `LAGS` (25,058 cells
   in run 47, 24,780 before the mends; run 01), and the top's own logic synthesizes to 17,604
   cells against its estimate of 11,000, so both levels hold about 109,000 placed cells against
@@ -232,9 +241,8 @@ Open:
 - the reference model in `tb/model` still has the old underrun test, with no dry ring, and does
   not model the record of an epoch whose filter run is reset. No run of the sign-off bench reaches
   either case; the channel's directed tests check both outcomes at the ports without the model
-- not tested: the end of a dry ring by a new session, a MODEL_WR_IDX write in the cycle of the
-  underrun test, an unloaded epoch 0 with a non-zero code rate, and the buffer hold after an
-  MBIST abort on the AXI4-Stream side. The abort check bounds the end at 120 cycles after the pin,
+- not tested: an unloaded epoch 0 with a non-zero code rate, and the buffer hold after an MBIST
+  abort on the AXI4-Stream side. The abort check bounds the end at 120 cycles after the pin,
   looser than the specified 8 + 8 (+ 4) cycles after the core sees it
 - a record whose unwrapped phase was cleared after `unwrap_valid` (by CTRL.unwrap_reset or a session
   start) carries 0 in that field, as specified, which software cannot tell from a measured 0
