@@ -168,8 +168,8 @@ The mends and synthesis added 1,751 µm² of cells (398,186 to 399,937 µm² at 
 frozen outline, and the routed wire fell from 1,796.7 to 1,778.4 mm while the chains' wire rose
 from 66.0 to 67.8 mm. The chains are ordered at global placement, and legalisation and repair then
 move the flops: on the final placement the stitched order costs 73.0 mm by the ordering script's
-measure, against 62.2 mm for an order made on the same placement. Run 48 takes both causes
-into the flow.
+measure, against 62.2 mm for an order made on the same placement. Run 48 tried fixes for both causes
+(``runs/48_channel_layout_trials.rst``).
 
 The channel's mutant draw moved with the changed expressions. Its survivors in the sign-off of
 run 47 are 22 and 108 (``obs_last`` after a word is taken, and ``obs_valid`` when a word is not

@@ -1,6 +1,6 @@
-=========================================================
+=================================================================
 Run 48: trials on the channel's utilization and scan wire
-=========================================================
+=================================================================
 
 Run 47's channel missed two layout targets of ``make check-layout-channel``: utilization 56.55%
 against 56% (within 0.5 points) and scan nets at 8.13% of the routed wire against under 8%. Two
@@ -12,8 +12,10 @@ causes were read from run 47's databases:
 - The chains are ordered at global placement. On the final placement the stitched order costs
   73.0 mm by the ordering script's measure, and an order made on that placement 62.2 mm.
 
-Both trials ran in a copy of run 47's channel build on branch ``fix48``, and neither went on to
-the top. No layout of both levels that meets every project check exists since the mends.
+Three trials ran on branch ``fix48``, each in a copy of run 47's channel build with the stages up
+to the power grid unchanged. The third met both targets on the channel's final database, but its
+sign-off failed on two scan ports left unconnected by a fault of the trial, and the top was not
+built on it. No layout of both levels that meets every project check exists since the mends.
 
 Trial A: shared ties and chains ordered again after placement
 ==============================================================
@@ -21,35 +23,9 @@ Trial A: shared ties and chains ordered again after placement
 Commit 0db05c2. With ``GPL_TIE_FANOUT`` = 8 the global placement replaces the per-load ties by one
 tie for every group of up to eight nearby loads (40 ties), and with ``PLACE_SCAN_REORDER`` the
 placement orders each chain again on the placed pins after its timing repair, keeping its flops.
-The channel was built to its final database and judged by ``scripts/check_layout.py``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Run 47
-     - Trial A
-   * - Cell area, placement (µm²)
-     - 485,376
-     - 483,409
-   * - Utilization, routed
-     - 56.55%
-     - 56.39%
-   * - Scan data, routed (mm)
-     - 67.8
-     - 69.3
-   * - Scan enable, routed (mm)
-     - 76.8
-     - 76.6
-   * - Routed wire (mm)
-     - 1,778.4
-     - 1,788.6
-   * - Scan share, routed
-     - 8.13%
-     - 8.16%
-
-The shared ties meet the utilization target. The order did not hold. The wire from each chain's
-Q net to the next SCD pin, on nets that also feed logic, was read at every stage:
+The channel's final database gave 56.39% utilization, which meets the target, but 8.16% of scan
+wire. The wire from each chain's Q net to the next SCD pin, on nets that also feed logic, was read
+at every stage:
 
 .. list-table:: Scan wire of shared nets by stage (mm)
    :header-rows: 1
@@ -57,39 +33,75 @@ Q net to the next SCD pin, on nets that also feed logic, was read at every stage
    * - Stage
      - Run 47
      - Trial A
+     - Trial C
    * - Placement
      - 59.9
      - 53.3
+     - 46.0
    * - Clock tree
      - 56.2
      - 50.6
+     - 52.8
    * - Global route
      - 62.6
      - 64.1
+     - 42.9
    * - Final
      - 61.8
      - 63.7
+     - 42.5
 
 Between the clock tree and the global route, 1,105 scan flops changed orientation without moving
-(R180 to MX, MY to R0), and 407 hops grew by 12 µm, 130 by 16 µm and 105 by 11 µm. Each stage's
-detailed placement returns cells to their row's orientation and ``optimize_mirroring`` then
-mirrors them for the length of the functional nets, which does not see where an SCD pin lies
-inside its net. An order made for one set of orientations therefore meets other pins after the
-next stage. A global route with ``optimize_mirroring`` left out gave the same 64.1 mm, since the
-detailed placement alone turned the flops back.
+(R180 to MX, MY to R0), and 407 hops grew by 12 µm, 130 by 16 µm and 105 by 11 µm. A session that
+mirrored scan flops and then ran ``detailed_placement`` showed the cause: the detailed placement
+turned all 1,610 mirrored flops back to their row's orientation. In the global route stage the
+antenna repair's legalisation comes after the last ``optimize_mirroring``, so its choices, and any
+order made for them, are lost. A detailed placement with every placed cell locked, as in the ECO,
+turned none back.
 
 Trial B: no mirroring from placement on
 =======================================
 
 Commit 273e9c9 left ``optimize_mirroring`` out of the channel's placement, clock tree and global
-route, so that every flop keeps its row's orientation. Judged at placement, the chains ordered
-again cost 63.8 mm by the ordering script's measure, against 55.7 mm in trial A, where the
-placement's mirroring came first. The trial was stopped there.
+route. Judged at placement, the chains ordered again cost 63.8 mm by the ordering script's
+measure, against 55.7 mm in trial A, where the placement's mirroring came first. It was stopped
+there.
+
+Trial C: scan-aware mirroring, last in the global route
+=======================================================
+
+Commit 4799b52 keeps trial A and adds ``flow/scripts/pat_channel/scan_flip.tcl``. After each
+``optimize_mirroring`` of the channel's placement and global route, every scan flop takes the
+mirror image in which its nets' boxes and its two scan hops are shorter in sum, and the global
+route runs that pass once more after the antenna repair, inside an incremental route. The
+channel was built from placement to its views at the default thread counts
+(``make LEVEL=pat_channel gds views``), and its layout check passed::
+
+   FIGURE utilization_pct 56.42
+   FIGURE wirelength_mm 1791.3
+   FIGURE scan_enable_mm 83.9
+   FIGURE scan_data_mm 47.6
+   FIGURE scan_wire_pct 7.34
+   FIGURE hold_buffer_area_pct 1.17
+   result pass on final databases
+
+Its ``signoff run`` (with the channel's directed bench as an extra bench) failed one check, with
+setup +0.060 ns, hold +0.025 ns, 545,530 µm² and 36.82 mW in the rest::
+
+   FAIL  structure    6 of 7 items passed
+           fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": scan_in[0], scan_in[3]
+
+The placement stage had run three times in that build. The re-order read the chain map, which the
+previous run's re-order had rewritten, and joined the new first flops of chains 0 and 3 to nets
+other than their scan_in ports. A build from a clean checkout runs the stage once and would not
+show it, but a stage must give the same result when it runs again. Commit c03df65 makes the
+re-order walk each chain in the netlist from its scan_in port instead; the walk stops where the
+placement's ``repair_design`` has buffered a scan hop, so it fails as it stands. The top was not
+built on trial C.
 
 Next step
 =========
 
-The order and each flop's orientation have to be chosen together, and the chosen orientation has
-to survive the later detailed placements, for example by a scan-aware mirroring step after each
-of them. The shared ties can go in as they are. Neither change is in the flow of the main line;
-both trials stay on branch ``fix48``.
+Let the walk follow buffers and remove the buffers that the new order leaves without loads, build
+the channel from its placement, and take both levels through ``make signoff``. The scan wire and
+utilization of trial C are the figures to expect. The flow of the main line is that of run 47.

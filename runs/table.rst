@@ -373,11 +373,11 @@ routing. Cell area leaves out the SRAMs.
      - 547,270 / 395,878
      - make signoff at ab07110: SIGNOFF PASS at both levels, flat timing +0.087 / +0.031, models within 10 ps; 19 of 20 items, check-layout-channel misses utilization (56.55%) and scan wire (8.13%) (run 47)
    * - 48
-     - channel trials, final database (A) and placement (B)
-     - not signed off
-     - not signed off
-     - not signed off
-     - 0 / 0 (A)
-     - not judged
-     - 545,039 (A)
-     - shared ties: utilization 56.39%; chains ordered again after placement lose their gain to later orientation changes, scan share 8.16% (run 48)
+     - channel trials on branch fix48; C to its final database
+     - +0.060 (C, sign-off)
+     - 0.000 (C)
+     - +0.025 (C, sign-off)
+     - 0 / 0 (C)
+     - 0 (C)
+     - 545,530 (C)
+     - A: shared ties, 56.39% but scan 8.16%; B: no mirroring, stopped at placement; C: scan-aware mirroring, 56.42% and 7.34%, layout check passes, sign-off fails on two unconnected scan_in ports from a re-run placement stage (run 48)

@@ -219,10 +219,12 @@ Open:
 - the channel's utilization and scan wire after the mends: `make check-layout-channel` fails on
   run 47's channel, at 56.55% utilization against 56% (within 0.5 points) and scan nets at 8.13%
   of the routed wire against under 8%. The mends and synthesis added 1,751 µm² of cells in the
-  frozen outline. Shared tie cells bring the routed utilization to 56.39% (run 48, branch
-  `fix48`), but ordering the chains again after placement did not hold the scan wire down,
-  because later stages turn the flops round (`runs/48_channel_layout_trials.rst`). No layout of
-  both levels meets every project check since the mends
+  frozen outline. On branch `fix48` (run 48), shared tie cells, chains ordered again after
+  placement and a scan-aware mirroring that comes last in the global route gave a channel at
+  56.42% and 7.34% that passes the check, but its sign-off failed because the re-order, run a
+  third time in one build, left two scan_in ports unconnected; its fix is not finished and the
+  top was not built on it (`runs/48_channel_layout_trials.rst`). No layout of both levels meets
+  every project check since the mends
 - the models' one view for all modes: each port follows its worst mode, so a port is pessimistic
   in modes where its paths are shorter; and `core_rst_n`, `presetn` and `trst_n` in func and mbist,
   where only a path delay to the synchronizers times them, are not compared, since no model arc
