@@ -69,6 +69,9 @@ export GPL_PORT_BUFFER := sg13g2_buf_4
 export GPL_ARGS := -routability_driven
 export GPL_WRAPPER_STRIP := 40.0
 export GPL_WRAPPER_FANOUT := 8
+# Tie cells shared by up to eight nearby loads: one tie for every pin took 311 cells (2,258 um2)
+# and the routed utilization to 56.55% in run 47
+export GPL_TIE_FANOUT := 8
 
 # scan stitching after global placement
 export SCAN_STITCH_SCRIPT := flow/scripts/scan_stitch.tcl
@@ -91,6 +94,9 @@ export PLACE_REPAIR_TNS := 100
 export PLACE_SETUP_MARGIN := 0.4
 export PLACE_MAX_WIRE_LENGTH := 400
 export PLACE_BUDGET_UNITS := u_unwrap 5.7
+# Chains ordered again on the legal placement: legalisation and repair moved the flops, and the
+# order stitched at global placement cost 73.0 mm against 62.2 mm ordered again (run 47)
+export PLACE_SCAN_REORDER := flow/scripts/pat_channel/scan_reorder.tcl
 export PLACE_ROUTE_SKIP_FANOUT := 1000
 export PLACE_ROUTE_ITERATIONS := 50
 

@@ -131,6 +131,77 @@ if {$::env(SCAN_STITCH_SCRIPT) ne ""} {
   estimate_parasitics -placement
 }
 
-set lines [concat [stage_figures] [timing_figures] $scan_lines]
+# Share each tie cell among up to GPL_TIE_FANOUT loads that lie together
+# repair_tie_fanout gives every load a tie of its own, which costs a cell a pin. Groups are cut by
+# halving across the longer side, and the kept tie moves to its group's centre.
+set tie_lines {}
+if {[info exists ::env(GPL_TIE_FANOUT)] && $::env(GPL_TIE_FANOUT) > 1} {
+  proc split_ties {items fanout} {
+    set count [llength $items]
+    if {$count <= $fanout} {
+      return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set items [lsort -integer -index $axis [lsort -dictionary -index 3 $items]]
+    set groups [expr {($count + $fanout - 1) / $fanout}]
+    set first [expr {round($count * double($groups / 2) / $groups)}]
+    return [concat [split_ties [lrange $items 0 [expr {$first - 1}]] $fanout] \
+      [split_ties [lrange $items $first end] $fanout]]
+  }
+  foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set loads {}
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $cell} {
+        continue
+      }
+      set net [[$inst findITerm $port] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      lappend ties $inst
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [$iterm getBBox]
+          lappend loads [list $iterm [$box xCenter] [$box yCenter] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    set groups [split_ties $loads $::env(GPL_TIE_FANOUT)]
+    set kept 0
+    foreach group $groups {
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set x [expr {round([mean $xs])}]
+      set y [expr {round([mean $ys])}]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $cell] tie_shared_${cell}_$kept]
+      set net [odb::dbNet_create $block tie_shared_${cell}_${kept}_net]
+      [$tie findITerm $port] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr kept
+    }
+    foreach inst $ties {
+      set net [[$inst findITerm $port] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    lappend tie_lines [format "%-22s %d loads on %d cells, was %d" ${cell}_shared [llength $loads] $kept [llength $ties]]
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+set lines [concat [stage_figures] [timing_figures] $scan_lines $tie_lines]
 write_report $build/5_global_place.rpt $lines
 write_db $build/5_global_place.odb

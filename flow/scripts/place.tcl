@@ -15,6 +15,9 @@ estimate_parasitics -placement
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns $::env(PLACE_REPAIR_TNS) -setup_margin $::env(PLACE_SETUP_MARGIN) \
   -max_utilization $::env(PLACE_MAX_UTILIZATION)
+if {[info exists ::env(PLACE_SCAN_REORDER)] && $::env(PLACE_SCAN_REORDER) ne ""} {
+  source $::env(PLACE_SCAN_REORDER)
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,0 +1,107 @@
+# Scan chains ordered again on the legal placement
+# The chains are stitched at global placement, and legalisation and repair then move the flops. Each
+# chain keeps its flops and is ordered again from the placed pins, so the lengths stay as stitched.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the chains as stitched, the lockup latch last in each
+set map_file $build/scan_chains.txt
+set members [dict create]
+set latches [dict create]
+set source [open $map_file]
+foreach line [split [string trim [read $source]] "\n"] {
+  lassign [split $line " "] chain name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan_reorder: $name of chain $chain is not in the design"
+  }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict lappend members $chain $inst
+  } else {
+    dict set latches $chain $inst
+  }
+}
+close $source
+
+# Write each chain's ports and its flops' pins
+# The Q net's other scan pins are left out, since they move with the new order.
+set placement_file $build/scan_reorder_placement.txt
+set order_file $build/scan_reorder.txt
+set placement [open $placement_file w]
+set entries [dict create]
+foreach chain [lsort -integer [dict keys $members]] {
+  set ports {}
+  foreach port [list $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT)] {
+    set box [[$block findBTerm [format $port $chain]] getBBox]
+    lappend ports [$box xCenter] [$box yCenter]
+  }
+  puts $placement "chain $chain $ports"
+  set first [lindex [dict get $members $chain] 0]
+  dict set entries $chain [[$first findITerm SCD] getNet]
+  foreach inst [dict get $members $chain] {
+    set scan_in [[$inst findITerm SCD] getBBox]
+    set output [$inst findITerm Q]
+    set pins [list [[$output getBBox] xCenter] [[$output getBBox] yCenter]]
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} {
+        continue
+      }
+      if {[dict exists $latches $chain] && [$load getInst] eq [dict get $latches $chain]} {
+        continue
+      }
+      lappend pins [[$load getBBox] xCenter] [[$load getBBox] yCenter]
+    }
+    puts $placement "flop $chain [$inst getName] [$scan_in xCenter] [$scan_in yCenter] $pins"
+  }
+}
+close $placement
+puts [exec python3 scripts/scan_order.py --units $dbu $placement_file $order_file]
+
+# Read the new order and check that every chain keeps its flops
+set orders [dict create]
+set source [open $order_file]
+foreach line [split [string trim [read $source]] "\n"] {
+  lassign [split $line " "] chain name
+  dict lappend orders $chain [$block findInst $name]
+}
+close $source
+foreach chain [dict keys $members] {
+  set before [lsort [lmap inst [dict get $members $chain] {$inst getName}]]
+  set after [lsort [lmap inst [dict get $orders $chain] {$inst getName}]]
+  if {$before ne $after} {
+    error "scan_reorder: chain $chain changed its flops"
+  }
+}
+
+# Connect each chain in its new order, from the scan_in net to the lockup latch
+set map [open $map_file w]
+foreach chain [lsort -integer [dict keys $orders]] {
+  set previous [dict get $entries $chain]
+  foreach inst [dict get $orders $chain] {
+    set pin [$inst findITerm SCD]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    puts $map "$chain [$inst getName]"
+  }
+
+  # Move the lockup latch and its tie to the new last flop, on that flop's clock
+  set last [lindex [dict get $orders $chain] end]
+  set latch [dict get $latches $chain]
+  set data [$latch findITerm D]
+  $data disconnect
+  $data connect $previous
+  set gate [$latch findITerm GATE_N]
+  $gate disconnect
+  $gate connect [[$last findITerm CLK] getNet]
+  lassign [$last getLocation] x y
+  foreach inst [list $latch [$block findInst [$latch getName]_tie]] {
+    if {$inst ne "NULL"} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts $map "$chain [$latch getName]"
+}
+close $map
+puts "scan_reorder: [dict size $orders] chains ordered again on the legal placement"
