@@ -60,9 +60,8 @@ module pat_channel_tb;
 
   pat_channel_model model;
 
-  pat_channel #(
-    .LAGS (LAGS)
-  ) dut (
+  // Leave LAGS at its default of 12, because the mutant check builds the channel without parameters
+  pat_channel dut (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .smp_data     (smp_data),
@@ -435,6 +434,7 @@ module pat_channel_tb;
       "spacing_underrun": test_spacing_underrun();
       "ring_dry": test_ring_dry();
       "filter_reset": test_filter_reset();
+      "dry_write": test_dry_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note("done");
