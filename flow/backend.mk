@@ -36,7 +36,7 @@ export CTS_MAX_UTILIZATION ?= 70
 # Build the SRAM branch in a second session, because a second tree build in one session fails (CTS-0065)
 cts: place
 	@$(STAGE) $(LEVEL)/cts $(BUILD)/7_cts.odb "$(call settings,CTS)" \
-	  $(BUILD)/6_place.odb $(call script,cts) $(call script,cts_sram) $(call wrapped,cts) $(call wrapped,cts_sram) $(BACKEND_TCL) -- \
+	  $(BUILD)/6_place.odb $(call script,cts) $(call script,cts_sram) $(BACKEND_TCL) -- \
 	  sh -c '$(BACKEND_OPENROAD) -log $(BUILD)/7_cts_tree.log $(call script,cts) && \
 	    $(BACKEND_OPENROAD) -log $(BUILD)/7_cts.log $(call script,cts_sram)'
 
@@ -56,7 +56,7 @@ export GRT_SLEW_MARGIN ?= 0
 
 groute: cts
 	@$(STAGE) $(LEVEL)/groute $(BUILD)/8_groute.odb "$(call settings,GRT ROUTE)" \
-	  $(BUILD)/7_cts.odb $(call script,groute) $(call wrapped,groute) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
+	  $(BUILD)/7_cts.odb $(call script,groute) $(call wrapped,groute) $(wildcard flow/scripts/$(LEVEL)/scan_flip.tcl) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log $(call script,groute)
 
 # droute, started only on a global route within these limits

@@ -49,6 +49,12 @@ set before_diodes [inst_names]
 repair_antennas $::env(GRT_DIODE_CELL) -iterations $::env(GRT_ANTENNA_ITERATIONS) \
   -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 set diodes [added_insts $before_diodes]
+# Mirror cells last: every detailed placement returns cells to their row's orientation
+if {[info commands scan_flip] ne ""} {
+  global_route -start_incremental
+  scan_flip
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+}
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/8_groute_antennas.rpt

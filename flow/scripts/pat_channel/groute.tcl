@@ -1,5 +1,3 @@
-# Channel global route: the common script without optimize_mirroring, as in the channel's placement
-proc optimize_mirroring {args} {
-  puts "groute: cells are not mirrored for wire length at this level"
-}
+# Channel global route: the common script, each mirroring followed by the scan-aware mirroring
+source flow/scripts/pat_channel/scan_flip.tcl
 source flow/scripts/groute.tcl
