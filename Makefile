@@ -64,7 +64,7 @@ global_place: pdn
 place: global_place
 	@$(STAGE) $(LEVEL)/place $(BUILD)/6_place.odb "$(call settings,PLACE ROUTE)" \
 	  $(BUILD)/5_global_place.odb $(call script,place) $(call wrapped,place) flow/scripts/route_layers.tcl $(COMMON_TCL) \
-	  $(if $(PLACE_SCAN_REORDER),$(PLACE_SCAN_REORDER) scripts/scan_order.py) $(wildcard flow/scripts/$(LEVEL)/scan_flip.tcl) -- \
+	  $(if $(PLACE_SCAN_REORDER),$(PLACE_SCAN_REORDER) scripts/scan_order.py flow/scripts/scan_common.tcl) $(wildcard flow/scripts/$(LEVEL)/scan_flip.tcl) -- \
 	  $(OPENROAD) -log $(BUILD)/6_place.log $(call script,place)
 
 # Write each timing view in a session of its own, since several corners in one

@@ -1,34 +1,49 @@
 # Scan chains ordered again on the legal placement
 # The chains are stitched at global placement, and legalisation and repair then move the flops. Each
 # chain keeps its flops and is ordered again from the placed pins, so the lengths stay as stitched.
+source flow/scripts/scan_common.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the chains as stitched, the lockup latch last in each
+# Walk each chain in the netlist from its scan_in port to its lockup latch
+# The netlist, not the chain map, is read, since a placement run again finds the map of the
+# previous run.
 set map_file $build/scan_chains.txt
 set members [dict create]
 set latches [dict create]
-set source [open $map_file]
-foreach line [split [string trim [read $source]] "\n"] {
-  lassign [split $line " "] chain name
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "scan_reorder: $name of chain $chain is not in the design"
+set entries [dict create]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set net [port_load_net [format $::env(SCAN_IN_PORT) $chain]]
+  dict set entries $chain $net
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set next $inst
+        break
+      }
+      if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+        dict set latches $chain $inst
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    dict lappend members $chain $next
+    set net [[$next findITerm Q] getNet]
   }
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    dict lappend members $chain $inst
-  } else {
-    dict set latches $chain $inst
+  if {![dict exists $latches $chain] || ![dict exists $members $chain]} {
+    error "scan_reorder: chain $chain does not run from its scan_in port to a lockup latch"
   }
 }
-close $source
 
 # Write each chain's ports and its flops' pins
 # The Q net's other scan pins are left out, since they move with the new order.
 set placement_file $build/scan_reorder_placement.txt
 set order_file $build/scan_reorder.txt
 set placement [open $placement_file w]
-set entries [dict create]
 foreach chain [lsort -integer [dict keys $members]] {
   set ports {}
   foreach port [list $::env(SCAN_IN_PORT) $::env(SCAN_OUT_PORT)] {
@@ -36,8 +51,6 @@ foreach chain [lsort -integer [dict keys $members]] {
     lappend ports [$box xCenter] [$box yCenter]
   }
   puts $placement "chain $chain $ports"
-  set first [lindex [dict get $members $chain] 0]
-  dict set entries $chain [[$first findITerm SCD] getNet]
   foreach inst [dict get $members $chain] {
     set scan_in [[$inst findITerm SCD] getBBox]
     set output [$inst findITerm Q]
