@@ -7,7 +7,35 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Walk each chain in the netlist from its scan_in port to its lockup latch
 # The netlist, not the chain map, is read, since a placement run again finds the map of the
-# previous run.
+# previous run. The walk goes through the buffers that repair_design put on long scan hops.
+proc scan_successor {net} {
+  set next ""
+  set latch ""
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
+        set next $inst
+      } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
+        set latch $inst
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return [list $next $latch]
+}
+
 set map_file $build/scan_chains.txt
 set members [dict create]
 set latches [dict create]
@@ -16,19 +44,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set net [port_load_net [format $::env(SCAN_IN_PORT) $chain]]
   dict set entries $chain $net
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        set next $inst
-        break
-      }
-      if {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
-        dict set latches $chain $inst
-      }
-    }
+    lassign [scan_successor $net] next latch
     if {$next eq ""} {
+      if {$latch ne ""} {
+        dict set latches $chain $latch
+      }
       break
     }
     dict lappend members $chain $next
@@ -117,4 +137,27 @@ foreach chain [lsort -integer [dict keys $orders]] {
   puts $map "$chain [$latch getName]"
 }
 close $map
+
+# Remove the buffers that the new order left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && ([llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "scan_reorder: $removed buffers without loads removed"
 puts "scan_reorder: [dict size $orders] chains ordered again on the legal placement"
