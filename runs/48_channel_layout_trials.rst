@@ -12,10 +12,11 @@ causes were read from run 47's databases:
 - The chains are ordered at global placement. On the final placement the stitched order costs
   73.0 mm by the ordering script's measure, and an order made on that placement 62.2 mm.
 
-Three trials ran on branch ``fix48``, each in a copy of run 47's channel build with the stages up
-to the power grid unchanged. The third met both targets on the channel's final database, but its
-sign-off failed on two scan ports left unconnected by a fault of the trial, and the top was not
-built on it. No layout of both levels that meets every project check exists since the mends.
+Three trials ran in a copy of run 47's channel build with the stages up to the power grid
+unchanged. The third met both targets, and after a fault of its re-order was mended the channel
+has SIGNOFF PASS and passes its layout check. That flow is the main line's since commit 8ac423c,
+but the top has not been built on that channel, so no layout of both levels that meets every
+project check exists since the mends.
 
 Trial A: shared ties and chains ordered again after placement
 ==============================================================
@@ -94,14 +95,51 @@ setup +0.060 ns, hold +0.025 ns, 545,530 µm² and 36.82 mW in the rest::
 The placement stage had run three times in that build. The re-order read the chain map, which the
 previous run's re-order had rewritten, and joined the new first flops of chains 0 and 3 to nets
 other than their scan_in ports. A build from a clean checkout runs the stage once and would not
-show it, but a stage must give the same result when it runs again. Commit c03df65 makes the
-re-order walk each chain in the netlist from its scan_in port instead; the walk stops where the
-placement's ``repair_design`` has buffered a scan hop, so it fails as it stands. The top was not
-built on trial C.
+show it, but a stage must give the same result when it runs again.
 
-Next step
-=========
+Commit 8ac423c makes the re-order walk each chain in the netlist from its scan_in port, through
+the buffers that the placement's ``repair_design`` put on long scan hops, and remove any buffer
+that the new order leaves without loads (none in this build). The channel was built again from
+its placement to its views, with the same commands:
 
-Let the walk follow buffers and remove the buffers that the new order leaves without loads, build
-the channel from its placement, and take both levels through ``make signoff``. The scan wire and
-utilization of trial C are the figures to expect. The flow of the main line is that of run 47.
+.. list-table:: The channel of run 47 against trial C with the walk (commit 8ac423c)
+   :header-rows: 1
+
+   * - Figure
+     - Run 47
+     - 8ac423c
+   * - Utilization, routed
+     - 56.55%
+     - 56.41%
+   * - Scan share, routed
+     - 8.13%
+     - 7.37%
+   * - Scan data / scan enable / all wire (mm)
+     - 67.8 / 76.8 / 1,778.4
+     - 47.3 / 84.5 / 1,787.8
+   * - Hold buffers (% of cell area)
+     - 1.12
+     - 1.13
+   * - Cell area (µm²)
+     - 547,270
+     - 545,380
+   * - Sign-off setup / hold (ns)
+     - +0.133 / +0.027
+     - +0.125 / +0.024
+   * - Workload power (mW)
+     - 36.93
+     - 36.81
+   * - Sign-off
+     - PASS
+     - PASS, 30 passed
+
+``make check-layout-channel`` passes on it, and ``signoff run signoff/pat_channel.toml`` gave
+SIGNOFF PASS with every check. The scan enable tree grew by 7.7 mm, since the flops it was
+clustered for now stand mirrored, and the chains lost 20.5 mm.
+
+Not run
+=======
+
+The top was not built on this channel, so its sign-off, flat timing, the top's checks, the
+self-test and the hand-off were not run on it, and ``make signoff`` has not run on commit
+8ac423c or later. The layout, figures and documents of the main line stay those of run 47.

@@ -373,11 +373,11 @@ routing. Cell area leaves out the SRAMs.
      - 547,270 / 395,878
      - make signoff at ab07110: SIGNOFF PASS at both levels, flat timing +0.087 / +0.031, models within 10 ps; 19 of 20 items, check-layout-channel misses utilization (56.55%) and scan wire (8.13%) (run 47)
    * - 48
-     - channel trials on branch fix48; C to its final database
-     - +0.060 (C, sign-off)
-     - 0.000 (C)
-     - +0.025 (C, sign-off)
-     - 0 / 0 (C)
-     - 0 (C)
-     - 545,530 (C)
-     - A: shared ties, 56.39% but scan 8.16%; B: no mirroring, stopped at placement; C: scan-aware mirroring, 56.42% and 7.34%, layout check passes, sign-off fails on two unconnected scan_in ports from a re-run placement stage (run 48)
+     - channel only, trials A to C; C with the chain walk to sign-off
+     - +0.125 (sign-off)
+     - 0.000
+     - +0.024 (sign-off)
+     - 0 / 0
+     - 0
+     - 545,380
+     - shared ties, chains ordered again after placement, scan-aware mirroring last in the global route: utilization 56.41%, scan 7.37%, SIGNOFF PASS for the channel; top not built (run 48)

@@ -171,6 +171,10 @@ ab07110 add the channel's fifth directed test and run its directed bench as an e
 channel's sign-off configuration; the channel's `signoff run` was repeated on run 47's databases
 with them: SIGNOFF PASS, mutants 28 of 30 and 19 of 20, coverage unchanged. The rest are documents, run records and pictures.
 
+The channel's flow changed after run 47 (commit 8ac423c, run 48): a build of the current commit
+gives a channel that meets the layout targets, with its own SIGNOFF PASS, and a top that has not
+been built yet. The layout, figures, pictures and hand-off documents above stay those of run 47.
+
 Release 1.2 (commit 8c8fd17) stays buildable with `make signoff` from its own checkout (run 46),
 and holds the seven faults that run 47 mends.
 
@@ -218,13 +222,12 @@ Open:
 
 - the channel's utilization and scan wire after the mends: `make check-layout-channel` fails on
   run 47's channel, at 56.55% utilization against 56% (within 0.5 points) and scan nets at 8.13%
-  of the routed wire against under 8%. The mends and synthesis added 1,751 µm² of cells in the
-  frozen outline. On branch `fix48` (run 48), shared tie cells, chains ordered again after
-  placement and a scan-aware mirroring that comes last in the global route gave a channel at
-  56.42% and 7.34% that passes the check, but its sign-off failed because the re-order, run a
-  third time in one build, left two scan_in ports unconnected; its fix is not finished and the
-  top was not built on it (`runs/48_channel_layout_trials.rst`). No layout of both levels meets
-  every project check since the mends
+  of the routed wire against under 8%. The flow since commit 8ac423c shares tie cells, orders
+  the chains again after placement and mirrors scan flops for their scan hops last in the global
+  route. Its channel (run 48) passes the check at 56.41% and 7.37% and has SIGNOFF PASS (setup
+  +0.125 ns, hold +0.024 ns), but the top has not been built on it and `make signoff` has not run
+  on that flow (`runs/48_channel_layout_trials.rst`). No layout of both levels meets every
+  project check since the mends
 - the models' one view for all modes: each port follows its worst mode, so a port is pessimistic
   in modes where its paths are shorter; and `core_rst_n`, `presetn` and `trst_n` in func and mbist,
   where only a path delay to the synchronizers times them, are not compared, since no model arc
