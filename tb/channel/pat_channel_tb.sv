@@ -123,6 +123,9 @@ module pat_channel_tb;
   endfunction
 
   task automatic finish_run();
+    if (model != null && model.model_errors != 0) begin
+      fail($sformatf("reference model: %s (%0d errors)", model.first_model_error, model.model_errors));
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -174,7 +177,7 @@ module pat_channel_tb;
     return chip ? 8'hbd : 8'h53;
   endfunction
 
-  // Sample stream, one sample in every cycle, each one also given to the model
+  // Sample stream, one sample in every cycle
   always @(posedge core_clk) begin
     logic [7:0] data;
     bit chip;
@@ -190,7 +193,6 @@ module pat_channel_tb;
       smp_data <= data;
       smp_epoch <= strobe;
       code_chip <= chip;
-      model.sample(data, strobe, chip, 1'b0);
       if (strobe) begin
         strobes++;
         strobe_cycles.push_back(cycle + 64'd1);
@@ -200,6 +202,13 @@ module pat_channel_tb;
     end else begin
       smp_valid <= 1'b0;
       smp_epoch <= 1'b0;
+    end
+  end
+
+  // Give the model each sample on the ports after the register writes of the same cycle
+  always @(negedge core_clk) begin
+    if (smp_valid) begin
+      model.sample(smp_data, smp_epoch, code_chip, code_load, longint'(cycle));
     end
   end
 
@@ -260,7 +269,7 @@ module pat_channel_tb;
     reg_write <= 1'b1;
     reg_addr <= address;
     reg_wdata <= data;
-    model.write_register(address, data);
+    model.write_register(address, data, longint'(cycle) + 1);
     @(posedge core_clk);
     reg_sel <= 1'b0;
     reg_write <= 1'b0;
@@ -360,8 +369,7 @@ module pat_channel_tb;
   // Record checks
 
   // Compare with the model's record of the same epoch, passing over those that were dropped
-  function automatic void check_model(input pat_received got, input bit lost, input logic [15:0] count,
-                                      input bit filter_initial, input bit unwrap_cleared = 1'b0);
+  function automatic void check_model(input pat_received got, input bit lost, input logic [15:0] count);
     pat_record expected;
     logic [63:0] word;
     int unsigned mismatches;
@@ -379,15 +387,6 @@ module pat_channel_tb;
       if (w == 0) begin
         word[61] = lost;
         word[55:40] = count;
-      end
-      // A filter reset during the run leaves the initial state and innovation, all zero
-      if (filter_initial && (w == 3 || w == 4)) begin
-        word = '0;
-      end
-
-      // The record takes the unwrapped phase when the filter ends, after a session start has cleared it
-      if (unwrap_cleared && w == 2) begin
-        word[55:32] = '0;
       end
       if (got.words[w] != word) begin
         mismatches++;

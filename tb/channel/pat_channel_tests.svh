@@ -47,12 +47,12 @@
     if (record == null) begin
       return;
     end
-    check_model(record, 1'b1, 16'd3, 1'b0);
+    check_model(record, 1'b1, 16'd3);
     note($sformatf("record of epoch %0d received, lost %0d, loss count %0d", record.index(), record.lost(),
                    record.loss_count()));
     expect_record(9'd4, 3000, record);
     if (record != null) begin
-      check_model(record, 1'b0, 16'd3, 1'b0);
+      check_model(record, 1'b0, 16'd3);
       note($sformatf("record of epoch %0d received, lost %0d, loss count %0d", record.index(), record.lost(),
                      record.loss_count()));
     end
@@ -86,7 +86,7 @@
       note($sformatf("record of epoch %0d: peak lag %0d, model_underrun %0d", record.index(), record.peak_lag(),
                      record.underrun()));
       check_peak(record, peaks[epoch], epoch >= 3);
-      check_model(record, 1'b0, 16'd0, 1'b0);
+      check_model(record, 1'b0, 16'd0);
     end
 
     // A session whose epoch 0 finds entry 1 missing, with S = 2 written before it starts
@@ -103,7 +103,7 @@
       note($sformatf("record of epoch %0d: peak lag %0d, model_underrun %0d", record.index(), record.peak_lag(),
                      record.underrun()));
       check_peak(record, 4, 1'b1);
-      check_model(record, 1'b0, 16'd0, 1'b0);
+      check_model(record, 1'b0, 16'd0);
     end
   endtask
 
@@ -188,7 +188,6 @@
     longint unsigned session;
     logic [8:0] epochs[6] = '{0, 1, 2, 3, 0, 1};
     bit initial_filter[6] = '{0, 1, 0, 1, 0, 0};
-    bit session_start[6] = '{0, 0, 0, 1, 0, 0};
     watchdog_cycles = 64'd40_000;
     prepare(2100);
     write_entries(0, 16, LOCAL_DELAY);
@@ -202,7 +201,7 @@
     if (record == null) begin
       return;
     end
-    check_model(record, 1'b0, 16'd0, 1'b0);
+    check_model(record, 1'b0, 16'd0);
     latency = record.pending_at - strobe_cycle(2);
     note($sformatf("record of epoch 0 pending %0d cycles after the strobe that closed its epoch", latency));
     if (latency <= FILTER_CYCLES || latency > 1000) begin
@@ -240,8 +239,11 @@
       end
       note($sformatf("record of epoch %0d: lost %0d, loss count %0d, filter words %016h %016h", record.index(),
                      record.lost(), record.loss_count(), record.words[3], record.words[4]));
-      check_model(record, 1'b0, 16'd0, initial_filter[k] && record.index() == epochs[k],
-                  session_start[k] && record.index() == epochs[k]);
+      if (initial_filter[k] && (record.words[3] != 64'h0 || record.words[4] != 64'h0)) begin
+        fail($sformatf("record of epoch %0d: filter words %016h %016h, expected the initial words, all zero",
+                       record.index(), record.words[3], record.words[4]));
+      end
+      check_model(record, 1'b0, 16'd0);
     end
     reg_expect(CH_LOSS_COUNT, 32'hffff, 32'd0, "loss count");
     reg_expect(CH_STATUS, STATUS_RECORD_LOST, 32'h0, "STATUS.record_lost");

@@ -68,6 +68,94 @@ package pat_channel_model_pkg;
     return (a < 0) ? -quotient[31:0] : quotient[31:0];
   endfunction
 
+  // Kalman state and covariance
+  typedef struct {
+    logic signed [31:0] x0;
+    logic signed [31:0] x1;
+    logic signed [31:0] x2;
+    logic signed [31:0] p00;
+    logic signed [31:0] p01;
+    logic signed [31:0] p02;
+    logic signed [31:0] p11;
+    logic signed [31:0] p12;
+    logic signed [31:0] p22;
+  } pat_filter_t;
+
+  function automatic pat_filter_t filter_initial();
+    pat_filter_t state;
+    state.x0 = 0;
+    state.x1 = 0;
+    state.x2 = 0;
+    state.p00 = 32'sd1073741824;
+    state.p01 = 0;
+    state.p02 = 0;
+    state.p11 = 32'sd268435456;
+    state.p12 = 0;
+    state.p22 = 32'sd16777216;
+    return state;
+  endfunction
+
+  // Noise parameters of one run, bits [30:0] of KF_Q0 to KF_R
+  typedef struct {
+    logic signed [31:0] q0;
+    logic signed [31:0] q1;
+    logic signed [31:0] q2;
+    logic signed [31:0] r;
+  } pat_noise_t;
+
+  // One run of the filter on an unwrapped phase; a weak epoch gets the prediction only
+  function automatic logic signed [31:0] filter_run(inout pat_filter_t state, input bit weak_epoch,
+                                                    input logic [23:0] phase, input pat_noise_t noise);
+    logic signed [31:0] measurement;
+    logic signed [31:0] innovation;
+    logic signed [31:0] variance;
+    logic signed [31:0] gain;
+
+    // Prediction
+    state.x0 = op_add(state.x0, state.x1, 4);
+    state.x0 = op_add(state.x0, state.x2, 9);
+    state.x1 = op_add(state.x1, state.x2, 4);
+    state.p00 = op_add(state.p00, state.p01, 3);
+    state.p00 = op_add(state.p00, state.p02, 8);
+    state.p00 = op_add(state.p00, state.p11, 8);
+    state.p00 = op_add(state.p00, state.p12, 12);
+    state.p00 = op_add(state.p00, state.p22, 18);
+    state.p01 = op_add(state.p01, state.p02, 4);
+    state.p01 = op_add(state.p01, state.p11, 4);
+    state.p01 = op_add(state.p01, state.p12, 8);
+    state.p01 = op_add(state.p01, state.p12, 9);
+    state.p01 = op_add(state.p01, state.p22, 13);
+    state.p02 = op_add(state.p02, state.p12, 4);
+    state.p02 = op_add(state.p02, state.p22, 9);
+    state.p11 = op_add(state.p11, state.p12, 3);
+    state.p11 = op_add(state.p11, state.p22, 8);
+    state.p12 = op_add(state.p12, state.p22, 4);
+    state.p00 = op_add(state.p00, noise.q0, 0);
+    state.p11 = op_add(state.p11, noise.q1, 0);
+    state.p22 = op_add(state.p22, noise.q2, 0);
+    if (weak_epoch) begin
+      return 0;
+    end
+
+    // Measurement update
+    measurement = {{8{phase[23]}}, phase} <<< 8;
+    innovation = op_sub(measurement, state.x0);
+    variance = op_add(state.p00, noise.r, 0);
+    gain = op_div(state.p02, variance);
+    state.x2 = op_mac(state.x2, gain, innovation);
+    state.p22 = op_msu(state.p22, gain, state.p02);
+    gain = op_div(state.p01, variance);
+    state.x1 = op_mac(state.x1, gain, innovation);
+    state.p12 = op_msu(state.p12, gain, state.p02);
+    state.p11 = op_msu(state.p11, gain, state.p01);
+    gain = op_div(state.p00, variance);
+    state.x0 = op_mac(state.x0, gain, innovation);
+    state.p02 = op_msu(state.p02, gain, state.p02);
+    state.p01 = op_msu(state.p01, gain, state.p01);
+    state.p00 = op_msu(state.p00, gain, state.p00);
+    return innovation;
+  endfunction
+
   // Carrier table value for a sector
   function automatic void carrier_table(input logic [4:0] sector, output int c, output int s);
     int base_c[8] = '{7, 7, 6, 5, 4, 3, 2, 1};
@@ -147,6 +235,21 @@ package pat_channel_model_pkg;
   // Header of the latest record, for the observation registers
   typedef logic [63:0] pat_header_t[RECORD_HEADER_WORDS];
 
+  // Channel timing in core_clk cycles, counted from the cycle in which a sample or a register write
+  // is on the channel's ports. A sample opens its epoch 3 cycles later, and a write holds, or pulses,
+  // 2 cycles later, so a write already acts on the sample of its own cycle.
+  localparam int START_CYCLES = 3;
+  localparam int WRITE_CYCLES = 2;
+  localparam int STEER_CYCLES = 72;
+
+  // From the closing sample to unwrap_valid (plus LAGS), and from there to kf_valid
+  localparam int UNWRAP_CYCLES = 56;
+  localparam int FILTER_CYCLES = 492;
+  localparam int WEAK_FILTER_CYCLES = 176;
+
+  // Without cycle times, a reset this many samples after a close is known to miss the close's run
+  localparam int UNTIMED_RUN_SAMPLES = UNWRAP_CYCLES + MAX_LAGS + FILTER_CYCLES + 64;
+
   class pat_channel_model;
     int          id;
     int          lags;
@@ -195,6 +298,10 @@ package pat_channel_model_pkg;
     // Steering preparation for the next epoch
     bit          prepared;
     bit          prepared_missing;
+    bit          ring_dry;
+    bit          test_pending;
+    logic [8:0]  test_epoch;
+    longint      prepare_start;
     logic [31:0] prep_d0;
     logic [31:0] prep_d1;
     logic [31:0] prep_phase0;
@@ -212,9 +319,18 @@ package pat_channel_model_pkg;
     bit          unwrap_previous_valid;
     logic [23:0] unwrap_phase;
 
-    // Kalman state and covariance
-    logic signed [31:0] x0, x1, x2;
-    logic signed [31:0] p00, p01, p02, p11, p12, p22;
+    // Kalman filter
+    pat_filter_t filter;
+
+    // Filter run of the epoch closed last, open until its record is captured
+    bit          run_open;
+    pat_record   run_record;
+    longint      run_close;
+    longint      run_unwrap_cycle;
+    longint      run_valid_cycle;
+    bit          run_weak;
+    logic [23:0] run_phase;
+    pat_noise_t  run_noise;
 
     // Outputs
     pat_record   records[$];
@@ -299,11 +415,16 @@ package pat_channel_model_pkg;
       code_rate = '0;
       prepared = 1'b0;
       prepared_missing = 1'b0;
+      ring_dry = 1'b0;
+      test_pending = 1'b0;
+      prepare_start = 0;
       flag_underrun = 1'b0;
       flag_window = 1'b0;
       clear_sums();
       reset_unwrap();
-      reset_kalman();
+      filter = filter_initial();
+      run_open = 1'b0;
+      run_record = null;
       records.delete();
       have_result = 1'b0;
     endfunction
@@ -321,36 +442,42 @@ package pat_channel_model_pkg;
       unwrap_phase = '0;
     endfunction
 
-    function automatic void reset_kalman();
-      x0 = 0;
-      x1 = 0;
-      x2 = 0;
-      p00 = 32'sd1073741824;
-      p01 = 0;
-      p02 = 0;
-      p11 = 32'sd268435456;
-      p12 = 0;
-      p22 = 32'sd16777216;
+    // Make the underrun test once no later write can count before it. The test is made in cycle 1
+    // of the preparation with MODEL_WR_IDX as it stands in that cycle.
+    function automatic void settle(input longint cycle);
+      if (test_pending && cycle + WRITE_CYCLES > prepare_start + 1) begin
+        test_pending = 1'b0;
+        prepare(test_epoch);
+      end
     endfunction
 
-    // Register write as seen by the channel
-    function automatic void write_register(input logic [5:0] address, input logic [31:0] data);
+    // Register write on the channel's ports in cycle cycle, or untimed when no cycle is given. Timed
+    // calls must come in cycle order, with the writes of a cycle before its sample.
+    function automatic void write_register(input logic [5:0] address, input logic [31:0] data, input longint cycle = -1);
+      longint pulse;
+      pulse = -1;
+      if (cycle >= 0) begin
+        settle(cycle);
+        pulse = cycle + WRITE_CYCLES;
+      end
       case (address)
         6'h00: begin
-          if (enable && !data[0]) begin
+          if (!data[0]) begin
             tracking = 1'b0;
             prepared = 1'b0;
+            test_pending = 1'b0;
+            ring_dry = 1'b0;
           end
           if (!enable && data[0]) begin
-            prepare(9'd0);
+            start_preparation(9'd0, pulse);
           end
           enable = data[0];
           lag_spacing_m1 = data[3:1];
           if (data[4]) begin
-            reset_kalman();
+            filter_restart(pulse, 1'b0);
           end
           if (data[5]) begin
-            reset_unwrap();
+            unwrap_restart(pulse);
           end
         end
         6'h01: status[4:0] = status[4:0] & ~data[4:0];
@@ -358,7 +485,10 @@ package pat_channel_model_pkg;
         6'h03: recip = data;
         6'h04: mag_threshold = {7'h0, data[24:0]};
         6'h05: slip_threshold = data[11:0];
-        6'h06: model_wr_idx = data[8:0];
+        6'h06: begin
+          model_wr_idx = data[8:0];
+          ring_dry = 1'b0;
+        end
         6'h08: offset_next = data[15:0];
         6'h0C: kf_q0 = data;
         6'h0D: kf_q1 = data;
@@ -391,7 +521,20 @@ package pat_channel_model_pkg;
       return (epoch_limit == 0) ? 17'd1 : ((epoch_limit > 17'h10000) ? 17'h10000 : epoch_limit);
     endfunction
 
-    // Steering: prepare epoch next_epoch while the epoch before it runs
+    // Start preparing next_epoch in cycle start, or at once without cycle times
+    function automatic void start_preparation(input logic [8:0] next_epoch, input longint start);
+      prepared = 1'b1;
+      prepared_missing = 1'b0;
+      prepare_start = start;
+      if (start < 0) begin
+        prepare(next_epoch);
+        return;
+      end
+      test_pending = 1'b1;
+      test_epoch = next_epoch;
+    endfunction
+
+    // Steering: underrun test and settings for epoch next_epoch while the epoch before it runs
     function automatic void prepare(input logic [8:0] next_epoch);
       logic [8:0] ahead;
       logic [8:0] distance;
@@ -403,11 +546,15 @@ package pat_channel_model_pkg;
       logic [7:0] entry1;
       ahead = next_epoch + 9'd1;
       distance = model_wr_idx - ahead;
-      prepared = 1'b1;
-      prepared_missing = (distance == 0) || (distance > 9'd256);
+
+      // Once an entry counts as missing the ring stays dry, because the index cannot tell a writer
+      // 256 or more entries behind from one that is ahead
+      prepared_missing = ring_dry || (distance == 0) || (distance > 9'd256);
+      ring_dry = prepared_missing;
       if (prepared_missing) begin
         return;
       end
+
       entry0 = next_epoch[7:0];
       entry1 = ahead[7:0];
       if ($isunknown(delay_model[entry0]) || $isunknown(delay_model[entry1]) ||
@@ -427,13 +574,20 @@ package pat_channel_model_pkg;
       prep_phase0 = phase_model[entry0][31:0];
     endfunction
 
-    // Load the NCOs at the start of epoch e, with the coarse offset of that epoch
-    function automatic void load_settings(input logic [15:0] offset);
+    // Load the NCOs at an epoch start in cycle start, with the coarse offset of that epoch
+    function automatic void load_settings(input logic [15:0] offset, input longint start);
       logic [31:0] local0;
       logic [31:0] local1;
       flag_underrun = 1'b0;
       flag_window = 1'b0;
       if (!prepared) begin
+        return;
+      end
+
+      // A preparation that is not finished counts as an underrun and leaves the NCOs running
+      if (test_pending || (start >= 0 && start - prepare_start < STEER_CYCLES)) begin
+        test_pending = 1'b0;
+        flag_underrun = 1'b1;
         return;
       end
       if (prepared_missing) begin
@@ -449,8 +603,94 @@ package pat_channel_model_pkg;
       flag_window = (local0 >= 32'h0040_0000) || (local1 >= 32'h0040_0000);
     endfunction
 
-    // Close the current epoch and build its record
-    function automatic void close_epoch(input bit by_limit);
+    // Show the latest record in the observation registers
+    function automatic void show_header(input pat_record record);
+      for (int k = 0; k < RECORD_HEADER_WORDS; k++) begin
+        last_header[k] = record.words[k];
+      end
+    endfunction
+
+    function automatic void set_filter_words(input pat_record record, input logic signed [31:0] innovation);
+      record.words[3] = {filter.x0, filter.x1};
+      record.words[4] = {filter.x2, innovation};
+      if (record.serial + 1 == records_made) begin
+        show_header(record);
+      end
+    endfunction
+
+    // Decide whether a reset acting in cycle pulse meets the open filter run. Without cycle times
+    // only a reset well after the close can be decided.
+    function automatic bit run_met(input longint pulse, input string cause);
+      if (!run_open) begin
+        return 1'b0;
+      end
+      if (pulse < 0) begin
+        if (sample_count - run_close < UNTIMED_RUN_SAMPLES) begin
+          model_error($sformatf("channel %0d: %s %0d samples after epoch %0d closed may meet its filter run, which needs cycle times",
+                                id, cause, sample_count - run_close, run_record.epoch));
+        end
+        run_open = 1'b0;
+        return 1'b0;
+      end
+      if (pulse >= run_valid_cycle) begin
+        run_open = 1'b0;
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // CTRL.kf_reset or a session start, acting in cycle pulse. A reset from the cycle of unwrap_valid
+    // to the one before kf_valid ends the run, and the epoch's record takes the initial words. One
+    // before unwrap_valid lets the run start afresh from the initial state.
+    function automatic void filter_restart(input longint pulse, input bit session);
+      logic signed [31:0] innovation;
+      string cause;
+      cause = session ? "session start" : "kf_reset";
+      if (!run_met(pulse, cause)) begin
+        filter = filter_initial();
+        if (session) begin
+          reset_unwrap();
+        end
+        return;
+      end
+
+      // Restart the run from the initial state
+      if (pulse < run_unwrap_cycle) begin
+        if (session) begin
+          model_error($sformatf("channel %0d: session start in cycle %0d clears the unwrap before epoch %0d is unwrapped, which is not modelled",
+                                id, pulse, run_record.epoch));
+          reset_unwrap();
+        end
+        filter = filter_initial();
+        innovation = filter_run(filter, run_weak, run_phase, run_noise);
+        set_filter_words(run_record, innovation);
+        return;
+      end
+
+      // End the run with the initial words; the record takes the unwrapped phase after the clear
+      filter = filter_initial();
+      set_filter_words(run_record, 0);
+      if (session) begin
+        reset_unwrap();
+        run_record.words[2][55:32] = '0;
+        if (run_record.serial + 1 == records_made) begin
+          show_header(run_record);
+        end
+      end
+      run_open = 1'b0;
+    endfunction
+
+    // CTRL.unwrap_reset, acting in cycle pulse
+    function automatic void unwrap_restart(input longint pulse);
+      if (run_met(pulse, "unwrap_reset")) begin
+        model_error($sformatf("channel %0d: unwrap_reset in cycle %0d during the processing of epoch %0d is not modelled",
+                              id, pulse, run_record.epoch));
+      end
+      reset_unwrap();
+    endfunction
+
+    // Close the current epoch, closed by the sample on the ports in cycle cycle, and build its record
+    function automatic void close_epoch(input bit by_limit, input longint cycle);
       int unsigned samples;
       int unsigned slot;
       logic [23:0] lag_i[MAX_LAGS];
@@ -466,14 +706,7 @@ package pat_channel_model_pkg;
       logic [11:0] difference;
       int signed_difference;
       int absolute;
-      logic signed [31:0] measurement;
       logic signed [31:0] innovation;
-      logic signed [31:0] variance;
-      logic signed [31:0] gain;
-      logic signed [31:0] q0;
-      logic signed [31:0] q1;
-      logic signed [31:0] q2;
-      logic signed [31:0] r;
       logic [31:0] peak_field;
       pat_record record;
 
@@ -531,52 +764,14 @@ package pat_channel_model_pkg;
         end
       end
 
-      // Kalman prediction
-      q0 = {1'b0, kf_q0[30:0]};
-      q1 = {1'b0, kf_q1[30:0]};
-      q2 = {1'b0, kf_q2[30:0]};
-      r = {1'b0, kf_r[30:0]};
-      x0 = op_add(x0, x1, 4);
-      x0 = op_add(x0, x2, 9);
-      x1 = op_add(x1, x2, 4);
-      p00 = op_add(p00, p01, 3);
-      p00 = op_add(p00, p02, 8);
-      p00 = op_add(p00, p11, 8);
-      p00 = op_add(p00, p12, 12);
-      p00 = op_add(p00, p22, 18);
-      p01 = op_add(p01, p02, 4);
-      p01 = op_add(p01, p11, 4);
-      p01 = op_add(p01, p12, 8);
-      p01 = op_add(p01, p12, 9);
-      p01 = op_add(p01, p22, 13);
-      p02 = op_add(p02, p12, 4);
-      p02 = op_add(p02, p22, 9);
-      p11 = op_add(p11, p12, 3);
-      p11 = op_add(p11, p22, 8);
-      p12 = op_add(p12, p22, 4);
-      p00 = op_add(p00, q0, 0);
-      p11 = op_add(p11, q1, 0);
-      p22 = op_add(p22, q2, 0);
-
-      // Kalman measurement update
-      innovation = 0;
-      if (!weak_epoch) begin
-        measurement = {{8{unwrap_phase[23]}}, unwrap_phase} <<< 8;
-        innovation = op_sub(measurement, x0);
-        variance = op_add(p00, r, 0);
-        gain = op_div(p02, variance);
-        x2 = op_mac(x2, gain, innovation);
-        p22 = op_msu(p22, gain, p02);
-        gain = op_div(p01, variance);
-        x1 = op_mac(x1, gain, innovation);
-        p12 = op_msu(p12, gain, p02);
-        p11 = op_msu(p11, gain, p01);
-        gain = op_div(p00, variance);
-        x0 = op_mac(x0, gain, innovation);
-        p02 = op_msu(p02, gain, p02);
-        p01 = op_msu(p01, gain, p01);
-        p00 = op_msu(p00, gain, p00);
-      end
+      // Kalman filter
+      run_weak = weak_epoch;
+      run_phase = unwrap_phase;
+      run_noise.q0 = {1'b0, kf_q0[30:0]};
+      run_noise.q1 = {1'b0, kf_q1[30:0]};
+      run_noise.q2 = {1'b0, kf_q2[30:0]};
+      run_noise.r = {1'b0, kf_r[30:0]};
+      innovation = filter_run(filter, weak_epoch, unwrap_phase, run_noise);
 
       // Status events of the closed epoch
       if (by_limit) begin
@@ -602,27 +797,38 @@ package pat_channel_model_pkg;
                               epoch_index, samples[16:0]});
       record.words.push_back({8'(peak), peak_field, 12'h000, phase});
       record.words.push_back({8'h00, unwrap_phase, carr_phase});
-      record.words.push_back({x0, x1});
-      record.words.push_back({x2, innovation});
+      record.words.push_back({filter.x0, filter.x1});
+      record.words.push_back({filter.x2, innovation});
       for (int j = 0; j < lags; j++) begin
         record.words.push_back({8'(j), epoch_index[7:0], lag_i[j], lag_q[j]});
       end
       records.push_back(record);
       records_made++;
-      for (int k = 0; k < RECORD_HEADER_WORDS; k++) begin
-        last_header[k] = record.words[k];
-      end
+      show_header(record);
       have_result = 1'b1;
       closed_in_session++;
+
+      // Keep the run open for resets until its record is captured
+      run_open = 1'b1;
+      run_record = record;
+      if (cycle < 0) begin
+        run_close = longint'(sample_count);
+      end else begin
+        run_close = cycle;
+        run_unwrap_cycle = cycle + UNWRAP_CYCLES + lags;
+        run_valid_cycle = run_unwrap_cycle + (weak_epoch ? WEAK_FILTER_CYCLES : FILTER_CYCLES);
+      end
     endfunction
 
-    // One accepted sample at the channel ports
-    function automatic void sample(input logic [7:0] data, input bit strobe, input bit chip, input bit code_load);
+    // One accepted sample on the channel's ports in cycle cycle, or untimed when no cycle is given
+    function automatic void sample(input logic [7:0] data, input bit strobe, input bit chip, input bit code_load,
+                                   input longint cycle = -1);
       bit active;
       bit start;
       bit by_limit;
       bit session;
       logic [15:0] epoch_offset;
+      longint start_cycle;
       int tap;
       int c;
       int s;
@@ -633,6 +839,11 @@ package pat_channel_model_pkg;
       bit lag_chip;
       bit r0;
       logic [4:0] sector;
+
+      if (cycle >= 0) begin
+        settle(cycle);
+      end
+      start_cycle = (cycle < 0) ? -1 : cycle + START_CYCLES;
 
       // Epoch decision
       start = 1'b0;
@@ -661,17 +872,16 @@ package pat_channel_model_pkg;
 
       if (start) begin
         if (!session) begin
-          close_epoch(by_limit);
+          close_epoch(by_limit, cycle);
           epoch_index = epoch_index + 9'd1;
         end else begin
           epoch_index = '0;
           closed_in_session = 0;
-          reset_unwrap();
-          reset_kalman();
+          filter_restart(start_cycle, 1'b1);
         end
         epoch_first_sample = sample_count;
         epoch_count++;
-        load_settings(epoch_offset);
+        load_settings(epoch_offset, start_cycle);
         if (flag_underrun) begin
           status[0] = 1'b1;
           underruns++;
@@ -680,7 +890,7 @@ package pat_channel_model_pkg;
           status[3] = 1'b1;
           window_errors++;
         end
-        prepare(epoch_index + 9'd1);
+        start_preparation(epoch_index + 9'd1, start_cycle);
         spacing = int'(lag_spacing_m1) + 1;
         clear_sums();
       end
@@ -722,7 +932,7 @@ package pat_channel_model_pkg;
       sample_count++;
     endfunction
 
-    // Expected value of a register read, with a mask of the bits that timing leaves open
+    // Expected value of a register read
     function automatic logic [31:0] read_register(input logic [5:0] address);
       case (address)
         6'h00: return {28'h0, lag_spacing_m1, enable};
