@@ -149,7 +149,7 @@
       wait_position(900);
       while (u_port.records.size() != 0) begin
         record = u_port.records.pop_front();
-        model.records.delete();
+        check_model(record, 1'b0, 16'd0);
         flag_expected = (record.index() >= 3) && (record.index() <= RESUME_EPOCH + 1);
         lag_expected = (record.index() <= RESUME_EPOCH + 1) ? SIGNAL_DELAY - LOCAL_DELAY : SIGNAL_DELAY - RESUME_DELAY;
         if (record.index() != 9'(records_seen)) begin
@@ -292,6 +292,7 @@
       end
       note($sformatf("record of epoch %0d: model_underrun %0d", record.index(), record.underrun()));
       check_peak(record, SIGNAL_DELAY - LOCAL_DELAY, flagged[epoch]);
+      check_model(record, 1'b0, 16'd0);
     end
 
     // Start a new session on the dry ring, with MODEL_WR_IDX left at 12
@@ -305,5 +306,6 @@
       end
       note($sformatf("record of epoch %0d: model_underrun %0d", record.index(), record.underrun()));
       check_peak(record, SIGNAL_DELAY - LOCAL_DELAY, 1'b0);
+      check_model(record, 1'b0, 16'd0);
     end
   endtask
