@@ -2,7 +2,7 @@
 
 BENCH_CHANNEL_BUILD ?= build/bench/channel
 BENCH_CHANNEL_JOBS ?= 2
-BENCH_CHANNEL_TESTS := record_replace spacing_underrun ring_dry filter_reset dry_write
+BENCH_CHANNEL_TESTS := record_replace spacing_underrun ring_dry filter_reset dry_write epoch0_rate
 
 BENCH_CHANNEL_RTL = $(shell python3 scripts/flow_files.py designs/pat_channel.json)
 BENCH_CHANNEL_CELLS := scripts/check_cell_models.v $(foreach m,$(KIT_MACROS),$(KIT_SRAM)/verilog/$(m).v) \

@@ -434,6 +434,7 @@ module pat_channel_tb;
       "ring_dry": test_ring_dry();
       "filter_reset": test_filter_reset();
       "dry_write": test_dry_write();
+      "epoch0_rate": test_epoch0_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note("done");

@@ -309,3 +309,127 @@
       check_model(record, 1'b0, 16'd0);
     end
   endtask
+
+  // Magnitude |I| + |Q| of the waveform word of one lag
+  function automatic longint lag_magnitude(input pat_received record, input int lag);
+    longint i_sum;
+    longint q_sum;
+    i_sum = longint'($signed(record.words[5 + lag][47:24]));
+    q_sum = longint'($signed(record.words[5 + lag][23:0]));
+    return (i_sum < 0 ? -i_sum : i_sum) + (q_sum < 0 ? -q_sum : q_sum);
+  endfunction
+
+  // A session whose epoch 0 is not loaded continues the NCOs of the session before, at its rates
+  task automatic test_epoch0_rate();
+    localparam int START_DELAY = 8;
+    localparam int STOP_POSITION = 700;
+    localparam logic [63:0] PHASE_STEP = 64'd85899346;
+    pat_received record;
+    logic [127:0] recip;
+    logic [127:0] product;
+    logic [31:0] carrier_step;
+    logic [31:0] code_step;
+    logic [31:0] epoch_turn;
+    logic [31:0] phase_end;
+    logic [31:0] previous_end;
+    logic [31:0] stopped_turn;
+    int stopped_samples;
+    int peak;
+    real share;
+    real share_expected;
+    watchdog_cycles = 64'd60_000;
+    prepare(2000);
+
+    // Derive the steps per sample for one sample of delay and 0.02 cycle of carrier per epoch
+    recip = ((128'd1 << 42) + 128'(epoch_length / 2)) / 128'(epoch_length);
+    product = 128'(PHASE_STEP) * recip + (128'd1 << 41);
+    carrier_step = product[73:42];
+    product = (128'd1 << 16) * recip + (128'd1 << 31);
+    code_step = product[63:32];
+    epoch_turn = carrier_step * 32'(epoch_length);
+    note($sformatf("carrier step %0d and code step %0d per sample", carrier_step, code_step));
+
+    // Write entries 0 to 7 for session A, delay 8 + k samples and phase k x 0.02 cycle
+    for (int k = 0; k < 8; k++) begin
+      mem_write(DELAY_MEMORY, k, {32'h0, 16'(START_DELAY + k), 16'h0000});
+      mem_write(PHASE_MEMORY, k, 64'(k) * PHASE_STEP);
+    end
+    reg_write_word(CH_MODEL_WR_IDX, 32'd8);
+    u_port.grant = 1'b1;
+    start_tracking(32'h0);
+    note("session A on entries 0 to 7, MODEL_WR_IDX 8, 2000-sample epochs");
+
+    // Stop session A part way into epoch 4, then open session B with entry 1 missing
+    wait_strobes(5);
+    wait_position(STOP_POSITION);
+    reg_write_word(CH_CTRL, 32'h0);
+    reg_write_word(CH_MODEL_WR_IDX, 32'd1);
+    reg_write_word(CH_CTRL, CTRL_ENABLE);
+    note($sformatf("session A stopped %0d samples into epoch 4, session B enabled with MODEL_WR_IDX 1",
+                   STOP_POSITION));
+
+    // Check the loaded epochs of session A
+    for (int epoch = 0; epoch < 4; epoch++) begin
+      expect_record(9'(epoch), 100, record);
+      if (record == null) begin
+        return;
+      end
+      phase_end = record.words[2][31:0];
+      note($sformatf("session A epoch %0d: peak lag %0d, carrier phase at the end %08h", epoch, record.peak_lag(),
+                     phase_end));
+      check_peak(record, SIGNAL_DELAY - START_DELAY - epoch, 1'b0);
+      if (phase_end != 32'(64'(epoch) * PHASE_STEP) + epoch_turn) begin
+        fail($sformatf("session A epoch %0d: carrier phase at the end %08h, expected %08h", epoch, phase_end,
+                       32'(64'(epoch) * PHASE_STEP) + epoch_turn));
+      end
+      check_model(record, 1'b0, 16'd0);
+    end
+
+    // Check the unloaded epochs of session B
+    for (int epoch = 0; epoch < 3; epoch++) begin
+      expect_record(9'(epoch), 4000, record);
+      if (record == null) begin
+        return;
+      end
+      phase_end = record.words[2][31:0];
+      peak = SIGNAL_DELAY - START_DELAY - 4 - epoch;
+      note($sformatf("session B epoch %0d: model_underrun %0d, peak lag %0d, carrier phase at the end %08h", epoch,
+                     record.underrun(), record.peak_lag(), phase_end));
+      check_peak(record, peak, 1'b1);
+      if (record.words[0][16:0] != 17'd2000 || record.words[0][60]) begin
+        fail($sformatf("session B epoch %0d: word 0 %016h, expected 2000 samples and no window error", epoch,
+                       record.words[0]));
+      end
+
+      // Expect the carrier to run on at the frequency of epoch 4 of session A, from the phase after
+      // its last active sample. Which sample the disable reaches first is left open by a few cycles.
+      if (epoch == 0) begin
+        stopped_turn = phase_end - 32'(64'd4 * PHASE_STEP) - epoch_turn;
+        stopped_samples = int'(stopped_turn / carrier_step);
+        note($sformatf("session B epoch 0 starts %0d carrier steps after epoch 4 of session A", stopped_samples));
+        if (stopped_turn % carrier_step != 0 || stopped_samples < STOP_POSITION - 3 ||
+            stopped_samples > STOP_POSITION + 3) begin
+          fail($sformatf("session B epoch 0: carrier phase at the end %08h is %0d past the start of epoch 4 and one epoch, expected a multiple of %0d near %0d samples",
+                         phase_end, stopped_turn, carrier_step, STOP_POSITION));
+        end
+      end else if (phase_end != previous_end + epoch_turn) begin
+        fail($sformatf("session B epoch %0d: carrier phase at the end %08h, expected %08h", epoch, phase_end,
+                       previous_end + epoch_turn));
+      end
+      previous_end = phase_end;
+
+      // Expect the code delay to run on too, so that lag peak - 1 takes the part of the epoch past the
+      // next whole sample. Chips of the other lags add about 0.02 of noise to the share.
+      share = real'(lag_magnitude(record, peak - 1)) /
+              real'(lag_magnitude(record, peak) + lag_magnitude(record, peak - 1));
+      share_expected = real'(STOP_POSITION + epoch * int'(epoch_length)) * real'(code_step) / (2.0 ** 26);
+      share_expected = share_expected - real'(int'($floor(share_expected)));
+      note($sformatf("session B epoch %0d: lag %0d holds %0.3f of the two lags, expected %0.3f", epoch, peak - 1,
+                     share, share_expected));
+      if (share < share_expected - 0.05 || share > share_expected + 0.05) begin
+        fail($sformatf("session B epoch %0d: lag %0d holds %0.3f of lags %0d and %0d, expected %0.3f from the code rate",
+                       epoch, peak - 1, share, peak - 1, peak, share_expected));
+      end
+      check_model(record, 1'b0, 16'd0);
+    end
+  endtask

@@ -129,8 +129,8 @@ runs it on the RTL and on both netlists, and measures coverage and mutants with 
 directed bench (`tb/channel`, `make bench-channel`) drives one `pat_channel` at its own ports, with
 the record handshake checked in every cycle. It holds the cases that the top's ports cannot show
 exactly: a record replaced while it waits, the lag spacing of an unloaded epoch, a model ring left
-dry for over 256 epochs, the writes that end a dry ring, and a filter reset during the filter's
-run. The channel's sign-off configuration also runs it as an extra bench, which counts for
+dry for over 256 epochs, the writes that end a dry ring, a filter reset during the filter's run,
+and an unloaded epoch 0 whose NCOs run on at the rates of the session before. The channel's sign-off configuration also runs it as an extra bench, which counts for
 coverage and mutants but not at a release.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS: the channel first, then its
@@ -199,7 +199,7 @@ Closed:
   RTL of release 1.2 and passes on the mended RTL
 - the reference model and the bench: every run passes at both levels, RTL and gate level, from
   random and from known start states, with coverage and both mutant bars met, and CI measures
-  coverage at both levels; the channel's five directed tests pass (`make bench-channel`, in CI)
+  coverage at both levels; the channel's six directed tests pass (`make bench-channel`, in CI)
 - `pat_channel`: routed, filled and streamed in its frozen outline, and **SIGNOFF PASS** from
   `signoff run signoff/pat_channel.toml` (run 47): setup +0.133 ns, hold +0.027 ns
 - `vortex_pat`: built on the run 47 channel and its corrected models, routed with 0 markers and 0
