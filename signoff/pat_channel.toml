@@ -15,7 +15,8 @@ top = "pat_channel_tb"
 files = ["tb/model/pat_signal_pkg.sv", "tb/model/pat_channel_model_pkg.sv", "tb/channel/pat_channel_bench_pkg.sv",
          "tb/channel/pat_record_port.sv", "tb/channel/pat_channel_tb.sv"]
 inc = ["tb/channel"]
-plusargs = ["+test=record_replace", "+test=spacing_underrun", "+test=ring_dry", "+test=filter_reset", "+test=dry_write"]
+plusargs = ["+test=record_replace", "+test=spacing_underrun", "+test=ring_dry", "+test=filter_reset", "+test=dry_write",
+            "+test=epoch0_rate"]
 
 # Modes
 [[mode]]
