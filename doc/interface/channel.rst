@@ -309,7 +309,11 @@ Start and drop rule
 ~~~~~~~~~~~~~~~~~~~
 
 The channel holds one record ready to send. When the Kalman filter finishes epoch e, the record of
-epoch e is captured into the header registers, where it stays until it is sent or replaced.
+epoch e is captured into the header registers, where it stays until it is sent or replaced. The
+capture is made at the edge that ends the kf_valid cycle, and on an idle port ``obs_valid`` rises
+at the next edge. With ``LAGS`` = 12 this is 561 cycles after the strobe that closes a measured
+epoch, 245 after one that closes a weak epoch, and 5 cycles after a CTRL.kf_reset write that ends
+a filter run.
 
 - If the previous record is pending and has not started (word 0 not taken), it is dropped whole.
   LOSS_COUNT is incremented, STATUS.record_lost is set, and the record of epoch e carries the lost

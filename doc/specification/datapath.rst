@@ -86,8 +86,11 @@ Epoch control
 ~~~~~~~~~~~~~
 
 Tracking runs while ``CTRL.enable`` is high. The first strobe (``smp_epoch`` with ``smp_valid``)
-after ``CTRL.enable`` rises opens the first epoch of a tracking session, with index 0. From then
-on the epochs follow one another without a gap. A sample opens a new epoch, and closes the current
+after ``CTRL.enable`` rises opens the first epoch of a tracking session, with index 0. The epoch
+control reads ``CTRL.enable`` in the cycle after the strobe's input edge, so a write of
+``CTRL.enable`` opens the session at a strobe that is on the ports at least one cycle after the
+write, and a write in the strobe's own cycle waits for the next strobe. From then on the epochs
+follow one another without a gap. A sample opens a new epoch, and closes the current
 one, in either of two cases:
 
 * it carries a strobe, or

@@ -264,10 +264,13 @@ product in the update is shifted by the same 26 bits.
      - none
 
 The covariance P is symmetric, so only the six entries above are kept. Only one gain exists at a
-time, and it lives inside the engine. A reset of the channel, the start of a tracking session, or a
-write of 1 to CTRL.kf_reset sets every word to its initial value in the next cycle. A run in
-progress ends there, and kf_valid is raised in that next cycle with the initial words, so the
-epoch's record is still sent.
+time, and it lives inside the engine. A reset of the channel, the start of a tracking session (the
+epoch_start cycle of its first strobe) or the CTRL.kf_reset pulse sets every word to its initial
+value in the next cycle. A reset from the cycle of unwrap_valid to the cycle before kf_valid ends
+that run. Its measurement is not used, and kf_valid is raised in the cycle after the reset with the
+initial words in place of the run's own, so the epoch's record is still sent. A reset before
+unwrap_valid only sets the state from which the run then starts, and one in the cycle of kf_valid
+or later leaves the run's results in the record.
 
 .. list-table:: Kalman parameters
    :header-rows: 1
@@ -471,7 +474,8 @@ Outputs and timing
 
 The outputs show the words x0, x1, x2 and y. kf_valid is a one-cycle pulse in the first cycle in
 which all four hold the results of a run. They then stay unchanged until the next unwrap_valid
-starts a run, which with the minimum epoch is at least 2,000 cycles later.
+starts a run, which with the minimum epoch is at least 2,000 cycles later, or a reset sets them to
+their initial values.
 
 .. list-table:: Kalman outputs
    :header-rows: 1
