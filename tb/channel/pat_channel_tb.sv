@@ -27,30 +27,34 @@ module pat_channel_tb;
   longint unsigned watchdog_cycles;
 
   // Clock, reset and cycle count
-  logic        core_clk;
-  logic        core_rst_n;
-  logic [63:0] cycle;
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic [63:0] cycle = '0;
 
   // Design ports
-  logic [7:0]  smp_data;
-  logic        smp_valid;
-  logic        smp_epoch;
-  logic        code_chip;
-  logic        code_load;
+  logic [7:0]  smp_data = '0;
+  logic        smp_valid = 1'b0;
+  logic        smp_epoch = 1'b0;
+  logic        code_chip = 1'b0;
+  logic        code_load = 1'b0;
   logic [63:0] obs_data;
   logic        obs_valid;
   logic        obs_ready;
   logic        obs_last;
-  logic        reg_sel;
-  logic        reg_write;
-  logic [5:0]  reg_addr;
-  logic [31:0] reg_wdata;
+  logic        reg_sel = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [5:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
   logic [2:0]  mbist_fail;
   logic [7:0]  scan_out;
 
-  // Sample stream
+  // Sample stream, and the sample planned for the next cycle
   bit              streaming;
+  logic [7:0]      next_data = '0;
+  bit              next_valid;
+  bit              next_epoch;
+  bit              next_chip;
   longint unsigned stream_start;
   longint unsigned sample_count;
   longint unsigned next_strobe;
@@ -136,7 +140,6 @@ module pat_channel_tb;
 
   // Clock and cycle count
   initial begin
-    core_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 7.1428;
     end
@@ -145,16 +148,12 @@ module pat_channel_tb;
     end
   end
 
-  initial begin
-    cycle = '0;
-  end
-
   always @(posedge core_clk) begin
     cycle <= cycle + 64'd1;
   end
 
   // Pass handshake errors on and keep the watchdog
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     while (u_port.errors.size() != 0) begin
       fail(u_port.errors.pop_front());
     end
@@ -177,22 +176,22 @@ module pat_channel_tb;
     return chip ? 8'hbd : 8'h53;
   endfunction
 
-  // Sample stream, one sample in every cycle
+  // Give the model the sample on the ports, after the register writes of its cycle, and plan the
+  // sample of the next cycle, one in every cycle
   always @(posedge core_clk) begin
-    logic [7:0] data;
-    bit chip;
     bit strobe;
+    if (smp_valid) begin
+      model.sample(smp_data, smp_epoch, code_chip, code_load, longint'(cycle));
+    end
     if (streaming) begin
       if (sample_count == 0) begin
         stream_start = cycle + 64'd1;
       end
-      data = signal_value(sample_count);
-      chip = replica_chip(sample_count);
       strobe = (sample_count == next_strobe);
-      smp_valid <= 1'b1;
-      smp_data <= data;
-      smp_epoch <= strobe;
-      code_chip <= chip;
+      next_valid = 1'b1;
+      next_data = signal_value(sample_count);
+      next_epoch = strobe;
+      next_chip = replica_chip(sample_count);
       if (strobe) begin
         strobes++;
         strobe_cycles.push_back(cycle + 64'd1);
@@ -200,16 +199,20 @@ module pat_channel_tb;
       end
       sample_count++;
     end else begin
-      smp_valid <= 1'b0;
-      smp_epoch <= 1'b0;
+      next_valid = 1'b0;
+      next_epoch = 1'b0;
     end
   end
 
-  // Give the model each sample on the ports after the register writes of the same cycle
+  // Drive the sample at the falling edge
+  // Every input of the channel changes at the falling edge and is labelled with the cycle that
+  // this edge is in. Verilator lets the input registers take a value driven from a task at the
+  // rising edge at that same edge, where other simulators take it an edge later.
   always @(negedge core_clk) begin
-    if (smp_valid) begin
-      model.sample(smp_data, smp_epoch, code_chip, code_load, longint'(cycle));
-    end
+    smp_valid = next_valid;
+    smp_data = next_data;
+    smp_epoch = next_epoch;
+    code_chip = next_chip;
   end
 
   // Cycle of the n-th strobe (n = 1 for the first)
@@ -222,22 +225,22 @@ module pat_channel_tb;
     next_strobe = target - stream_start;
   endfunction
 
-  // Waits
+  // Waits, all returning at a falling edge
 
   task automatic wait_cycles(input int unsigned count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(negedge core_clk);
   endtask
 
-  // Return at the edge that starts cycle target - 1, so that a task driving next acts in target
+  // Return in cycle target - 1, so that a task driving next acts in target
   task automatic wait_before(input longint unsigned target);
-    while (cycle + 64'd2 < target) begin
-      @(posedge core_clk);
+    while (cycle + 64'd1 < target) begin
+      @(negedge core_clk);
     end
   endtask
 
   task automatic wait_strobes(input int unsigned count);
     while (strobes < count) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
     end
   endtask
 
@@ -250,7 +253,7 @@ module pat_channel_tb;
     int unsigned waited;
     waited = 0;
     while (u_port.records.size() == 0 && waited < timeout) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       waited++;
     end
     if (u_port.records.size() == 0) begin
@@ -263,27 +266,28 @@ module pat_channel_tb;
 
   // Register bus
 
+  // Write in the next cycle
   task automatic reg_write_word(input logic [5:0] address, input logic [31:0] data);
-    @(posedge core_clk);
-    reg_sel <= 1'b1;
-    reg_write <= 1'b1;
-    reg_addr <= address;
-    reg_wdata <= data;
-    model.write_register(address, data, longint'(cycle) + 1);
-    @(posedge core_clk);
-    reg_sel <= 1'b0;
-    reg_write <= 1'b0;
+    @(negedge core_clk);
+    reg_sel = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    model.write_register(address, data, longint'(cycle));
+    @(negedge core_clk);
+    reg_sel = 1'b0;
+    reg_write = 1'b0;
   endtask
 
-  // Data is valid after the third edge and held, so it is taken a cycle later
+  // Data is valid three cycles after the request and held, and it is taken three cycles after that
   task automatic reg_read_word(input logic [5:0] address, output logic [31:0] data);
-    @(posedge core_clk);
-    reg_sel <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr <= address;
-    @(posedge core_clk);
-    reg_sel <= 1'b0;
-    repeat (5) @(posedge core_clk);
+    @(negedge core_clk);
+    reg_sel = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    @(negedge core_clk);
+    reg_sel = 1'b0;
+    repeat (5) @(negedge core_clk);
     data = reg_rdata;
   endtask
 
@@ -328,21 +332,12 @@ module pat_channel_tb;
   task automatic reset_channel();
     core_rst_n = 1'b0;
     streaming = 1'b0;
-    smp_valid = 1'b0;
-    smp_epoch = 1'b0;
-    smp_data = '0;
-    code_chip = 1'b0;
-    code_load = 1'b0;
-    reg_sel = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
     sample_count = 0;
     next_strobe = NO_STROBE;
     strobes = 0;
     model = new(0, LAGS);
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    wait_cycles(RESET_CYCLES);
+    core_rst_n = 1'b1;
     wait_cycles(4);
   endtask
 

@@ -13,7 +13,7 @@
 
     // Wait for the record of epoch 0 to become pending
     while (!u_port.pending && cycle < 64'd20_000) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
     end
     if (!u_port.pending) begin
       fail("no record became pending");
@@ -27,7 +27,7 @@
     // Let three newer records replace it, with obs_valid checked in every cycle
     seen = 0;
     while (u_port.replacements < 3 && cycle < 64'd20_000) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       if (u_port.replacements != seen) begin
         seen = u_port.replacements;
         note($sformatf("pending record replaced by that of epoch %0d, loss count %0d", u_port.pending_word[25:17],
@@ -212,7 +212,7 @@
     // Pulse kf_reset half way through the run of epoch 1
     wait_strobes(3);
     pulse = strobe_cycle(3) + latency - FILTER_CYCLES / 2;
-    wait_before(pulse - 2);
+    wait_before(pulse - WRITE_CYCLES);
     reg_write_word(CH_CTRL, CTRL_ENABLE | CTRL_KF_RESET);
     note($sformatf("CTRL written with kf_reset for a pulse in cycle %0d, %0d cycles after the strobe", pulse,
                    pulse - strobe_cycle(3)));
@@ -263,8 +263,8 @@
 
   // A MODEL_WR_IDX write in the cycle of the underrun test ends a dry ring, and so does a new session
   task automatic test_dry_write();
-    // A write two cycles after the strobe changes MODEL_WR_IDX in the cycle of the underrun test
-    localparam int TEST_DELAY = 2;
+    // A write one cycle after the strobe changes MODEL_WR_IDX in the cycle of the underrun test
+    localparam int TEST_DELAY = 1;
     localparam int LAST_EPOCH = 11;
     pat_received record;
     bit flagged[LAST_EPOCH + 1] = '{0, 0, 0, 1, 0, 0, 1, 1, 0, 0, 0, 1};
@@ -359,9 +359,10 @@
     start_tracking(32'h0);
     note("session A on entries 0 to 7, MODEL_WR_IDX 8, 2000-sample epochs");
 
-    // Stop session A part way into epoch 4, then open session B with entry 1 missing
+    // Stop session A after STOP_POSITION samples of epoch 4, then open session B with entry 1 missing.
+    // The disable acts from the sample of the cycle after the write.
     wait_strobes(5);
-    wait_position(STOP_POSITION);
+    wait_position(STOP_POSITION - 1);
     reg_write_word(CH_CTRL, 32'h0);
     reg_write_word(CH_MODEL_WR_IDX, 32'd1);
     reg_write_word(CH_CTRL, CTRL_ENABLE);

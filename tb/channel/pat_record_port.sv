@@ -33,8 +33,9 @@ module pat_record_port #(
   pat_received current;
   longint unsigned last_taken;
 
-  // Grant seen by the channel, one cycle late
+  // Grant seen by the channel, one cycle late, and the grant of the next cycle
   logic ready_before;
+  logic ready_drive;
 
   initial begin
     grant = 1'b0;
@@ -46,6 +47,7 @@ module pat_record_port #(
     receiving = 1'b0;
     last_taken = 0;
     ready_before = 1'b0;
+    ready_drive = 1'b0;
     obs_ready = 1'b0;
   end
 
@@ -72,8 +74,8 @@ module pat_record_port #(
       pending = 1'b0;
       granted = 1'b0;
       receiving = 1'b0;
-      ready_before <= 1'b0;
-      obs_ready <= 1'b0;
+      ready_before = 1'b0;
+      ready_drive = 1'b0;
     end else begin
       taken = obs_valid && ready_before;
       ready_next = obs_ready;
@@ -140,9 +142,14 @@ module pat_record_port #(
         granted = 1'b1;
       end
 
-      ready_before <= obs_ready;
-      obs_ready <= ready_next;
+      ready_before = obs_ready;
+      ready_drive = ready_next;
     end
+  end
+
+  // Drive the grant at the falling edge, as every input of the channel
+  always @(negedge clk) begin
+    obs_ready = ready_drive;
   end
 
 endmodule

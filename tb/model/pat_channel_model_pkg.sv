@@ -236,14 +236,15 @@ package pat_channel_model_pkg;
   typedef logic [63:0] pat_header_t[RECORD_HEADER_WORDS];
 
   // Channel timing in core_clk cycles, counted from the cycle in which a sample or a register write
-  // is on the channel's ports. A sample opens its epoch 3 cycles later, and a write holds, or pulses,
-  // 2 cycles later, so a write already acts on the sample of its own cycle.
-  localparam int START_CYCLES = 3;
+  // is on the channel's ports. A sample opens its epoch 2 cycles later, and a write holds, or pulses,
+  // 2 cycles later. So CTRL.enable acts on the samples of the following cycles, and an epoch takes
+  // the lag spacing written up to the cycle after its opening sample.
+  localparam int START_CYCLES = 2;
   localparam int WRITE_CYCLES = 2;
   localparam int STEER_CYCLES = 72;
 
   // From the closing sample to unwrap_valid (plus LAGS), and from there to kf_valid
-  localparam int UNWRAP_CYCLES = 56;
+  localparam int UNWRAP_CYCLES = 55;
   localparam int FILTER_CYCLES = 492;
   localparam int WEAK_FILTER_CYCLES = 176;
 
@@ -288,6 +289,14 @@ package pat_channel_model_pkg;
     int unsigned closed_in_session;
     int          spacing;
     longint unsigned epoch_first_sample;
+    longint      opened_at;
+    int          opening_i;
+    int          opening_q;
+
+    // Timed CTRL write, held back until the sample of its cycle has been taken
+    bit          control_waiting;
+    logic [31:0] control_data;
+    longint      control_cycle;
 
     // NCOs
     logic [31:0] carr_phase;
@@ -409,6 +418,8 @@ package pat_channel_model_pkg;
       closed_in_session = 0;
       spacing = 1;
       epoch_first_sample = 0;
+      opened_at = -1;
+      control_waiting = 1'b0;
       carr_phase = '0;
       carr_freq = '0;
       code_delay = '0;
@@ -436,6 +447,19 @@ package pat_channel_model_pkg;
       end
     endfunction
 
+    // Add a wiped sample to every lag, at the current spacing
+    function automatic void accumulate(input longint unsigned index, input int wiped_i, input int wiped_q);
+      for (int j = 0; j < lags; j++) begin
+        if (lag_line[(index - longint'(j * spacing)) % 256]) begin
+          sum_i[j] -= wiped_i;
+          sum_q[j] -= wiped_q;
+        end else begin
+          sum_i[j] += wiped_i;
+          sum_q[j] += wiped_q;
+        end
+      end
+    endfunction
+
     function automatic void reset_unwrap();
       unwrap_previous = '0;
       unwrap_previous_valid = 1'b0;
@@ -451,33 +475,60 @@ package pat_channel_model_pkg;
       end
     endfunction
 
-    // Register write on the channel's ports in cycle cycle, or untimed when no cycle is given. Timed
-    // calls must come in cycle order, with the writes of a cycle before its sample.
-    function automatic void write_register(input logic [5:0] address, input logic [31:0] data, input longint cycle = -1);
+    // CTRL write, on the ports in cycle cycle or untimed
+    function automatic void write_control(input logic [31:0] data, input longint cycle);
       longint pulse;
-      pulse = -1;
+      pulse = (cycle < 0) ? -1 : cycle + WRITE_CYCLES;
+      if (!data[0]) begin
+        tracking = 1'b0;
+        prepared = 1'b0;
+        test_pending = 1'b0;
+        ring_dry = 1'b0;
+      end
+      if (!enable && data[0]) begin
+        start_preparation(9'd0, pulse);
+      end
+      enable = data[0];
+      lag_spacing_m1 = data[3:1];
+      if (data[4]) begin
+        filter_restart(pulse, 1'b0);
+      end
+      if (data[5]) begin
+        unwrap_restart(pulse);
+      end
+    endfunction
+
+    // Apply a held CTRL write once a call of a later cycle comes
+    function automatic void release_control(input longint cycle);
+      if (control_waiting && (cycle < 0 || cycle > control_cycle)) begin
+        control_waiting = 1'b0;
+        write_control(control_data, control_cycle);
+      end
+    endfunction
+
+    // Register write on the channel's ports in cycle cycle, or untimed when no cycle is given. Timed
+    // calls must come in cycle order, with the writes of a cycle before its sample. A timed CTRL
+    // write sets S at once and is held for the rest until that sample has been taken.
+    function automatic void write_register(input logic [5:0] address, input logic [31:0] data, input longint cycle = -1);
+      release_control(cycle);
       if (cycle >= 0) begin
         settle(cycle);
-        pulse = cycle + WRITE_CYCLES;
       end
       case (address)
         6'h00: begin
-          if (!data[0]) begin
-            tracking = 1'b0;
-            prepared = 1'b0;
-            test_pending = 1'b0;
-            ring_dry = 1'b0;
-          end
-          if (!enable && data[0]) begin
-            start_preparation(9'd0, pulse);
-          end
-          enable = data[0];
-          lag_spacing_m1 = data[3:1];
-          if (data[4]) begin
-            filter_restart(pulse, 1'b0);
-          end
-          if (data[5]) begin
-            unwrap_restart(pulse);
+          if (cycle >= 0) begin
+            // Give S also to an epoch opened in the cycle before, which holds only that sample so far
+            if (opened_at >= 0 && opened_at == cycle - 1 && int'(data[3:1]) + 1 != spacing) begin
+              spacing = int'(data[3:1]) + 1;
+              clear_sums();
+              accumulate(epoch_first_sample, opening_i, opening_q);
+            end
+            lag_spacing_m1 = data[3:1];
+            control_waiting = 1'b1;
+            control_data = data;
+            control_cycle = cycle;
+          end else begin
+            write_control(data, -1);
           end
         end
         6'h01: status[4:0] = status[4:0] & ~data[4:0];
@@ -836,10 +887,10 @@ package pat_channel_model_pkg;
       int q_value;
       int wiped_i;
       int wiped_q;
-      bit lag_chip;
       bit r0;
       logic [4:0] sector;
 
+      release_control(cycle);
       if (cycle >= 0) begin
         settle(cycle);
       end
@@ -918,18 +969,19 @@ package pat_channel_model_pkg;
         q_value = nibble(data[3:0]);
         wiped_i = i_value * c + q_value * s;
         wiped_q = q_value * c - i_value * s;
-        for (int j = 0; j < lags; j++) begin
-          lag_chip = lag_line[(sample_count - longint'(j * spacing)) % 256];
-          if (lag_chip) begin
-            sum_i[j] -= wiped_i;
-            sum_q[j] -= wiped_q;
-          end else begin
-            sum_i[j] += wiped_i;
-            sum_q[j] += wiped_q;
-          end
+        accumulate(sample_count, wiped_i, wiped_q);
+        if (start) begin
+          opened_at = cycle;
+          opening_i = wiped_i;
+          opening_q = wiped_q;
         end
       end
       sample_count++;
+
+      // Apply the CTRL write of this cycle
+      if (cycle >= 0) begin
+        release_control(cycle + 1);
+      end
     endfunction
 
     // Expected value of a register read
