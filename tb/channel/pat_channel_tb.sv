@@ -62,6 +62,9 @@ module pat_channel_tb;
   int unsigned     strobes;
   longint unsigned strobe_cycles[$];
 
+  // Cycle of the last register write on the ports
+  longint unsigned written_at;
+
   pat_channel_model model;
 
   // Leave LAGS at its default of 12, because the mutant check builds the channel without parameters
@@ -273,6 +276,7 @@ module pat_channel_tb;
     reg_write = 1'b1;
     reg_addr = address;
     reg_wdata = data;
+    written_at = cycle;
     model.write_register(address, data, longint'(cycle));
     @(negedge core_clk);
     reg_sel = 1'b0;

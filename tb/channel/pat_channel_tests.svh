@@ -216,6 +216,9 @@
     reg_write_word(CH_CTRL, CTRL_ENABLE | CTRL_KF_RESET);
     note($sformatf("CTRL written with kf_reset for a pulse in cycle %0d, %0d cycles after the strobe", pulse,
                    pulse - strobe_cycle(3)));
+    if (written_at + WRITE_CYCLES != pulse) begin
+      fail($sformatf("kf_reset written in cycle %0d, too late for a pulse in cycle %0d", written_at, pulse));
+    end
 
     // Start a session in the run of epoch 3, with the channel disabled after the epoch closed
     wait_strobes(5);
@@ -225,6 +228,11 @@
     reg_write_word(CH_CTRL, 32'h0);
     wait_before(session - 150);
     reg_write_word(CH_CTRL, CTRL_ENABLE);
+    wait_strobes(6);
+    if (written_at != session - 150 || strobe_cycle(6) != session) begin
+      fail($sformatf("enable written in cycle %0d and strobe in cycle %0d, expected %0d and %0d", written_at,
+                     strobe_cycle(6), session - 150, session));
+    end
     note($sformatf("session restarted, first strobe in cycle %0d, %0d cycles after the strobe that closed epoch 3",
                    session, session - strobe_cycle(5)));
 
@@ -256,8 +264,9 @@
     target = strobe_cycle(opening_strobe - 1) + longint'(epoch_length) + delay;
     wait_before(target);
     reg_write_word(CH_MODEL_WR_IDX, 32'(index));
-    if (strobes < opening_strobe || strobe_cycle(opening_strobe) + delay != target) begin
-      fail($sformatf("MODEL_WR_IDX write in cycle %0d is not %0d cycles after strobe %0d", target, delay, opening_strobe));
+    if (written_at != target || strobes < opening_strobe || strobe_cycle(opening_strobe) + delay != target) begin
+      fail($sformatf("MODEL_WR_IDX write in cycle %0d is not %0d cycles after strobe %0d", written_at, delay,
+                     opening_strobe));
     end
   endtask
 
