@@ -719,10 +719,64 @@
   // synchronizer in the same number of edges and the core first sees the bit low exactly
   // abort_cycle cycles after it saw it rise.
   localparam int RUN_CYCLES = 4 * GROUP_CYCLES + 2592;
-  localparam int ABORT_SETTLE_CYCLES = 120;
   localparam int ABORT_QUIET_CYCLES = 1000;
 
-  task automatic abort_in_cycle(input int abort_cycle, output bit complete);
+  // Session on all four channels right after an abort, with no model entry written, so that every
+  // epoch runs on after an underrun. Its first records are captured about 2,800 cycles after the
+  // abort, so a buffer hold that came back within 4,100 cycles of the abort would stall them. Every
+  // record is timed from the strobe that closes its epoch.
+  localparam int TIMED_EPOCH_SAMPLES = 2000;
+  localparam int TIMED_EPOCHS = 2;
+
+  int unsigned timed_first_epoch;
+  int unsigned timed_checks;
+  int unsigned timed_drops[4];
+
+  task automatic open_timed_session();
+    step("session on all channels after the abort");
+    for (int k = 0; k < 4; k++) begin
+      timed_drops[k] = scoreboard.dropped[k];
+      ch_write(k, CH_CTRL, 32'h1);
+    end
+    apb_write(TOP_CTRL, 32'h1);
+
+    // Leave the steering its 72 cycles before the first strobe
+    repeat (72) begin
+      @(posedge core_clk);
+    end
+    timed_first_epoch = model.channels[0].epoch_count;
+    timed_checks = latency_checks;
+    latency_strobes.delete();
+    latency_on = 1'b1;
+    u_source.restart(TIMED_EPOCH_SAMPLES);
+    u_source.running = 1'b1;
+  endtask
+
+  task automatic close_timed_session(input string place);
+    wait_epoch(0, timed_first_epoch + TIMED_EPOCHS, QUIET_START);
+    u_source.running = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      ch_write(k, CH_CTRL, 32'h0);
+    end
+    apb_write(TOP_CTRL, 32'h0);
+    drain_records(200);
+    latency_on = 1'b0;
+
+    // Every record of the session came, none dropped, and the packer is idle for the next run
+    check_value($sformatf("records timed after an %s", place), latency_checks - timed_checks, 4 * TIMED_EPOCHS);
+    for (int k = 0; k < 4; k++) begin
+      check_value($sformatf("channel %0d records dropped after an %s", k, place), scoreboard.dropped[k] - timed_drops[k], 0);
+    end
+    apb_expect(TOP_STATUS, 32'h0, 32'h0000_0100, "packer idle after the timed session");
+    step($sformatf("%0d records of the session timed, longest %0d cycles so far", latency_checks - timed_checks,
+                   latency_longest));
+  endtask
+
+  // The run bit falls with trst_n, the core needs three cycles to see it low (interface, top level,
+  // section Resets), and the abort ends 8 + 8 cycles later, 8 + 8 + 4 in the top group
+  localparam int ABORT_SETTLE_CYCLES = 3 + 8 + 8 + 4;
+
+  task automatic abort_in_cycle(input int abort_cycle, input bit with_records, output bit complete);
     realtime first_edge;
     realtime abort_time;
     logic [31:0] status;
@@ -762,6 +816,9 @@
     step($sformatf("%s: MBIST_STATUS %04h after %0d cycles", place, status[15:0], ABORT_SETTLE_CYCLES));
     check_value($sformatf("MBIST_STATUS %0d cycles after an %s", ABORT_SETTLE_CYCLES, place), status,
                 {30'h0, complete, 1'b0}, 32'h0000_ffff);
+    if (with_records) begin
+      open_timed_session();
+    end
 
     // No further command, buffer hold or compare follows
     while ($realtime < abort_time + real'(ABORT_QUIET_CYCLES) * core_edge_period) begin
@@ -770,6 +827,9 @@
     apb_read(TOP_MBIST_STATUS, later);
     check_value($sformatf("MBIST_STATUS %0d cycles after an %s", ABORT_QUIET_CYCLES, place), later,
                 {30'h0, complete, 1'b0}, 32'h0000_ffff);
+    if (with_records) begin
+      close_timed_session(place);
+    end
   endtask
 
   // Sweep the abort over the end of the top group, then over the end of the first group. The top
@@ -785,7 +845,7 @@
     first_complete = -1;
     step("MBIST aborted by trst_n at the end of the top group");
     for (int cycle = RUN_CYCLES - 2; cycle <= RUN_CYCLES + 2; cycle++) begin
-      abort_in_cycle(cycle, complete);
+      abort_in_cycle(cycle, 1'b1, complete);
       if (!complete && first_complete < 0) begin
         last_aborted = cycle;
       end else if (!complete) begin
@@ -805,7 +865,7 @@
     group_end = last_aborted - (RUN_CYCLES - GROUP_CYCLES);
     step("MBIST aborted by trst_n at the end of the first group");
     for (int cycle = group_end - 2; cycle <= group_end + 2; cycle++) begin
-      abort_in_cycle(cycle, complete);
+      abort_in_cycle(cycle, 1'b0, complete);
       check_value($sformatf("done after an abort seen %0d cycles after the start", cycle), complete, 0);
     end
     u_tap.reset_logic();
@@ -818,6 +878,9 @@
     logic [16:0] tap_status;
     longint unsigned start;
     longint unsigned cycles;
+    realtime abort_time;
+    int unsigned first_epoch;
+    int unsigned matched_before[4];
     watchdog_ns = 2.5e6;
     reset_all();
     monitors_on = 1'b1;
@@ -874,8 +937,9 @@
       @(posedge core_clk);
     end
     apb_expect(TOP_MBIST_STATUS, 32'h1, 32'h0000_0003, "MBIST running before the abort");
+    abort_time = $realtime;
     pulse_tap_reset(TAP_RESET_CYCLES);
-    repeat (60) begin
+    while ($realtime < abort_time + real'(ABORT_SETTLE_CYCLES) * core_edge_period) begin
       @(posedge core_clk);
     end
     apb_expect(TOP_MBIST_STATUS, 32'h0, 32'h0000_0003, "MBIST after trst_n");
@@ -916,19 +980,21 @@
     step("MBIST aborted by a test_mode pulse in the top group");
     top_test_mode_abort();
 
-    // Tracking again after the models are reloaded
+    // Tracking again after the models are reloaded, with epochs and records counted from here
     step("tracking after MBIST");
+    first_epoch = model.channels[0].epoch_count;
     for (int k = 0; k < 4; k++) begin
+      matched_before[k] = scoreboard.matched[k];
       model.channels[k].forget_memories();
       plans[k] = default_plan(k);
     end
     start_tracking(7, 1.2, 2000, 5);
-    wait_epoch(0, 3, QUIET_START);
+    wait_epoch(0, first_epoch + 3, QUIET_START);
     check_observation(3);
     drain_records(1500);
     for (int k = 0; k < 4; k++) begin
-      if (scoreboard.matched[k] < 2) begin
-        fail($sformatf("channel %0d sent %0d records after MBIST", k, scoreboard.matched[k]));
+      if (scoreboard.matched[k] - matched_before[k] < 2) begin
+        fail($sformatf("channel %0d sent %0d records after MBIST", k, scoreboard.matched[k] - matched_before[k]));
       end
     end
   endtask

@@ -315,6 +315,10 @@ module vortex_pat_tb;
       fail($sformatf("tdo high in Run-Test/Idle %0d times", u_tap.tdo_errors));
     end
     $display("%s: %0d record spacings checked, longest %0d cycles", test_name, spacing_checks, spacing_longest);
+    if (latency_checks != 0) begin
+      $display("%s: %0d records timed from the strobe that closed their epoch, longest %0d cycles", test_name,
+               latency_checks, latency_longest);
+    end
     $display("%s: %0d checks, %0d records checked, %0d carrier phases checked, %0d errors, %0d core cycles", test_name,
              checks, records_checked, carrier_checks, errors, core_cycles);
     if (errors == 0) begin
@@ -455,6 +459,12 @@ module vortex_pat_tb;
   localparam int RECORD_SPAN = RECORD_HEADER_WORDS + 3 * LAGS;
   localparam int GRANT_TURN = 4;
 
+  // Strobes of a session whose records are timed, from the one that opens epoch 0
+  bit              latency_on;
+  longint unsigned latency_strobes[$];
+  int unsigned     latency_checks;
+  int unsigned     latency_longest;
+
   longint unsigned stream_starts[$];
   longint unsigned stream_stalls[$];
   longint unsigned stall_cycles;
@@ -467,6 +477,9 @@ module vortex_pat_tb;
   int unsigned     spacing_longest;
 
   always @(posedge core_clk) begin
+    if (latency_on && smp_valid === 1'b1 && smp_ready === 1'b1 && smp_epoch === 1'b1) begin
+      latency_strobes.push_back(core_cycles);
+    end
     if (core_rst_n === 1'b1) begin
       if (m_axis_tready !== 1'b1) begin
         stall_cycles++;
@@ -509,6 +522,34 @@ module vortex_pat_tb;
     spacing_closed_at = closed_at;
   endfunction
 
+  // The strobe of epoch e + 1 closes epoch e. From there a strobe reaches the channel in 2 cycles,
+  // dump_valid follows 5 cycles later, unwrap_valid LAGS + 49 cycles after it and kf_valid 492
+  // cycles after that. The four channels' records then pass the packer one after another, and the
+  // last one drains only once it is whole.
+  localparam int RECORD_LATENCY = 2 + 5 + LAGS + 49 + 492 + 5 * (RECORD_SPAN + GRANT_TURN);
+
+  function automatic void latency_check(input int k, input logic [63:0] words[$], input longint unsigned start);
+    int e;
+    longint unsigned latency;
+    if (!latency_on) begin
+      return;
+    end
+    e = int'(words[0][25:17]);
+    latency_checks++;
+    if (e + 1 >= latency_strobes.size()) begin
+      fail($sformatf("channel %0d epoch %0d: record on the stream before the strobe that closes its epoch", k, e));
+      return;
+    end
+    latency = start - latency_strobes[e + 1];
+    if (latency > latency_longest) begin
+      latency_longest = int'(latency);
+    end
+    if (latency > RECORD_LATENCY) begin
+      fail($sformatf("channel %0d epoch %0d: record left the stream %0d cycles after the strobe that closed its epoch, expected at most %0d",
+                     k, e, latency, RECORD_LATENCY));
+    end
+  endfunction
+
   // Model feeding and record collection
 
   // While model_hold is set, accepted samples and records wait for the bench to settle an outcome
@@ -527,6 +568,7 @@ module vortex_pat_tb;
     logic [64:0] beat;
     int k;
     int unsigned matched;
+    longint unsigned start;
     if (model_hold) begin
       return;
     end
@@ -544,8 +586,9 @@ module vortex_pat_tb;
         if (stream_starts.size() == 0) begin
           fail("record on the stream without a first word seen");
         end else begin
-          spacing_check(k, record_words, stream_starts.pop_front(), stream_stalls.pop_front(),
-                        scoreboard.matched[k] != matched);
+          start = stream_starts.pop_front();
+          spacing_check(k, record_words, start, stream_stalls.pop_front(), scoreboard.matched[k] != matched);
+          latency_check(k, record_words, start);
         end
         physical_check(k, record_words);
         carrier_check(k, record_words);
@@ -1299,6 +1342,9 @@ module vortex_pat_tb;
     spacing_valid = 1'b0;
     spacing_checks = 0;
     spacing_longest = 0;
+    latency_on = 1'b0;
+    latency_checks = 0;
+    latency_longest = 0;
     nominal_samples = 0;
     reset_nets_known = 1'b0;
     core_rst_n = 1'b1;
