@@ -487,11 +487,33 @@
 
   // Back-pressure that fills both ping-pong buffers
 
-  task automatic run_backpressure();
-    int early;
-    int late;
+  // Grant channel 0's waiting record ever closer before the next record's capture. A late grant
+  // drops the waiting record, an early one lets it finish; searching for the boundary makes the
+  // capture meet the waiting record's header words, where the capture has to wait.
+  task automatic grant_search(input int first_epoch, input int early, input int late);
     int position;
     int unsigned drops;
+    string outcome;
+    for (int attempt = 0; attempt < 11; attempt++) begin
+      position = (attempt < 6) ? (early + late) / 2 : early - 3 + int'(random_range(0, 4));
+      drops = scoreboard.dropped[0];
+      wait_epoch(0, first_epoch + 2 * attempt, 1300);
+      apb_write(TOP_CTRL, 32'h0);
+      wait_epoch(0, first_epoch + 2 + 2 * attempt, position);
+      apb_write(TOP_CTRL, 32'h1);
+      wait_epoch(0, first_epoch + 2 + 2 * attempt, 1250);
+      if (attempt < 6 && scoreboard.dropped[0] > drops) begin
+        late = position;
+      end else if (attempt < 6) begin
+        early = position;
+      end
+      outcome = (scoreboard.dropped[0] > drops) ? "dropped" : "sent";
+      step($sformatf("packer enabled at epoch position %0d, channel 0's waiting record %s", position, outcome));
+    end
+    $display("grant boundary of channel 0 between epoch positions %0d and %0d", early, late);
+  endtask
+
+  task automatic run_backpressure();
     logic [31:0] data;
     watchdog_ns = 1.5e6;
     reset_all();
@@ -527,28 +549,19 @@
     apb_write(TOP_CTRL, 32'h1);
     u_sink.policy = 0;
 
-    // Grant a waiting record ever closer before the next record's capture. A late grant drops
-    // the waiting record, an early one lets it finish; searching for the boundary makes the
-    // capture meet the waiting record's header words, where the capture has to wait.
+    // Search the grant boundary with all four channels tracking
     step("grants searched against the record capture");
-    early = 460;
-    late = 640;
-    for (int attempt = 0; attempt < 11; attempt++) begin
-      position = (attempt < 6) ? (early + late) / 2 : early - 3 + int'(random_range(0, 4));
-      drops = scoreboard.dropped[0];
-      wait_epoch(0, 14 + 2 * attempt, 1300);
-      apb_write(TOP_CTRL, 32'h0);
-      wait_epoch(0, 16 + 2 * attempt, position);
-      apb_write(TOP_CTRL, 32'h1);
-      wait_epoch(0, 16 + 2 * attempt, 1250);
-      if (attempt < 6 && scoreboard.dropped[0] > drops) begin
-        late = position;
-      end else if (attempt < 6) begin
-        early = position;
-      end
-    end
-    $display("grant boundary of channel 0 between epoch positions %0d and %0d", early, late);
+    grant_search(14, 460, 640);
+
+    // Search again with channel 0 alone. The round robin otherwise puts the other channels' waiting
+    // records ahead of channel 0's, so its grant does not land within the few cycles before its capture.
     wait_epoch(0, 37, QUIET_START);
+    step("grants searched with channel 0 alone");
+    for (int k = 1; k < 4; k++) begin
+      ch_write(k, CH_CTRL, 32'h0);
+    end
+    grant_search(38, 460, 640);
+    wait_epoch(0, 61, QUIET_START);
     stop_refill();
     drain_records(1800);
 
