@@ -785,8 +785,9 @@
                    latency_longest));
   endtask
 
-  // The run bit falls with trst_n, the core needs three cycles to see it low (interface, top level,
-  // section Resets), and the abort ends 8 + 8 cycles later, 8 + 8 + 4 in the top group
+  // The run bit falls with trst_n and the core sees it low within three cycles (Vortex-PAT
+  // interface, section Resets). The run then ends 8 + 8 cycles later, 8 + 12 in the top group
+  // (Vortex-PAT test description, section Start, result and abort).
   localparam int ABORT_SETTLE_CYCLES = 3 + 8 + 8 + 4;
 
   task automatic abort_in_cycle(input int abort_cycle, input bit with_records, output bit complete);
