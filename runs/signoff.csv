@@ -2,19 +2,19 @@ name,figure,value
 pat_channel,bench_samples_per_cycle,1
 pat_channel,bench_workload_end_ns,461709
 pat_channel,bench_workload_start_ns,52439
-pat_channel,cell_area_um2,547270
+pat_channel,cell_area_um2,545378
 pat_channel,core_area_um2,1.34533e+06
 pat_channel,die_area_um2,1.36346e+06
 pat_channel,excepted_endpoints,8
 pat_channel,exceptions,11
-pat_channel,hold_slack_ns,0.02676
+pat_channel,hold_slack_ns,0.024282
 pat_channel,max_delays_ns,4.99996
 pat_channel,period_ns,7.1428
-pat_channel,power_mw,36.9327
-pat_channel,setup_slack_ns,0.132495
+pat_channel,power_mw,36.8138
+pat_channel,setup_slack_ns,0.125008
 pat_channel,synth_cells,25058
 pat_channel,timed_endpoints,56349
-pat_channel,wire_length_um,1.76166e+06
+pat_channel,wire_length_um,1.77095e+06
 vortex_pat,bench_samples_per_cycle,1
 vortex_pat,bench_workload_end_ns,461709
 vortex_pat,bench_workload_start_ns,52439
