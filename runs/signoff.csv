@@ -18,16 +18,16 @@ pat_channel,wire_length_um,1.77095e+06
 vortex_pat,bench_samples_per_cycle,1
 vortex_pat,bench_workload_end_ns,461709
 vortex_pat,bench_workload_start_ns,52439
-vortex_pat,cell_area_um2,395878
+vortex_pat,cell_area_um2,396528
 vortex_pat,core_area_um2,6.58862e+06
 vortex_pat,die_area_um2,6.90492e+06
 vortex_pat,excepted_endpoints,6446
 vortex_pat,exceptions,31
-vortex_pat,hold_slack_ns,0.038284
+vortex_pat,hold_slack_ns,0.037844
 vortex_pat,max_delays_ns,117.143
 vortex_pat,period_ns,7.1428
-vortex_pat,power_mw,183.97
-vortex_pat,setup_slack_ns,0.077161
+vortex_pat,power_mw,183.679
+vortex_pat,setup_slack_ns,0.071487
 vortex_pat,synth_cells,17604
 vortex_pat,timed_endpoints,39947
-vortex_pat,wire_length_um,1.97998e+06
+vortex_pat,wire_length_um,1.97405e+06
