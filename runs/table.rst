@@ -381,3 +381,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 545,380
      - shared ties, chains ordered again after placement, scan-aware mirroring last in the global route: utilization 56.41%, scan 7.37%, SIGNOFF PASS for the channel; top not built (run 48)
+   * - 49
+     - both levels, make signoff on the run 48 flow
+     - +0.125 / +0.071
+     - 0.000
+     - +0.024 / +0.038 (sign-off)
+     - 0 / 0 and 0 / 0
+     - 0
+     - 545,378 / 396,528
+     - make signoff at acccf54: SIGNOFF PASS at both levels, channel as in run 48 byte for byte, utilization 56.41%, scan 7.37%, flat timing +0.089 / +0.024, 20 of 20 items; sign-off repeated at 8161a97 with the current benches (run 49)

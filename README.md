@@ -12,18 +12,17 @@ controller and an IEEE 1149.1 TAP. The design holds 14 SRAM macros.
 
 ![vortex_pat routed, channels merged](runs/vortex_pat_stream.png)
 
-The picture is the stream of the routed top of run 47 with the four channels merged (Metal3,
+The picture is the stream of the routed top of run 49 with the four channels merged (Metal3,
 Metal5, TopMetal1 and TopMetal2): the channels in the corners, each with its three SRAM strips on
 its outer edge, and the spine between them with its two ping-pong buffers. `runs/pat_channel_routed.png`
 shows the routed channel of the same run.
 
-Both levels have **SIGNOFF PASS** from `signoff run`, both in run 47 on commit ab07110, which
-mends seven design faults of release 1.2 (see Status). Flat timing across the two levels, a
-project check, passes on the same databases (setup +0.087 ns, hold +0.031 ns). Each level's
-timing models are corrected from its own sign-off and held to it port by port: at most 10 ps
-optimistic anywhere, at most 0.10 ns pessimistic at each check's worst port (`make
-handoff-check`). Since the mends the channel misses two of the project's layout targets,
-utilization and scan wire, by small margins (see Status and Open).
+Both levels have **SIGNOFF PASS** from `signoff run`, both in run 49, one `make signoff` from a
+clean checkout of commit acccf54, which holds the mends of seven design faults of release 1.2 (see
+Status). Every project check passes on the same databases, flat timing across the two levels
+among them (setup +0.089 ns, hold +0.024 ns). Each level's timing models are corrected from its
+own sign-off and held to it port by port: at most 10 ps optimistic anywhere, at most 0.10 ns
+pessimistic at each check's worst port (`make handoff-check`).
 
 **Release 1.2** is commit 8c8fd17: one `make signoff` from a clean checkout of it (run 46) rebuilt
 both levels to the streams of runs 44 and 45 byte for byte, gave SIGNOFF PASS at both with every
@@ -36,7 +35,7 @@ design faults that run 47 mends (`runs/47_design_mends.rst`): a record port that
 `obs_valid` when it replaced a waiting record, the lag spacing of an unloaded epoch, a model ring
 that no longer flagged an underrun after 256 dry epochs, a record lost to a filter reset, a coarse
 offset not taken while the channel was disabled, an MBIST abort in a group's last cycle and an ARM
-write just before the applying strobe. The signed-off state of run 47 is not a release.
+write just before the applying strobe. The signed-off state of run 49 is not a release.
 
 The RTL of both levels is **frozen**, with the channel's outline fixed at 954.24 x 1,428.84 µm
 (*Vortex-PAT specification*, section "RTL freeze"). After the freeze an RTL change needs a reason
@@ -52,30 +51,31 @@ and two in the top (`pat_mbist_ctrl`, `pat_code_gen`).
 
 ## Targets
 
-Figures come from the sign-off of both levels in run 47 and its project checks (commit ab07110).
-Timing holds at the slow corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty, in every
-mode (func, scan_shift, scan_capture, mbist); hold also at the fast corner. Two layout targets of
-the channel are missed since the seven mends (see Status).
+Figures come from run 49: `make signoff` at commit acccf54, the sign-off of both levels and its
+project checks. The bench figures come from the sign-off of the same databases repeated at commit
+8161a97 with the current testbench (`runs/49_both_levels_rebuilt.rst`). Timing holds at the slow
+corner (1.08 V, 125 °C) with 5% OCV and the clock uncertainty, in every mode (func, scan_shift,
+scan_capture, mbist); hold also at the fast corner.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 1.0 sample per cycle | 1.0 (`bench_samples_per_cycle`) | sign-off bench, workload run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.51% / 99.45%, mutants 28 of 30 and 18 of 20 (19 of 20 with its directed bench); top 99.68% / 99.43%, mutants 27 of 30 and 19 of 20 | sign-off of run 47 |
-| Channel setup and hold | closed in every mode at both corners | setup +0.133 ns, hold +0.027 ns (sign-off, extracted) | sign-off of run 47 |
-| Top setup and hold | closed in every mode at both corners | setup +0.077 ns (a code generator's pending sum, func), hold +0.038 ns (sign-off, extracted, every mode, on the channels' corrected models) | sign-off of run 47 |
-| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.087 ns (slow), hold +0.031 ns (fast) | `make check-flat-timing` (run 47) |
-| Unwrap logic | within 5.7 ns | 3.13 ns at placement | `build/pat_channel/6_place_u_unwrap.rpt` (run 47) |
-| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.50 to 1.63 ns slow, 0.56 to 0.65 ns fast, routed | `build/pat_channel/10_final.rpt` (run 47) |
-| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,058 at LAGS = 12 (nearest in 12 to 24); top 17,604 with the channels as black boxes | runs/01_lags.rst, sign-off of run 47 |
-| Utilization of each channel | 56%, fixing the outline at RTL freeze | **missed**: 56.55% routed in the frozen outline, against 56% within 0.5 points (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 47) |
-| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 47) |
-| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 47) |
-| Scan nets | under 8% of each partition's routed wirelength | **missed**: 8.13% on the routed channel (scan enable 76.8 mm, chains 67.8 mm of 1,778.4 mm) | `make check-layout` (run 47) |
-| Hold buffers | under 10% of cell area | 1.12% (channel), 1.01% (top), routed | `make check-layout` (run 47) |
-| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.160% at 36.9 mW; top 0.676% (8.1 mV) at 184.0 mW from the six taps per rail | sign-off of run 47 |
-| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists | `make check-mbist` (run 47) |
-| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,234 and 19,851 bits) | `make check-xprop` (run 47) |
-| DRC and LVS | clean | 0 and clean at both levels | sign-off of run 47 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | every run at both levels, RTL and gate level; channel 99.68% / 99.64%, mutants 28 of 30 and 18 of 20 (19 of 20 with its directed bench); top 99.79% / 99.54%, mutants 27 of 30 and 20 of 20 | sign-off of run 49's databases at 8161a97 |
+| Channel setup and hold | closed in every mode at both corners | setup +0.125 ns, hold +0.024 ns (sign-off, extracted) | sign-off of run 49 |
+| Top setup and hold | closed in every mode at both corners | setup +0.071 ns (a code generator's pending sum, func, scan_capture and mbist), hold +0.038 ns (sign-off, extracted, every mode, on the channels' corrected models) | sign-off of run 49 |
+| Timing across both levels | closed flat, both netlists with their parasitics | setup +0.089 ns (slow), hold +0.024 ns (fast) | `make check-flat-timing` (run 49) |
+| Unwrap logic | within 5.7 ns | 3.12 ns at placement | `build/pat_channel/6_place_u_unwrap.rpt` (run 49) |
+| SRAM clock advance over driving registers | at least 0.86 ns slow, 0.35 ns fast | 1.63 to 1.70 ns slow, 0.66 to 0.69 ns fast, routed | `build/pat_channel/10_final.rpt` (run 49) |
+| Synthesized cells | channel near its 17,000 estimate through LAGS; top against 11,000 | 25,058 at LAGS = 12 (nearest in 12 to 24); top 17,604 with the channels as black boxes | runs/01_lags.rst, sign-off of run 49 |
+| Utilization of each channel | 56%, fixing the outline at RTL freeze | 56.41% routed in the frozen outline, within 0.5 points (die-area goal met: 1,363,457 µm²) | `make check-layout` (run 49) |
+| Channels between partitions | at most 30 µm | 29.40 µm | top floorplan, `make check-layout` (run 49) |
+| Chain lengths | within 2% of one another | 529 to 530 flops in each channel segment, 2,481 to 2,485 through the die (0.16%); every chain shifts in simulation of both final netlists | `make check-scan` (run 49) |
+| Scan nets | under 8% of each partition's routed wirelength | 7.37% on the routed channel (scan enable 84.5 mm, chains 47.3 mm of 1,787.8 mm) | `make check-layout` (run 49) |
+| Hold buffers | under 10% of cell area | 1.13% (channel), 0.91% (top), routed | `make check-layout` (run 49) |
+| Static IR drop | 2% per rail at 1.25 times the workload's power, 0.8% per level at the workload | channel 0.146% at 36.8 mW; top 0.689% (8.3 mV) at 183.7 mW from the six taps per rail | sign-off of run 49 |
+| March C- on all 14 macros | passes in simulation of the final netlist | passes on both final netlists | `make check-mbist` (run 49) |
+| Four-state capture and unload | no unknown bit | no unknown control output after reset and no unknown bit in the capture and unload of either final netlist (4,234 and 19,851 bits) | `make check-xprop` (run 49) |
+| DRC and LVS | clean | 0 and clean at both levels | sign-off of run 49 |
 
 ## Documents
 
@@ -160,20 +160,20 @@ The project needs these installed tools:
 
 ## Status
 
-No item of either level is open in `signoff/pending`. Run 47 is one `make signoff` in a checkout
-of commit ab07110, which holds the seven mends after release 1.2 and the tests that show them
-(`runs/47_design_mends.rst`). It rebuilt both levels from synthesis, gave **SIGNOFF PASS** at both
-and passed 19 of its 20 items: both builds, both sign-offs, the correction of the top's models, every
-project check but `check-layout-channel` (see Open), the self-test and the record. `runs/signoff.csv` holds its figures. `make handoff`,
-`make handoff-check` and `make handoff-check-selftest` passed on its databases, and the layout
-pictures in `runs/` and the generated hand-off documents are those of run 47. The commits after
-ab07110 add the channel's fifth directed test and run its directed bench as an extra bench of the
-channel's sign-off configuration; the channel's `signoff run` was repeated on run 47's databases
-with them: SIGNOFF PASS, mutants 28 of 30 and 19 of 20, coverage unchanged. The rest are documents, run records and pictures.
+No item of either level is open in `signoff/pending`. Run 49 is one `make signoff` in a clean
+checkout of commit acccf54, which holds the seven mends after release 1.2, the tests that show them
+(`runs/47_design_mends.rst`) and the channel flow of run 48 (`runs/48_channel_layout_trials.rst`).
+It rebuilt both levels from synthesis, gave **SIGNOFF PASS** at both and passed all 20 of its items:
+both builds, both sign-offs, the correction of the top's models, every project check, the
+self-test and the record (`runs/49_both_levels_rebuilt.rst`). `runs/signoff.csv` holds its figures.
+`make handoff`, `make handoff-check` and `make handoff-check-selftest` passed on its databases, and
+the layout pictures in `runs/` and the generated hand-off documents are those of run 49. The new
+layout needed no ECO script or metal patch outside the flow.
 
-The channel's flow changed after run 47 (commit 8ac423c, run 48): a build of the current commit
-gives a channel that meets the layout targets, with its own SIGNOFF PASS, and a top that has not
-been built yet. The layout, figures, pictures and hand-off documents above stay those of run 47.
+The commits after acccf54 change the testbench, the documents and the records, not the RTL, the
+constraints or the flow. The sign-off of both levels was repeated on run 49's databases at commit
+8161a97 with the current benches: SIGNOFF PASS at both with the same figures, and `make
+check-mbist` passed with the mbist run's new checks.
 
 Release 1.2 (commit 8c8fd17) stays buildable with `make signoff` from its own checkout (run 46),
 and holds the seven faults that run 47 mends.
@@ -199,35 +199,31 @@ Closed:
   RTL of release 1.2 and passes on the mended RTL
 - the reference model and the bench: every run passes at both levels, RTL and gate level, from
   random and from known start states, with coverage and both mutant bars met, and CI measures
-  coverage at both levels; the channel's six directed tests pass (`make bench-channel`, in CI)
-- `pat_channel`: routed, filled and streamed in its frozen outline, and **SIGNOFF PASS** from
-  `signoff run signoff/pat_channel.toml` (run 47): setup +0.133 ns, hold +0.027 ns
-- `vortex_pat`: built on the run 47 channel and its corrected models, routed with 0 markers and 0
+  coverage at both levels. The model follows the mended rules (the dry ring, the underrun test in
+  its own cycle, the record of an epoch whose filter run is reset), and the channel's six directed
+  tests pass (`make bench-channel`, in CI), three of them also against the model
+- `pat_channel`: routed, filled and streamed in its frozen outline at 56.41% utilization with scan
+  nets at 7.37% of its wire, and **SIGNOFF PASS** from `signoff run signoff/pat_channel.toml`
+  (run 49): setup +0.125 ns, hold +0.024 ns
+- `vortex_pat`: built on the run 49 channel and its corrected models, routed with 0 markers and 0
   antenna nets, streamed and viewed, and **SIGNOFF PASS** from `signoff run signoff/vortex_pat.toml`
-  (run 47): setup +0.077 ns and hold +0.038 ns in every mode, gate-level runs 24 of 24, crossings,
-  equivalence with the synthesized netlist and with the RTL, DRC, LVS and IR 0.676%. Its hold
+  (run 49): setup +0.071 ns and hold +0.038 ns in every mode, gate-level runs 24 of 24, crossings,
+  equivalence with the synthesized netlist and with the RTL, DRC, LVS and IR 0.689%. Its hold
   repair reads the channels' models with no scale factor
-- timing across both levels, flat (`make check-flat-timing`, run 47): setup +0.087 ns and hold
-  +0.031 ns in every mode
+- timing across both levels, flat (`make check-flat-timing`, run 49): setup +0.089 ns and hold
+  +0.024 ns in every mode
 - the timing models of both levels, corrected from each level's own sign-off (the `models` stage,
   `scripts/model_correct.py`) and held to it by `make handoff-check`: at most +0.005 ns (channel)
-  and +0.007 ns (top) optimistic at any port, corner and mode, and -0.002 ns at each check's worst
-  port (run 47); the check fails on a model made 20 ps optimistic at one port (its self-test). Why
-  the raw models were optimistic, port by port: `runs/44_repeat_and_models.rst`
-- the project's checks on both final databases but one: chain lengths and shift, four-state capture
-  and unload, channel widths, hold buffers, the top's layout, flat timing, March C- on the
-  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 47)
+  and +0.007 ns (top) optimistic at any port, corner and mode, and between -0.002 and +0.003 ns
+  at each check's worst port (run 49); the
+  check fails on a model made 20 ps optimistic at one port (its self-test). Why the raw models
+  were optimistic, port by port: `runs/44_repeat_and_models.rst`
+- every project check on both final databases: chain lengths and shift, four-state capture and
+  unload, utilization, channel widths, scan wire, hold buffers, flat timing, March C- on the
+  netlists, MBIST power against the workload's, TopMetal2 spacing and clock-net slew (run 49)
 
 Open:
 
-- the channel's utilization and scan wire after the mends: `make check-layout-channel` fails on
-  run 47's channel, at 56.55% utilization against 56% (within 0.5 points) and scan nets at 8.13%
-  of the routed wire against under 8%. The flow since commit 8ac423c shares tie cells, orders
-  the chains again after placement and mirrors scan flops for their scan hops last in the global
-  route. Its channel (run 48) passes the check at 56.41% and 7.37% and has SIGNOFF PASS (setup
-  +0.125 ns, hold +0.024 ns), but the top has not been built on it and `make signoff` has not run
-  on that flow (`runs/48_channel_layout_trials.rst`). No layout of both levels meets every
-  project check since the mends
 - the models' one view for all modes: each port follows its worst mode, so a port is pessimistic
   in modes where its paths are shorter; and `core_rst_n`, `presetn` and `trst_n` in func and mbist,
   where only a path delay to the synchronizers times them, are not compared, since no model arc
@@ -236,21 +232,26 @@ Open:
   on-chip variation explains only part of the optimism; the rest was not traced (run 44). The
   correction moves them by their measured difference regardless
 - mutants: 22 and 30 of the channel's draw and 108 of its control draw survive (30 needs 65,279
-  dropped records, no short test; 22 and 108 change no specified behaviour; run 47), with the
-  channel's directed bench counted as an extra bench; without it, as at a release, 100 survives
-  too (28 of 30 and 18 of 20). 12, 25, 27 and 94 of the top's draw survive (runs 31 and 47)
+  dropped records, no short test; 22 and 108 change no specified behaviour; runs 47 and 49), with
+  the channel's directed bench counted as an extra bench; without it, as at a release, 100
+  survives too (28 of 30 and 18 of 20). 12, 25 and 27 of the top's draw survive (runs 31 and 49)
 - the channel is 47% over its cell estimate even at the smallest accepted `LAGS` (25,058 cells
-  in run 47, 24,780 before the mends; run 01), and the top's own logic synthesizes to 17,604
+  in run 49, 24,780 before the mends; run 01), and the top's own logic synthesizes to 17,604
   cells against its estimate of 11,000, so both levels hold about 109,000 placed cells against
   the plan's 79,000 or so. The area recovery of a release 2.0 is not started
-- the reference model in `tb/model` still has the old underrun test, with no dry ring, and does
-  not model the record of an epoch whose filter run is reset. No run of the sign-off bench reaches
-  either case; the channel's directed tests check both outcomes at the ports without the model
-- not tested: an unloaded epoch 0 with a non-zero code rate, and the buffer hold after an MBIST
-  abort on the AXI4-Stream side. The abort check bounds the end at 120 cycles after the pin,
-  looser than the specified 8 + 8 (+ 4) cycles after the core sees it
+- the directed test dry_write passes on the RTL of release 1.2 as well, since that RTL has no dry
+  ring and gives the same flags; it tests finer points of the mend and fails on a copy of
+  `pat_steering` with the tested part of the mend removed
+- the stream check after an MBIST abort sees only a long stall: the channels stay disabled during
+  MBIST, so the first record comes about 2,800 cycles after the abort, and a buffer hold of up to
+  about 2,000 cycles past the guard would pass. The guard itself is bounded by a status read 23
+  cycles after the core sees the abort
+- the channel's directed bench does not build in Icarus Verilog, so its race-free drive was
+  compared between simulators only in a small probe; the top bench starts its sample stream just
+  after a rising edge in five places, on which no check was found to depend
 - a record whose unwrapped phase was cleared after `unwrap_valid` (by CTRL.unwrap_reset or a session
   start) carries 0 in that field, as specified, which software cannot tell from a measured 0
 - the interface gives no `core_clk` cycle at which an APB write takes effect relative to its
-  access phase, so the outcomes of the generator's update table that depend on the cycle can be
-  reached from the ports only by measurement, as the bench does
+  access phase, and no latency of the packer, so the outcomes of the generator's update table that
+  depend on the cycle, and the stream check's bound, rest on measurement and the bench's own
+  allowance
