@@ -115,7 +115,8 @@ The worst flat hold path ends inside a channel, at a register of channel 0's reg
 The testbench after acccf54
 ===========================
 
-The commits after acccf54 change only the testbench, the documents and the records; the RTL, the
+The commits after acccf54 change only the testbench, the list of directed tests (``flow/bench.mk``
+and the extra bench of ``signoff/pat_channel.toml``), the documents and the records. The RTL, the
 constraints and the flow are those of the run. The sign-off of both levels was therefore run again
 on run 49's databases at commit 8161a97, each into a folder of its own, with the current benches::
 

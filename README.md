@@ -170,7 +170,8 @@ self-test and the record (`runs/49_both_levels_rebuilt.rst`). `runs/signoff.csv`
 the layout pictures in `runs/` and the generated hand-off documents are those of run 49. The new
 layout needed no ECO script or metal patch outside the flow.
 
-The commits after acccf54 change the testbench, the documents and the records, not the RTL, the
+The commits after acccf54 change the testbench, the list of directed tests (`flow/bench.mk` and the
+extra bench of `signoff/pat_channel.toml`), the documents and the records, not the RTL, the
 constraints or the flow. The sign-off of both levels was repeated on run 49's databases at commit
 8161a97 with the current benches: SIGNOFF PASS at both with the same figures, and `make
 check-mbist` passed with the mbist run's new checks.
