@@ -278,8 +278,9 @@ The waveform words are read from the waveform buffer, which keeps the lag sums o
 floor(256 / LAGS) epochs, so they are those of epoch e.
 
 The fields of epoch e are taken when the Kalman filter finishes it, from unit outputs that hold
-until the next epoch's results. The record is therefore exact for epochs of at least the minimum
-length given in the estimation arithmetic (2,000 samples).
+until the next epoch's results or a clear (see the datapath arithmetic, section Unwrap). The record
+is therefore exact for epochs of at least the minimum length given in the estimation arithmetic
+(2,000 samples).
 
 Handshake
 ~~~~~~~~~
