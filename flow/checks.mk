@@ -50,9 +50,10 @@ channel_lib = $(firstword $(wildcard $(CHANNEL_BUILD)/views/pat_channel_$(1).lib
 .PHONY: check-scan check-scan-channel check-scan-top check-xprop check-xprop-channel check-xprop-top
 .PHONY: check-layout check-layout-channel check-layout-top check-flat-timing check-mbist check-power
 .PHONY: check-tm2 check-tm2-channel check-tm2-top check-tm2-grid check-clock-slew check-clock-slew-channel
-.PHONY: check-clock-slew-top check-selftest
+.PHONY: check-clock-slew-top check-selftest check-antenna check-antenna-channel check-antenna-top
 
-checks: check-scan check-xprop check-layout check-flat-timing check-mbist check-power check-tm2 check-clock-slew
+checks: check-scan check-xprop check-layout check-flat-timing check-mbist check-power check-tm2 check-clock-slew \
+  check-antenna
 
 check-cells:
 	@mkdir -p $(CHECKS)/cells
@@ -173,6 +174,22 @@ check-tm2-top: check-inputs-top
 	$(CHECK_RUN) tm2 $(TOP_WORK) $(TOP_WORK)/inputs.txt -- \
 	  $(PYTHON_EXE) scripts/check_tm2.py --layout "$(call check_input,$(TOP_WORK),gds)" --top vortex_pat \
 	  --report $(TOP_WORK)/tm2.lyrdb
+
+# Antenna ratios on each level's stream, with the macros' own wires and gates, by a run-time copy of
+# the kit's deck that counts a diode or driver only from the layer that joins it
+ANTENNA_THREADS ?= $(CHECK_THREADS)
+
+check-antenna: check-antenna-channel check-antenna-top
+
+check-antenna-channel: check-inputs-channel
+	$(CHECK_RUN) antenna $(CHANNEL_WORK) $(CHANNEL_WORK)/inputs.txt -- \
+	  $(PYTHON_EXE) scripts/check_antenna.py --layout "$(call check_input,$(CHANNEL_WORK),gds)" --top pat_channel \
+	  --work $(CHANNEL_WORK)/antenna --threads $(ANTENNA_THREADS)
+
+check-antenna-top: check-inputs-top
+	$(CHECK_RUN) antenna $(TOP_WORK) $(TOP_WORK)/inputs.txt -- \
+	  $(PYTHON_EXE) scripts/check_antenna.py --layout "$(call check_input,$(TOP_WORK),gds)" --top vortex_pat \
+	  --work $(TOP_WORK)/antenna --threads $(ANTENNA_THREADS)
 
 # Measure the top's grid on a DEF of its database, before any stream exists
 check-tm2-grid: check-inputs-top

@@ -146,6 +146,12 @@ expect_failure power_mbist_heavy bash -c "
     --block-spef \"$(sed -n 's/^spef_typ //p' $channel_inputs)\" \
     --out $root/power_mbist_heavy --threads $threads"
 
+# 12. Gates under long Metal1 whose diode is missing or joined only by Metal2
+expect_failure antenna_late_diode bash -c "
+  $PYTHON_EXE tests/cases/antenna_late_diode.py $root/antenna_late_diode/antenna_late_diode.gds &&
+  $PYTHON_EXE scripts/check_antenna.py --layout $root/antenna_late_diode/antenna_late_diode.gds \
+    --top antenna_late_diode --work $root/antenna_late_diode/work --threads $threads"
+
 if [ ${#missed[@]} -gt 0 ]; then
   echo "check_selftest: cases that did not fail as expected: ${missed[*]}"
 fi

@@ -113,6 +113,12 @@ for level in pat_channel vortex_pat; do
   fi
 done
 
+# Run the antenna check on gates whose diode is missing or joined too late
+step antenna/bad_case expect_failure tests/cases/antenna_late_diode.expected \
+  bash -c "$PYTHON_EXE tests/cases/antenna_late_diode.py $logs/antenna_late_diode.gds && \
+    $PYTHON_EXE scripts/check_antenna.py --layout $logs/antenna_late_diode.gds --top antenna_late_diode \
+      --work $logs/antenna_late_diode --threads 2"
+
 # Wait for the channel's flow
 wait "$flow_job"
 read -r flow_status flow_seconds < "$logs/flow_pat_channel.status" || flow_status=1
