@@ -91,7 +91,27 @@
       apb_expect(channel_address(k, CH_KF_R), 32'h0, 32'hffff_ffff, "KF_R after reset");
       apb_expect(generator_address(k, GEN_G2_INIT), 32'h3ff, 32'hffff_ffff, "G2_INIT after reset");
       apb_expect(generator_address(k, GEN_ARM), 32'h0, 32'hffff_ffff, "ARM after reset");
+      apb_expect(channel_address(k, CH_MEM_DATA_LO), 32'h0, 32'hffff_ffff,
+                 $sformatf("channel %0d MEM_DATA_LO after reset", k));
+      apb_expect(channel_address(k, CH_MEM_DATA_HI), 32'h0, 32'hffff_ffff,
+                 $sformatf("channel %0d MEM_DATA_HI after reset", k));
     end
+  endtask
+
+  // Leave a nonzero word of the phase model in every channel's MEM_DATA, for the reset to clear.
+  // Entry 255 is used because no session of the run reaches it, so steering never reads it.
+  localparam logic [7:0] SPARE_ENTRY = 8'hff;
+
+  task automatic load_memory_data(input int round);
+    logic [63:0] word;
+    logic [63:0] data;
+    for (int k = 0; k < 4; k++) begin
+      word = {32'hc3a5_5a00 | 32'(16 * round + k), 32'h96e1_1e00 | 32'(16 * round + k)};
+      mem_write(k, 1, SPARE_ENTRY, word);
+      mem_read(k, 1, SPARE_ENTRY, data);
+      check_value($sformatf("channel %0d MEM_DATA before reset", k), data, word);
+    end
+    step("MEM_DATA loaded in every channel");
   endtask
 
   // Read in the first pclk cycles after a core reset, which answer PSLVERR with zero data or the right value
@@ -135,6 +155,8 @@
     end
     start_tracking(12, 1.2, 2500, 8);
     wait_epoch(0, 2, 1200);
+
+    load_memory_data(0);
 
     // Core reset alone, while samples, APB and TAP traffic go on
     step("core_rst_n alone");
@@ -205,6 +227,8 @@
     drain_records(800);
     u_source.running = 1'b1;
 
+    load_memory_data(1);
+
     // All three at their minimum lengths, overlapping, in mid-traffic
     step("all resets together at their minimum lengths");
     fork
@@ -226,6 +250,8 @@
     check_observation(3);
     drain_records(800);
     u_source.running = 1'b1;
+
+    load_memory_data(2);
 
     // All three together from a random point, released in a random order
     step("all resets together");
