@@ -78,30 +78,112 @@
 
   // Each reset alone in mid-traffic, then all together
 
+  // Register names and reset values from the register maps
+  function automatic string channel_register_name(input logic [5:0] register);
+    case (register)
+      CH_CTRL:           return "CTRL";
+      CH_STATUS:         return "STATUS";
+      CH_EPOCH_LIMIT:    return "EPOCH_LIMIT";
+      CH_RECIP:          return "RECIP";
+      CH_MAG_THRESHOLD:  return "MAG_THRESHOLD";
+      CH_SLIP_THRESHOLD: return "SLIP_THRESHOLD";
+      CH_MODEL_WR_IDX:   return "MODEL_WR_IDX";
+      CH_EPOCH_IDX:      return "EPOCH_IDX";
+      CH_OFFSET_NEXT:    return "OFFSET_NEXT";
+      CH_OFFSET_ACTIVE:  return "OFFSET_ACTIVE";
+      CH_LOSS_COUNT:     return "LOSS_COUNT";
+      CH_KF_Q0:          return "KF_Q0";
+      CH_KF_Q1:          return "KF_Q1";
+      CH_KF_Q2:          return "KF_Q2";
+      CH_KF_R:           return "KF_R";
+      CH_MEM_ADDR:       return "MEM_ADDR";
+      CH_MEM_CTRL:       return "MEM_CTRL";
+      CH_MEM_DATA_LO:    return "MEM_DATA_LO";
+      CH_MEM_DATA_HI:    return "MEM_DATA_HI";
+      6'h14:             return "OBS_PHASE";
+      6'h15:             return "OBS_PEAK_MAG";
+      6'h16:             return "OBS_UNWRAP";
+      6'h17:             return "OBS_CARR_PHASE";
+      6'h18:             return "OBS_KF_PHASE";
+      6'h19:             return "OBS_KF_FREQ";
+      6'h1A:             return "OBS_KF_RATE";
+      6'h1B:             return "OBS_KF_INNOV";
+      6'h1C:             return "OBS_EPOCH";
+      default:           return $sformatf("register %02h", register);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] channel_reset_value(input logic [5:0] register);
+    case (register)
+      CH_EPOCH_LIMIT:    return 32'h0001_0000;
+      CH_SLIP_THRESHOLD: return 32'h0000_0400;
+      default:           return 32'h0;
+    endcase
+  endfunction
+
+  // Channel addresses 0x00 to 0x1C hold a register, except 0x0B
+  function automatic bit channel_register_used(input logic [5:0] register);
+    return register <= CH_OBS_LAST && register != 6'h0b;
+  endfunction
+
+  function automatic string generator_register_name(input logic [4:0] register);
+    case (register)
+      GEN_G2_INIT:     return "G2_INIT";
+      GEN_CODE_RATE:   return "CODE_RATE";
+      GEN_CODE_PHASE:  return "CODE_PHASE";
+      GEN_CHIP_INDEX:  return "CHIP_INDEX";
+      GEN_OFFSET:      return "OFFSET";
+      GEN_APPLY_EPOCH: return "APPLY_EPOCH";
+      default:         return "ARM";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] generator_reset_value(input logic [4:0] register);
+    return (register == GEN_G2_INIT) ? 32'h3ff : 32'h0;
+  endfunction
+
+  // Entry 255 of the phase model is used because no session of the run reaches it, so steering
+  // never reads it
+  localparam logic [7:0] SPARE_ENTRY = 8'hff;
+
+  // Every readable register against its reset value, while the channels are still off.
+  // EPOCH_COUNT counts the strobes since the reset, so it is compared with the model.
   task automatic check_reset_values();
+    logic [63:0] entry;
     apb_expect(TOP_ID, ID_VALUE, 32'hffff_ffff, "ID");
     apb_expect(TOP_CTRL, 32'h0, 32'hffff_ffff, "top CTRL after reset");
+    apb_expect(TOP_STATUS, 32'h0, 32'hffff_ffff, "top STATUS after reset");
+    apb_expect(TOP_MBIST_STATUS, 32'h0, 32'hffff_ffff, "MBIST_STATUS after reset");
     feed_model();
     apb_expect(TOP_EPOCH_COUNT, {16'h0, model.epoch_count}, 32'hffff_ffff, "EPOCH_COUNT after reset");
     for (int k = 0; k < 4; k++) begin
-      apb_expect(channel_address(k, CH_CTRL), 32'h0, 32'hffff_ffff, "channel CTRL after reset");
-      apb_expect(channel_address(k, CH_EPOCH_LIMIT), 32'h10000, 32'hffff_ffff, "EPOCH_LIMIT after reset");
-      apb_expect(channel_address(k, CH_SLIP_THRESHOLD), 32'h400, 32'hffff_ffff, "SLIP_THRESHOLD after reset");
-      apb_expect(channel_address(k, CH_MODEL_WR_IDX), 32'h0, 32'hffff_ffff, "MODEL_WR_IDX after reset");
-      apb_expect(channel_address(k, CH_KF_R), 32'h0, 32'hffff_ffff, "KF_R after reset");
-      apb_expect(generator_address(k, GEN_G2_INIT), 32'h3ff, 32'hffff_ffff, "G2_INIT after reset");
-      apb_expect(generator_address(k, GEN_ARM), 32'h0, 32'hffff_ffff, "ARM after reset");
-      apb_expect(channel_address(k, CH_MEM_DATA_LO), 32'h0, 32'hffff_ffff,
-                 $sformatf("channel %0d MEM_DATA_LO after reset", k));
-      apb_expect(channel_address(k, CH_MEM_DATA_HI), 32'h0, 32'hffff_ffff,
-                 $sformatf("channel %0d MEM_DATA_HI after reset", k));
+      for (logic [5:0] register = 6'h00; register <= CH_OBS_LAST; register++) begin
+        if (channel_register_used(register)) begin
+          apb_expect(channel_address(k, register), channel_reset_value(register), 32'hffff_ffff,
+                     $sformatf("channel %0d %s after reset", k, channel_register_name(register)));
+        end
+      end
+      for (logic [4:0] register = GEN_G2_INIT; register <= GEN_ARM; register += 5'h4) begin
+        apb_expect(generator_address(k, register), generator_reset_value(register), 32'hffff_ffff,
+                   $sformatf("generator %0d %s after reset", k, generator_register_name(register)));
+      end
     end
+
+    // Write the spare entry without writing MEM_DATA, so that it stores the write data's reset value
+    for (int k = 0; k < 4; k++) begin
+      ch_write(k, CH_MEM_ADDR, {22'h0, 2'd1, SPARE_ENTRY});
+      ch_write(k, CH_MEM_CTRL, 32'h1);
+      model.channels[k].write_memory(1, SPARE_ENTRY, 64'h0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      mem_wait(k);
+      mem_read(k, 1, SPARE_ENTRY, entry);
+      check_value($sformatf("channel %0d spare entry written with MEM_DATA as reset", k), entry, 64'h0);
+    end
+    step("reset values checked");
   endtask
 
-  // Leave a nonzero word of the phase model in every channel's MEM_DATA, for the reset to clear.
-  // Entry 255 is used because no session of the run reaches it, so steering never reads it.
-  localparam logic [7:0] SPARE_ENTRY = 8'hff;
-
+  // Leave a nonzero word of the phase model in every channel's MEM_DATA, for the reset to clear
   task automatic load_memory_data(input int round);
     logic [63:0] word;
     logic [63:0] data;
@@ -112,6 +194,74 @@
       check_value($sformatf("channel %0d MEM_DATA before reset", k), data, word);
     end
     step("MEM_DATA loaded in every channel");
+  endtask
+
+  // Move every register off its reset value, so that a lost reset shows after the next reset.
+  // The packer grants nothing for two epochs, so every channel drops a record and the record
+  // after the drop sets the top's record_lost bit. Channels 0 and 1 end on weak epochs, which
+  // set STATUS.weak_epoch. Channels 2 and 3 end on a measured epoch, because a weak epoch leaves
+  // the Kalman innovation at 0.
+  task automatic move_registers(input int round);
+    int first;
+    feed_model();
+    first = model.channels[0].epoch_count;
+    wait_epoch(0, first, QUIET_START);
+    step("packer held, registers moved off their reset values");
+    apb_write(TOP_CTRL, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      // Values above 65536 read back as written and act as 65536
+      ch_write(k, CH_EPOCH_LIMIT, 32'h0001_8000 + 32'(16 * round + k));
+      ch_write(k, CH_SLIP_THRESHOLD, 32'h0000_0600 + 32'(16 * round + k));
+      ch_write(k, CH_MAG_THRESHOLD, 32'h01ff_ffff);
+      // Arm the set for an epoch count already passed, so that it never applies
+      gen_write(k, GEN_CHIP_INDEX, 32'h155 + 32'(k));
+      gen_write(k, GEN_ARM, 32'h1);
+    end
+    wait_epoch(0, first + 2, QUIET_START);
+    apb_write(TOP_CTRL, 32'h1);
+    for (int k = 2; k < 4; k++) begin
+      ch_write(k, CH_MAG_THRESHOLD, plans[k].mag_threshold);
+    end
+    wait_epoch(0, first + 3, QUIET_START);
+    load_memory_data(round);
+  endtask
+
+  // Before a reset, each register that check_reset_values reads must be off its reset value in
+  // at least one channel. MEM_CTRL busy and STATUS.packer_busy last only a few cycles, and the
+  // MBIST done bit is set before the first reset alone.
+  task automatic check_registers_moved(input int round);
+    logic [31:0] data;
+    bit moved;
+    apb_expect(TOP_CTRL, 32'h1, 32'hffff_ffff, "top CTRL before reset");
+    apb_expect(TOP_STATUS, 32'hf0, 32'h0000_00f1, "top STATUS.record_lost before reset");
+    if (round == 0) begin
+      apb_expect(TOP_MBIST_STATUS, 32'h2, 32'hffff_ffff, "MBIST_STATUS before reset");
+    end
+    for (logic [5:0] register = 6'h00; register <= CH_OBS_LAST; register++) begin
+      if (channel_register_used(register) && register != CH_MEM_CTRL) begin
+        moved = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          apb_read(channel_address(k, register), data);
+          moved |= (data != channel_reset_value(register));
+        end
+        if (!moved) begin
+          fail($sformatf("%s holds its reset value in every channel before reset %0d",
+                         channel_register_name(register), round));
+        end
+      end
+    end
+    for (logic [4:0] register = GEN_G2_INIT; register <= GEN_ARM; register += 5'h4) begin
+      moved = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        apb_read(generator_address(k, register), data);
+        moved |= (data != generator_reset_value(register));
+      end
+      if (!moved) begin
+        fail($sformatf("%s holds its reset value in every generator before reset %0d",
+                       generator_register_name(register), round));
+      end
+    end
+    step($sformatf("every register off its reset value before reset %0d", round));
   endtask
 
   // Read in the first pclk cycles after a core reset, which answer PSLVERR with zero data or the right value
@@ -141,22 +291,46 @@
     end
   endtask
 
+  // Stop the stream and let the sample on the port be taken first. Otherwise that sample is
+  // counted in the next session's stream, which then starts one sample late and misses its strobe.
+  task automatic stop_stream();
+    u_source.running = 1'b0;
+    repeat (2) begin
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [63:0] captured;
     bit error;
     int status;
     int unsigned cycles;
-    watchdog_ns = 1.5e6;
+    logic [31:0] mbist_status;
+    longint unsigned mbist_start;
+    longint unsigned mbist_cycles;
+    watchdog_ns = 2.0e6;
     reset_all();
     monitors_on = 1'b1;
+
+    // Leave MBIST done for the first reset to clear
+    step("March C- before the first reset");
+    tap_mbist_run(1'b1);
+    mbist_start = core_cycles;
+    wait_mbist_done(mbist_start, mbist_status, mbist_cycles);
+    check_value("MBIST_STATUS after the run", mbist_status, 32'h2, 32'h0000_ffff);
+    tap_mbist_run(1'b0);
     for (int k = 0; k < 4; k++) begin
+      model.channels[k].forget_memories();
       plans[k] = default_plan(k);
     end
-    start_tracking(12, 1.2, 2500, 8);
+
+    // Sessions before a reset load 16 model entries, since moving the registers takes five epochs
+    start_tracking(16, 1.2, 2500, 8);
     wait_epoch(0, 2, 1200);
 
-    load_memory_data(0);
+    move_registers(0);
+    check_registers_moved(0);
 
     // Core reset alone, while samples, APB and TAP traffic go on
     step("core_rst_n alone");
@@ -180,9 +354,9 @@
     apb_expect(channel_address(1, CH_RECIP), 32'h0, 32'hffff_ffff, "RECIP written around the core reset");
     check_value("samples accepted after the core reset", u_source.accepted_count > 0, 1);
     check_reset_values();
-    u_source.running = 1'b0;
+    stop_stream();
     step("tracking after core_rst_n");
-    start_tracking(12, 1.2, 2500, 8);
+    start_tracking(16, 1.2, 2500, 8);
     wait_epoch(0, 2, 1200);
 
     // APB reset alone: tracking goes on, an access in the first cycle after it completes normally
@@ -227,7 +401,8 @@
     drain_records(800);
     u_source.running = 1'b1;
 
-    load_memory_data(1);
+    move_registers(1);
+    check_registers_moved(1);
 
     // All three at their minimum lengths, overlapping, in mid-traffic
     step("all resets together at their minimum lengths");
@@ -244,14 +419,15 @@
     tap_read_idcode();
     read_after_core_reset(channel_address(0, CH_EPOCH_LIMIT), 32'h10000);
     check_reset_values();
-    u_source.running = 1'b0;
-    start_tracking(12, 1.2, 2500, 6);
+    stop_stream();
+    start_tracking(16, 1.2, 2500, 6);
     wait_epoch(0, 2, 1200);
     check_observation(3);
     drain_records(800);
     u_source.running = 1'b1;
 
-    load_memory_data(2);
+    move_registers(2);
+    check_registers_moved(2);
 
     // All three together from a random point, released in a random order
     step("all resets together");
@@ -274,7 +450,7 @@
     u_tap.reset_logic();
     tap_read_idcode();
     check_reset_values();
-    u_source.running = 1'b0;
+    stop_stream();
     step("tracking after all resets");
     start_tracking(12, 1.2, 2500, 6);
     wait_epoch(0, 3, 1200);
