@@ -49,6 +49,10 @@ export GRT_REPAIR_TNS ?= 100
 export GRT_DIODE_CELL ?= sg13g2_antennanp
 export GRT_ANTENNA_ITERATIONS ?= 5
 export GRT_ANTENNA_MARGIN ?= 20
+# Diodes beside macro pins: their distance outside the macro's edge, and the partitions whose driven
+# gates also get one
+export GRT_PIN_DIODE_CLEARANCE ?= 8.0
+export GRT_DIODE_DRIVEN_MASTERS ?=
 # Slew margin of the routed repair, in percent of each pin's limit
 export GRT_SLEW_MARGIN ?= 0
 
@@ -56,7 +60,7 @@ export GRT_SLEW_MARGIN ?= 0
 
 groute: cts
 	@$(STAGE) $(LEVEL)/groute $(BUILD)/8_groute.odb "$(call settings,GRT ROUTE)" \
-	  $(BUILD)/7_cts.odb $(call script,groute) $(call wrapped,groute) $(wildcard flow/scripts/$(LEVEL)/scan_flip.tcl) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
+	  $(BUILD)/7_cts.odb $(call script,groute) $(call wrapped,groute) flow/scripts/pin_diodes.tcl $(wildcard flow/scripts/$(LEVEL)/scan_flip.tcl) flow/scripts/route_layers.tcl $(BACKEND_TCL) -- \
 	  $(BACKEND_OPENROAD) -log $(BUILD)/8_groute.log $(call script,groute)
 
 # droute, started only on a global route within these limits
@@ -108,7 +112,7 @@ export ECO_SLEW_MARGIN ?= 0
 
 eco: finish
 	@$(STAGE) $(LEVEL)/eco $(BUILD)/11_eco.odb "$(call settings,ECO DRT GRT FINISH ROUTE RCX)" \
-	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef $(call script,eco) $(BACKEND_TCL) -- \
+	  $(BUILD)/10_final.odb $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.spef $(call script,eco) flow/scripts/pin_diodes.tcl $(BACKEND_TCL) -- \
 	  sh -c 'from=10_final; for mode in $(ECO_MODES); do \
 	      ECO_ROUND_MODE=$$mode ECO_ROUND_FROM=$$from \
 	      $(BACKEND_OPENROAD) -log $(BUILD)/11_eco_$$mode.log $(call script,eco) || exit 1; \

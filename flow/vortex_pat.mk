@@ -125,6 +125,10 @@ export CTS_MAX_UTILIZATION := 99
 
 # groute
 export GRT_MAX_UTILIZATION := 99
+# The channels' abstracts carry no antenna figures, so the gates that a channel drives get diodes as
+# well as its inputs. The diodes stand just past the 4 um halo.
+export GRT_PIN_DIODE_CLEARANCE := 6.0
+export GRT_DIODE_DRIVEN_MASTERS := pat_channel
 
 # droute
 # The code generators' phase accumulator, a 32-bit carry chain spread over 300 um of the spine,

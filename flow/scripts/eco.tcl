@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 source flow/scripts/load.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/pin_diodes.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_ROUND_MODE)
 set ::TIMING_MODE $mode
@@ -142,6 +143,9 @@ puts "eco: $upsized drivers upsized and $buffered nets buffered for capacitance 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION) \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)
+
+# Give the macros' pins back their diodes where a repair split a net
+add_pin_diodes
 
 # Unlock a resized cell so that it can be legalised
 set changed_cells {}

@@ -1,9 +1,15 @@
 # Global route
 source flow/scripts/load.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/pin_diodes.tcl
 set ::clock_tree_built 1
 load_stage $build/7_cts.odb
 set start [clock seconds]
+
+# Put diodes beside the macros' pins before the router sees the nets
+add_pin_diodes
+detailed_placement
+global_connect
 
 # Route globally with the layer adjustments
 source flow/scripts/route_layers.tcl
@@ -39,6 +45,7 @@ set before_hold [inst_names]
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_utilization $::env(GRT_MAX_UTILIZATION)
 set hold_cells [added_insts $before_hold]
 global_route -start_incremental
+add_pin_diodes
 detailed_placement
 optimize_mirroring
 file delete -force $congestion_file
@@ -65,6 +72,7 @@ set lines [concat [stage_figures] [congestion_figures $congestion_file] \
   [list "after global route, before repair:"] $routed_figures \
   [list "after repair:"] [corner_figures] [clock_figures] \
   [list [format "%-22s %d" hold_cells_added [llength $hold_cells]] \
+    [format "%-22s %d" pin_diodes [llength [lsearch -all -glob [inst_names] pin_diode_*]]] \
     [format "%-22s %d" diodes_added [llength $diodes]] \
     [format "%-22s %d" runtime_s [expr {[clock seconds] - $start}]]]]
 write_report $build/8_groute.rpt $lines

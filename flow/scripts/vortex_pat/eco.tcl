@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 source flow/scripts/load.tcl
 source flow/scripts/backend.tcl
+source flow/scripts/pin_diodes.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_ROUND_MODE)
 set ::TIMING_MODE $mode
@@ -333,6 +334,9 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_uti
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(ECO_MAX_UTILIZATION)} message]} {
   puts "eco: hold repair in mode $mode stopped: $message"
 }
+
+# Give the macros' pins back their diodes where a repair split a net
+add_pin_diodes
 
 # Unlock a resized cell so that it can be legalised
 set changed_cells $moved_cells
