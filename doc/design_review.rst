@@ -60,7 +60,8 @@ it breaks a target of the implementation.
      - Bench run ``test=reset_apb``: each of ``core_rst_n``, ``presetn`` and ``trst_n`` pulsed at
        its minimum length in every cycle of an APB transfer, and an access in the first cycle
        after each reset ends. Bench run ``test=resets``: each reset alone and all together in
-       mid-traffic.
+       mid-traffic, with every register of the top, the channels and the code generators moved off
+       its reset value before each core reset and read back at its reset value after it.
    * - R4
      - high
      - The macro allows no access in the cycle before or after ``A_BIST_EN`` changes. MBIST
