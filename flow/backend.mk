@@ -49,9 +49,14 @@ export GRT_REPAIR_TNS ?= 100
 export GRT_DIODE_CELL ?= sg13g2_antennanp
 export GRT_ANTENNA_ITERATIONS ?= 5
 export GRT_ANTENNA_MARGIN ?= 20
-# Diodes beside macro pins: their distance outside the macro's edge, and the partitions whose driven
-# gates also get one
+# Diodes beside macro pins: their distance outside the macro's edge, the reach within which pins of one
+# macro on one net share a diode, and the partitions whose driven gates also get one
 export GRT_PIN_DIODE_CLEARANCE ?= 8.0
+export GRT_PIN_DIODE_REACH ?= 30.0
+# The Liberty's default fanout limit, within which the diodes must leave a net, and the tie cells, whose
+# nets need no diode
+export GRT_PIN_DIODE_MAX_LOADS ?= 8
+export GRT_PIN_DIODE_TIE_CELLS ?= sg13g2_tiehi sg13g2_tielo
 export GRT_DIODE_DRIVEN_MASTERS ?=
 # Slew margin of the routed repair, in percent of each pin's limit
 export GRT_SLEW_MARGIN ?= 0

@@ -134,6 +134,7 @@ def main():
     if not pdk_root:
         fail("PDK_ROOT is not set")
     kit_deck = os.path.join(pdk_root, "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc")
+    args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
     deck = os.path.join(args.work, "antenna_strict.drc")
     report = os.path.join(args.work, "antenna.lyrdb")

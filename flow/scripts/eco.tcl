@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
 
 # Repair what the routed timing still misses
 global_route -start_incremental
+add_pin_diodes
 repair_design -max_utilization $::env(ECO_MAX_UTILIZATION) -slew_margin $::env(ECO_SLEW_MARGIN)
 
 # Upsize the driver of every net that still breaks a capacitance or slew limit on the extracted

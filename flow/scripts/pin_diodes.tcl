@@ -2,8 +2,10 @@
 
 # The abstracts of a hardened partition carry no antenna figures, and an SRAM's view leaves out part of
 # its own wire, so check_antennas misses nets that cross a macro's edge. Each such input, and each gate
-# that a partition drives, gets a diode of its own beside it, named after the pin. The procedure can
-# run again after any repair: it adds only missing diodes and moves a diode onto its pin's new net.
+# that a partition drives, gets a diode beside it, named after the pin; pins of one macro on one net,
+# and driven gates on one net, within GRT_PIN_DIODE_REACH of each other share one. Inputs tied by a
+# tie cell get none. The procedure can run again after any repair: it adds only missing diodes and
+# moves a diode onto its pin's new net.
 
 proc pin_diode_site {inst iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -32,6 +34,28 @@ proc pin_diode_site {inst iterm} {
     top { set y [expr {[$box yMax] + $clearance}] }
   }
   return [list $x $y]
+}
+
+# Whether a tie cell drives a net. A tie's own diffusion stands among the loads that share it and
+# serves them as a diode.
+proc net_is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::env(GRT_PIN_DIODE_TIE_CELLS)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Order of sites along a macro's edge
+proc compare_sites {a b} {
+  foreach index {1 2 3} {
+    set order [expr {$index < 3 ? [lindex $a $index] - [lindex $b $index] : [string compare [lindex $a 3] [lindex $b 3]]}]
+    if {$order != 0} {
+      return [expr {$order < 0 ? -1 : 1}]
+    }
+  }
+  return 0
 }
 
 # Name of the diode that serves one pin
@@ -65,9 +89,9 @@ proc add_pin_diodes {} {
       if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         continue
       }
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![net_is_tied $net]} {
         lassign [pin_diode_site $inst $iterm] x y
-        lappend sites [list $net $x $y [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend sites [list $net $x $y [$inst getName]/[[$iterm getMTerm] getName] [$inst getName]]
       } elseif {$drives_gates && [$iterm isOutputSignal]} {
         foreach sink [$net getITerms] {
           set gate [$sink getInst]
@@ -75,16 +99,72 @@ proc add_pin_diodes {} {
             continue
           }
           set box [$gate getBBox]
-          lappend sites [list $net [$box xMin] [$box yMin] [$gate getName]/[[$sink getMTerm] getName]]
+          lappend sites [list $net [$box xMin] [$box yMin] [$gate getName]/[[$sink getMTerm] getName] driven]
         }
       }
     }
   }
 
-  # Give each site its own diode, and move a diode onto its pin's net where a repair split the net
+  # Pins of one macro on one net, and gates on one net that a partition drives, share a diode within
+  # reach of the first, so that the diodes do not take the loads' places under the fanout limit
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(GRT_PIN_DIODE_REACH) * $dbu}]
+  set groups [dict create]
+  foreach site $sites {
+    dict lappend groups "[[lindex $site 0] getName] [lindex $site 4]" $site
+  }
+  set heads {}
+  dict for {key members} $groups {
+    set cluster_x ""
+    foreach site [lsort -command compare_sites $members] {
+      lassign $site net x y
+      if {$cluster_x eq "" || abs($x - $cluster_x) + abs($y - $cluster_y) > $reach} {
+        lappend heads $site
+        set cluster_x $x
+        set cluster_y $y
+      }
+    }
+  }
+
+  # Keep each net within the fanout limit that the repairs hold it to. The diodes count as loads there,
+  # and a repair would otherwise split them off their pins in every round. A cluster on a full net
+  # gets no diode.
+  set per_net [dict create]
+  foreach site $heads {
+    dict lappend per_net [[lindex $site 0] getName] $site
+  }
+  set kept {}
+  set dropped {}
+  dict for {net_name members} $per_net {
+    set loads 0
+    foreach iterm [[lindex $members 0 0] getITerms] {
+      if {[$iterm isInputSignal] && ![string match pin_diode_* [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    set room [expr {$::env(GRT_PIN_DIODE_MAX_LOADS) - $loads}]
+    foreach site $members {
+      if {$room > 0} {
+        lappend kept $site
+        incr room -1
+      } else {
+        lappend dropped $site
+      }
+    }
+  }
+  set removed 0
+  foreach site $dropped {
+    set diode [$block findInst [pin_diode_name [lindex $site 3]]]
+    if {$diode ne "NULL"} {
+      odb::dbInst_destroy $diode
+      incr removed
+    }
+  }
+
+  # Give each kept cluster its diode, and move a diode onto its pin's net where a repair split the net
   set added 0
   set moved 0
-  foreach site $sites {
+  foreach site $kept {
     lassign $site net x y pin
     set name [pin_diode_name $pin]
     set diode [$block findInst $name]
@@ -100,6 +180,8 @@ proc add_pin_diodes {} {
       incr moved
     }
   }
-  puts "pin_diodes: [llength $sites] macro pins and driven gates, $added diodes added, $moved joined to a new net"
-  return [expr {$added + $moved}]
+  puts "pin_diodes: [llength $sites] macro pins and driven gates in [llength $heads] clusters,\
+    [llength $dropped] on full nets without a diode; $added diodes added, $moved joined to a new net,\
+    $removed removed"
+  return [expr {$added + $moved + $removed}]
 }

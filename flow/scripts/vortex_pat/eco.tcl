@@ -61,6 +61,7 @@ if {$source_db ne "10_final"} {
 
 # Repair what the routed timing still misses
 global_route -start_incremental
+add_pin_diodes
 
 # A distribution spine from an input port (the core reset) serves registers beside the port and the
 # channels' reset pins 2.5 mm away. The hold repair of the routed block put the delay that the
