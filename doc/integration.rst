@@ -5,13 +5,13 @@ Vortex-PAT integration notes
 Vortex-PAT is delivered as one hard block, ``vortex_pat``, 2,342.40 x 2,948.40 µm, which holds
 four placed copies of the hard partition ``pat_channel`` (954.24 x 1,428.84 µm). You place
 ``vortex_pat`` in the chip as a macro, connect its pins, feed its supply taps and drive its three
-clocks. Both levels pass ``signoff run`` with SIGNOFF PASS in run 49. The top's run was made on
+clocks. Both levels pass ``signoff run`` with SIGNOFF PASS in run 50. The top's run was made on
 that run's channel and its corrected timing models and reads the channel's report. Flat timing
 across both levels (``make check-flat-timing``, both netlists with their extracted parasitics)
-passes on the same databases in every mode (run 49): setup +0.089 ns at the slow corner and
-hold +0.024 ns at the fast corner.
+passes on the same databases in every mode (run 50): setup +0.061 ns at the slow corner and
+hold +0.034 ns at the fast corner.
 
-Figures marked run 49 come from the final databases of both levels and their sign-off. Figures
+Figures marked run 50 come from the final databases of both levels and their sign-off. Figures
 marked run 39, 40 or 42 come from release 1.1's databases and were not read again on the later
 layouts, which keep the same outlines, floorplans, grids and pins: the supply taps' currents, the
 insertion delays and the layout notes below. The optimism of the raw timing models was measured
@@ -133,9 +133,9 @@ a half and three quarters of the width. The middle taps lie over the spine.
 
 The x figure is the tap's west edge. The currents are those of the top's sign-off IR analysis
 (run 40), summed over the grid's branches out of each tap, and add up to 152.4 mA per rail,
-182.9 mW at 1.2 V. The sign-off of run 49 gives 183.7 mW and a drop of 0.689% on ``VDD``; its tap
+182.9 mW at 1.2 V. The sign-off of run 50 gives 183.3 mW and a drop of 0.680% on ``VDD``; its tap
 currents were not read out. That is the workload (all four channels tracking one sample per cycle).
-The channel's own sign-off gives 36.8 mW for one channel at the same workload (run 49). The middle
+The channel's own sign-off gives 36.8 mW for one channel at the same workload (run 50). The middle
 taps carry three quarters of the current, so feed them from the strongest part of the chip's grid.
 
 The specification allows a static drop of 2% at 1.25 times the workload's power, which is 1.6% at
@@ -209,6 +209,21 @@ Signals use Metal1 to TopMetal1 inside the block, and TopMetal2 carries only pow
    * - North
      - supply taps only
      -
+
+Antennas
+--------
+
+The abstract carries no antenna figures, neither gate nor diffusion area on any pin, so the
+router's antenna check at the chip counts no gate inside the block on the nets you route to its
+pins. Put an antenna diode (``sg13g2_antennanp``) beside each input pin of ``vortex_pat`` and
+beside each gate that one of its outputs drives, and route the diode to the net on Metal1 or
+Metal2, so that it joins the net below the layers of your long wires.
+
+Inside the block every SRAM input, every input of a channel and every gate that a channel drives
+has a diode beside it, except inputs that a tie cell drives and inputs on nets already at the
+fanout limit of 8. ``make check-antenna`` measures both streams with the macros' own gates and
+wires, counting a diode or driver only from the layer that joins it, and finds no gate over the
+ratio of 200 on either (run 50).
 
 Port budgets
 ------------

@@ -7,7 +7,7 @@ macros, and an IEEE 1149.1 TAP that starts the BIST and reads its result. Scan c
 of the top and of the four channels. The BIST covers the macros, which scan does not reach,
 because in test mode every SRAM read is replaced by a registered bypass of the macro's inputs.
 
-The chain figures below come from the final databases of both levels in run 49. The chain map is generated from those databases and is regenerated with them.
+The chain figures below come from the final databases of both levels in run 50. The chain map is generated from those databases and is regenerated with them.
 
 Test pins
 =========
@@ -122,16 +122,16 @@ Every unknown entry lowers the resolution of diagnosis, so the design keeps them
 ``make check-xprop`` simulates one capture and unload in four states on both final netlists and
 fails on any unknown bit, and on any control output that is unknown after reset, ``scan_out``
 included. It passes on the 4,234 unloaded bits of the channel and the 19,851 of the
-whole die (run 49), with no control output unknown after reset. Every tail flop has a reset
+whole die (run 50), with no control output unknown after reset. Every tail flop has a reset
 (see the chain map), so ``scan_out`` is known from the end of reset, before the first shift edge.
 
 Every ``scan_shift`` check of the top's sign-off passes at all three corners with the times
-above (run 49). The tightest path is ``scan_en`` into the TAP's falling-edge flop ``u_tap/tdo``,
-with 0.694 ns of setup slack at the slow corner, so ``scan_en`` may change up to 16 ns after the
+above (run 50). The tightest path is ``scan_en`` into the TAP's falling-edge flop ``u_tap/tdo``,
+with 0.364 ns of setup slack at the slow corner, so ``scan_en`` may change up to 16 ns after the
 rising edge like the other test inputs.
 
 ``make check-scan`` shifts a known sequence through every chain of both final netlists and checks
-it at ``scan_out``. It passes on both (run 49).
+it at ``scan_out``. It passes on both (run 50).
 
 TAP
 ===
@@ -321,4 +321,4 @@ The same status is readable over APB in the top's MBIST_STATUS register. The mem
 every macro are held low in the cycle before, the cycle of and the cycle after every change of
 ``A_BIST_EN``, which an assertion in every SRAM wrapper checks in every simulation.
 ``make check-mbist`` runs the bench's March C- on all 14 macros with both final netlists in place
-of the RTL, and it passes (run 49).
+of the RTL, and it passes (run 50).

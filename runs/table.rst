@@ -390,3 +390,12 @@ routing. Cell area leaves out the SRAMs.
      - 0
      - 545,378 / 396,528
      - make signoff at acccf54: SIGNOFF PASS at both levels, channel as in run 48 byte for byte, utilization 56.41%, scan 7.37%, flat timing +0.089 / +0.024, 20 of 20 items; sign-off repeated at 8161a97 with the current benches (run 49)
+   * - 50
+     - both levels, channel from its clock tree, top from synthesis, with pin diodes
+     - +0.092 / +0.060
+     - 0.000
+     - +0.027 / +0.047 (sign-off)
+     - 0 / 0 and 0 / 0
+     - 0
+     - 546,465 / 400,962
+     - diodes beside the macros' pins (231 in the channel, 943 at the top), no gate over the antenna ratio of 200 on either stream by the strict deck, utilization 56.49%, SIGNOFF PASS at both levels, flat timing +0.061 / +0.034 (run 50)
