@@ -4,11 +4,12 @@ Run 50: diodes at the macro pins, and the antenna ratio on the stream
 
 The streams of run 49 break the kit's antenna rule on nets that cross a macro's edge, and
 ``signoff`` and the router's ``check_antennas`` both passed them. The router's antenna model
-counts no gate inside a macro: the SRAMs' views leave out part of their own input wire, and the
-channel's abstract carries no antenna figures at all. Measured on the GDS, with the macros' gates
-and wires, and with a diode or driver counted only from the layer that joins it, two SRAM BIST
-address inputs of the channel and thirteen channel inputs at the top were over the cumulative
-ratio of 200, the worst at 749 (``u_ch2/scan_in[6]``, on Metal3).
+counts neither the part of an SRAM's input wire that its view leaves out nor any gate inside the
+channel, whose abstract carries no antenna figures. Measured on run 49's GDS, with the macros'
+gates and wires, and with a diode or driver counted only from the layer that joins it, two SRAM
+BIST address inputs of the channel and thirteen channel inputs at the top were over the
+cumulative ratio of 200, the worst at 749 (``u_ch2/scan_in[6]``, on Metal3). The channel's two
+are found again below on a rebuild with run 49's flow; the top's were not measured again here.
 
 The fix is in the flow, and the measure is a project check:
 
@@ -23,15 +24,16 @@ The fix is in the flow, and the measure is a project check:
   connection reaches it and holds every gate to the limit without a diode. It fails on any metal
   ratio over 220 and on any other marker, and lists every gate over 200.
 
-Commands, at commit b7e83dc, with the front end of both levels unchanged and the channel
-restarted from its clock-tree database::
+Commands, at commit b7e83dc. The channel restarted from its clock-tree database, since the change
+begins at global route, and the top was built from synthesis on the new channel::
 
    make LEVEL=pat_channel FLOW_SDC=flow/constraints/pat_channel.sdc gds views
    signoff run signoff/pat_channel.toml -D build=build/pat_channel -j 6 --out build/signoff/pat_channel
    make LEVEL=vortex_pat FLOW_SDC=flow/constraints/vortex_pat.sdc gds views
    signoff run signoff/vortex_pat.toml -D build=build/vortex_pat -D channel=build/pat_channel -j 6 --out build/signoff/vortex_pat
    make LEVEL=vortex_pat FLOW_SDC=flow/constraints/vortex_pat.sdc models
-   make CHECK_REQUIRE_FINAL=1 CHECK_THREADS=3 checks check-selftest
+   make CHECK_REQUIRE_FINAL=1 CHECK_THREADS=3 CHECK-TARGET   (each check, see Project checks)
+   make CHECK_REQUIRE_FINAL=1 CHECK_THREADS=3 check-selftest
 
 The steps are those of ``make signoff``, run one by one, so the top's build started once the
 channel's sign-off had written its timing tables.
@@ -40,7 +42,9 @@ Trials on the channel
 =====================
 
 The channel was built three times from the same clock-tree database. The first build used the
-flow of run 49 and gave run 49's final cell area again. It is the baseline for the check.
+flow of run 49 and gave run 49's final cell area again. It is the baseline for the check. A fourth
+build, with shared diodes but no fanout limit, was stopped in its ECO stage once its first round
+showed the same fanout repairs as the second build, and is not counted.
 
 .. list-table:: Channel builds from the clock-tree database
    :header-rows: 1
@@ -55,13 +59,13 @@ flow of run 49 and gave run 49's final cell area again. It is the baseline for t
      - none
      - 545,378, as in run 49
      - 56.41%
-     - 6 gates on 3 nets: 249.5, 228.8 (fail), 217.3
+     - three inputs: 249.5 and 228.8 fail, 217.3 stands
      - not run
    * - A diode on every SRAM input
      - 654
      - 550,513
      - 56.8%, over the 56.5% that check-layout allows
-     - 8 gates on 2 flop nets: 200.7 and 200.3, both within 220
+     - two flop inputs at 200.7 and 200.3, both standing within 220
      - FAIL, electrical: four BIST data pins at 0.796 ns against 0.595 ns (slow)
    * - Shared, within the fanout limit, none on tied inputs
      - 231
@@ -70,8 +74,9 @@ flow of run 49 and gave run 49's final cell area again. It is the baseline for t
      - 0 markers
      - PASS
 
-The first check run reproduces the faults of run 49's stream: the two BIST address inputs at 249.5
-and 228.8 (``u_phase_model/u_macro/A_BIST_ADDR[0]`` and ``u_delay_model/u_macro/A_BIST_ADDR[5]``).
+On the rebuild with run 49's flow the check finds the two faults of run 49's channel again, the BIST
+address inputs at 249.5 and 228.8 (``u_phase_model/u_macro/A_BIST_ADDR[0]`` and
+``u_delay_model/u_macro/A_BIST_ADDR[5]``).
 
 With a diode on every input, the diodes counted as loads in the repairs' fanout limit. In every ECO
 round ``repair_design`` found 15 fanout violations and buffered the nets, which split the diodes
@@ -122,16 +127,15 @@ Channel
      - 1,770.9
      - 1,775.3
    * - Antenna check, gates over 200
-     - 3 nets (run 49's flow, rebuilt here)
+     - 3 inputs, 2 over 220 (run 49's flow, rebuilt here)
      - 0
 
 The SRAMs' clock arrives later than in run 49 (1.05 to 1.11 ns at the slow corner after
 finishing, against 0.79 to 0.83). In the build with a diode on every input, the extra delay lay
 on the 1.4 mm clock wire from the channel's clock input to the SRAM branch's root buffer (0.19 ns
 more) and in that buffer (0.10 ns more), at unchanged cell places; in this build it was not
-traced. The advance over
-their driving registers is 1.45 to 1.50 ns slow and 0.54 to 0.56 ns fast, against the 0.86 and
-0.35 ns that the SRAMs need.
+traced. The advance over their driving registers is 1.45 to 1.50 ns slow and 0.54 to 0.56 ns fast,
+against the 0.86 and 0.35 ns that the SRAMs need.
 
 Top
 ===
